@@ -1,0 +1,116 @@
+Azurite-BDM design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A
+second reading of the plan raised the cases R-1 to R-6. Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. A run named here is a run of the top-level testbench
+(Azurite-BDM verification plan) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lane 2 started a fixed window behind lane 1, so with window 1 it used a stale phase for the first symbols of a
+       block, and with window 3 and 128-symbol blocks its lag alone overran a 128-symbol burst's replay budget.
+     - high
+     - Lane 2 starts a block only when the smoothed estimates of that block are valid.
+     - ``modes`` (windows 1 and 7 at each block length, every symbol against the model)
+   * - DR-2
+     - With entries for the replaying set only, O&M results of the burst being captured overwrote entries that
+       lane 2 still needed.
+     - high
+     - 64 block entries allocated per burst and released with it.
+     - ``long_blocks``
+   * - DR-3
+     - Timing near half a symbol was averaged without unwrapping, giving a 1.3-sample error at window 3 and a
+       repeated and lost symbol at window 1.
+     - high
+     - Timing is unwrapped from block to block before the average, and its integer part moves the sample address.
+     - ``timing`` (0.08 and 3.92 samples with noise, drift from 3.6 to 4.4 samples)
+   * - DR-4
+     - With one burst per set, a 1,024-symbol burst followed by 128-symbol bursts dropped the second short burst.
+     - high
+     - The buffer is one ring of rows, bursts are admitted at the next free row and rows are released as lane 2
+       passes them (see also R-1).
+     - ``long_short``, ``workload``
+   * - DR-5
+     - A 1,024-symbol burst at 0.5 or 3.5 samples of timing read its own tail or head through the wrapped address.
+     - high
+     - Samples outside the burst read as zero and are never read from the SRAM. The specification states the
+       edge-symbol error.
+     - ``timing`` (0.5 and 3.5 samples)
+   * - DR-6
+     - A reset of one side of the core and APB crossings left the result FIFO or the configuration inconsistent.
+     - high
+     - A reset of either domain clears both halves of each crossing. The core reloads the configuration before
+       ``desc_ready`` rises, and core-side accesses answer with ``apb_pslverr`` during a core reset.
+     - ``reset_core``, ``reset_apb``
+   * - DR-7
+     - A sample-domain reset in mid-capture left capture stuck and the queued start times in an old time base.
+     - high
+     - The core sees the reset on a timed path, abandons the burst, flushes the queue and holds ``desc_ready`` low.
+       The time base restarts at ``smp_sync``. Late descriptors are dropped and counted. The next descriptor is
+       armed during the current capture.
+     - ``reset_smp``, ``config`` (late descriptor), ``workload`` (no gap)
+   * - DR-8
+     - A stock clock tree from the north-centre pins to the far SRAM clock pins exceeded 3.5 ns of insertion delay
+       at ss.
+     - high
+     - Pass-through ranks in the north channel, and a placed clk_core trunk on met3 and met4.
+     - insertion and skew report on the routed design (not yet run)
+   * - DR-9
+     - A stage budget of 9.5 ns left too little for skew and clock OCV.
+     - medium
+     - At most 8.5 ns of ss logic and wire per stage.
+     - placed timing at ss with scan flops, OCV and uncertainty
+   * - DR-10
+     - The SRAM ``dout`` load limit and the 0.04 ns transition limit on address and mask pins.
+     - medium
+     - Read-capture registers and SRAM drivers are placed near the pins, and the transition limit is handled by a
+       run-time copy of the SRAM view, a ``set_max_transition`` and listed pins.
+     - electrical check on the routed design (not yet run)
+   * - R-1
+     - Bursts of 1,024, 128 and 1,024 symbols: with fixed sets the third burst found no set with room although the
+       mix is sustainable.
+     - high
+     - Ring buffer with row release as lane 2 passes. Capture writes whole rows, and lane 2 waits one cycle when a
+       row write takes port 0 of its set.
+     - ``long_short`` (1,024 + 128 + 1,024 with no drop)
+   * - R-2
+     - A burst at word 0 of a frame could never be received, because its descriptor was armed while the time was
+       near the end of the previous frame and was judged late.
+     - high
+     - ``FRAME_LAST`` register. A start counts as late only up to half a frame behind, and a burst ends by counting
+       its words.
+     - ``config`` (short frame, burst at word 0, burst across ``smp_sync``)
+   * - R-3
+     - The range of the first block's timing was open, so a noisy estimate near a wrap slipped a whole burst by one
+       symbol.
+     - high
+     - First-block timing from 0 to 4 samples, and the descriptor's start is one word before the nominal first
+       symbol, which leaves two samples of margin each way.
+     - ``timing`` (nominal timing with noise)
+   * - R-4
+     - An asynchronous assertion of ``rst_smp_n`` or ``rst_core_n`` changed registers that the other of these two
+       timed-together domains was sampling.
+     - high
+     - Both resets are synchronized on both edges and act as synchronous resets, so the other domain sees them on
+       timed paths. Resets between the core and APB halves pass a synchronizer.
+     - ``reset_all`` (assertion moved through each cycle of a transfer), crossing and timing checks of sign-off
+   * - R-5
+     - A window cut off at a burst end averaged blocks on one side of it, and with a carrier offset rotated the first
+       block of an 8PSK burst past the decision boundary.
+     - high
+     - The window is shortened equally on both sides near the ends of a burst.
+     - ``modes`` (8PSK with a carrier offset of 0.0008 cycles per symbol)
+   * - R-6
+     - A short remainder block of a few symbols carried the weight of a full block in the average.
+     - medium
+     - The remainder is added to the last full block.
+     - ``modes`` (lengths one below and one above a multiple of the block)

@@ -1,0 +1,285 @@
+Azurite-BDM specification
+=========================
+
+Azurite-BDM is the preamble-less burst demodulator of a satellite return-link processor. It captures each TDMA
+burst or SCPC segment that a descriptor announces, estimates symbol timing with an Oerder-Meyr (O&M) estimator and
+carrier phase with a Viterbi-Viterbi (VV) estimator per block of symbols, smooths both across neighbouring blocks,
+replays the buffer through cubic Farrow interpolators, derotates and delivers 8-bit soft symbols to the turbo decoder.
+The block ``azurite_bdm`` is one flat level in sky130hd, timed at 85 MHz at ss 1.60 V 100 C. Its targets are those of
+the Azurite-BDM requirements. Ports and registers are given in the Azurite-BDM interface manual.
+
+Data flow
+---------
+
+The channelizer delivers one 32-bit word of two complex samples per ``clk_smp`` cycle at four samples per symbol,
+which is one sample per ``clk_core`` cycle and 21.25 Msym/s. The sample domain time-stamps each word and compares the
+time with the armed descriptor. Tagged words enter the core on a single-cycle path. Capture writes each accepted
+burst into the sample buffer, and the O&M estimator sums each block of the burst as it arrives. A shared vectoring
+CORDIC turns each block sum into an angle. The estimate table unwraps the angles from block to block, and a
+smoother averages them over the window. Lane 1 interpolates every symbol of the burst at the smoothed timing and
+feeds the VV estimator, whose block sums pass the CORDIC again. Lane 2 interpolates the same symbols again, once the
+smoothed phase of their block is known, derotates them, and the symbol output rounds them to 8 bits and sends them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``sample_input``
+     - ``clk_smp``
+     - input register, word time, compare with the armed descriptor, word tags
+   * - ``capture``
+     - ``clk_core``
+     - takes tagged words, admits or drops bursts, writes rows of four words
+   * - ``descriptor_queue``
+     - ``clk_core``
+     - four-entry queue, field rules, ``MODE`` snapshot, arming
+   * - ``buffer_control``
+     - ``clk_core``
+     - ring of rows and estimate entries, list of bursts in the block
+   * - ``om_estimator``
+     - ``clk_core``
+     - O&M block sums and their request queue
+   * - ``cordic_vector``
+     - ``clk_core``
+     - sequential vectoring CORDIC, fixed priority for VV requests
+   * - ``estimate_table``
+     - ``clk_core``
+     - 64 block entries, unwrapping, smoothing on request
+   * - ``replay_control``
+     - ``clk_core``
+     - lane passes over the bursts, bank addresses, read-capture registers, zero masks
+   * - ``farrow_lane``
+     - ``clk_core``, gated
+     - sample selection, cubic Farrow interpolation
+   * - ``vv_estimator``
+     - ``clk_core``
+     - M-th power and block sums of lane 1
+   * - ``derotator``
+     - ``clk_core``
+     - pipelined rotation of lane 2
+   * - ``symbol_output``
+     - ``clk_core``
+     - rounding, tags, 32-entry FIFO, result push
+   * - ``event_counters``
+     - ``clk_core``
+     - saturating counters of the ``STATUS`` events
+   * - ``apb_regs``
+     - ``clk_apb``
+     - register file and result read side
+   * - ``result_fifo``, ``config_sync`` (two instances)
+     - both
+     - eight-entry Gray-pointer FIFO, and handshakes for the configuration (APB to core) and the status (core to
+       APB)
+   * - ``fwd_passthrough``
+     - ``clk_fwd``
+     - two 68-bit ranks
+
+Signal processing
+-----------------
+
+The arithmetic below is exact. All values are two's complement integers, ``>>>`` is an arithmetic right shift
+(rounding toward minus infinity), ``mod`` gives a result from 0 to the modulus minus 1, and ``sat(v, k)`` limits
+``v`` to ``-k`` ... ``k``. ``wrap(v, P)`` is ``v`` reduced modulo ``P`` to the range ``-P/2`` to ``P/2 - 1``.
+The reference model in ``model/`` implements these formulas, and the RTL matches it bit for bit.
+
+Burst and blocks
+~~~~~~~~~~~~~~~~
+
+A burst of ``N`` symbols holds the samples ``x[0]`` to ``x[4N-1]``, where sample ``2w`` and ``2w+1`` come from word
+``w`` of the burst. Samples outside this range read as zero. The block length ``B`` is 32, 64 or 128 symbols and the
+burst has ``K = max(1, floor(N / B))`` blocks. Block ``j`` holds symbols ``jB`` to ``jB + B - 1``, except the last
+block, which runs to symbol ``N - 1`` and so holds from ``B`` to ``2B - 1`` symbols, or ``N`` when ``N < B``.
+Adding the remainder to the last block keeps a short tail from carrying the same weight as a full block.
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+For block ``j`` the O&M sums run over samples ``n`` from ``4jB`` to the block's last symbol times 4 plus 3::
+
+    m[n]   = I[n]^2 + Q[n]^2
+    Re     = sum of m[n] for n mod 4 = 0, minus sum of m[n] for n mod 4 = 2
+    Im     = sum of m[n] for n mod 4 = 3, minus sum of m[n] for n mod 4 = 1
+
+These are the real and imaginary parts of the sum of ``m[n] (-j)^n``, held in 26 bits. The CORDIC gives
+``theta = atan2(Im, Re)`` in units of 1/65,536 turn (see `CORDIC`_). The raw timing is
+``tau = ((-theta) mod 65536) >>> 4``, from 0 to 4,095 in units of 1/1,024 sample, which covers 0 to 4 samples.
+
+Phase estimate
+~~~~~~~~~~~~~~
+
+Lane 1 gives ``y6 = (yI, yQ)`` for every symbol of the burst at the smoothed timing (see `Interpolation`_). The VV
+estimator scales it and raises it to the M-th power::
+
+    a       = sat((yI * 43 + 128) >>> 8, 127)        b = the same for yQ
+    sq(u,v) = (u*u - v*v, 2*u*v)
+    p1      = sq(a, b) >>> 6                          (each part)
+    p2      = sat(sq(p1) >>> 7, 2047)                 (each part)
+    p3      = sat(sq(p2) >>> 7, 2047)                 (each part, 8PSK only)
+
+The block sum is ``Z = -(sum of p2)`` for QPSK and ``Z = sum of p3`` for 8PSK, in 24 bits. The constellation has its
+points at odd multiples of 45 degrees for QPSK and at multiples of 45 degrees for 8PSK, so Z points at M times the
+carrier phase. The CORDIC gives ``theta`` of Z, and the raw phase is ``phi = theta >>> 2`` for QPSK and
+``theta >>> 3`` for 8PSK, with theta taken as a signed 16-bit value. phi is in 1/65,536 turn and is known modulo
+``P = 65536 / M`` (16,384 or 8,192). The M-fold ambiguity is resolved downstream of the block.
+
+Unwrapping
+~~~~~~~~~~
+
+Both estimates are unwrapped from block to block of one burst before they are averaged::
+
+    timing:  ut[0] = tau[0]          ut[j] = ut[j-1] + wrap(tau[j] - ut[j-1], 4096)       (16 bits)
+    phase:   up[0] = phi[0]          up[j] = up[j-1] + wrap(phi[j] - up[j-1], P)          (20 bits, modulo 2^20)
+
+The first timing value is taken from 0 to 4 samples, which the descriptor's start rule centres on the nominal
+position of symbol 0 (Azurite-BDM interface, Descriptors), so a noisy first estimate cannot make the whole burst
+slip by a symbol. Unwrapping follows a drift across a symbol boundary, and the integer part of the timing moves the
+lane's sample address.
+
+Smoothing
+~~~~~~~~~
+
+The window ``W`` is 1, 3, 5 or 7 blocks and ``h = (W - 1) / 2``. Near the ends of a burst the window is shortened
+equally on both sides, ``hj = min(h, j, K - 1 - j)``, so that every average is centred on its own block. With
+``R = (65536, 21845, 13107, 9362)`` for ``hj`` = 0 to 3::
+
+    St[j] = sum of ut[i] for i = j - hj to j + hj
+    Tt[j] = (St[j] * R[hj] + 32768) >>> 16                                   (16 bits)
+    Sp[j] = sum of wrap(up[i] - up[j], 2^20) for i = j - hj to j + hj
+    Tp[j] = (up[j] + ((Sp[j] * R[hj] + 32768) >>> 16)) mod 65536             (16 bits)
+
+Tt is the smoothed timing in 1/1,024 sample and Tp the smoothed phase in 1/65,536 turn. A cut-off window would
+average blocks that all lie on one side of an end block, which turns a carrier offset into a phase error of up to
+1.5 blocks of drift there.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Symbol ``k`` of block ``j`` is interpolated at ``t = 4096 k + Tt[j]`` in 1/1,024 sample, with ``n = t >>> 10`` and
+``mu = t mod 1024``. The four samples ``x[n-1]`` to ``x[n+2]`` (I and Q alike, zero outside the burst) give the
+cubic Lagrange interpolator in Farrow form, scaled by 6::
+
+    A  = -x[n-1] + 3 x[n] - 3 x[n+1] + x[n+2]
+    Bc = 3 x[n-1] - 6 x[n] + 3 x[n+1]
+    C  = -2 x[n-1] - 3 x[n] + 6 x[n+1] - x[n+2]
+    D  = 6 x[n]
+    t1 = ((A * mu) >>> 10) + Bc
+    t2 = ((t1 * mu) >>> 10) + C
+    y6 = ((t2 * mu) >>> 10) + D                                              (14 bits)
+
+Lane 1 and lane 2 compute the same ``y6`` for the same symbol.
+
+Derotation
+~~~~~~~~~~
+
+Lane 2 rotates ``(x, y) = y6`` by ``z = wrap(-Tp[j], 65536)`` with a CORDIC in 16-bit arithmetic. If ``z > 16384``
+the input is first turned by 90 degrees, ``(x, y) = (-y, x)`` and ``z = z - 16384``; if ``z < -16384``, by -90
+degrees, ``(x, y) = (y, -x)`` and ``z = z + 16384``. Then for ``i`` = 0 to 11::
+
+    if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+    else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+
+The soft symbol is ``sat((x * 26 + 128) >>> 8, 127)`` for I and the same of y for Q. The factor 26/256 removes the
+interpolator's scale of 6 and the CORDIC gain of 1.6468 to within 0.4%.
+
+CORDIC
+~~~~~~
+
+``ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)``, the arctangent of 2^-i in
+1/65,536 turn, rounded. The vectoring CORDIC works on 28-bit values. If ``X < 0`` the vector is negated and the
+angle starts at 32,768, otherwise at 0. Then for ``i`` = 0 to 15::
+
+    if Y >= 0:  X, Y, angle = X + (Y >>> i), Y - (X >>> i), angle + ATAN[i]
+    else:       X, Y, angle = X - (Y >>> i), Y + (X >>> i), angle - ATAN[i]
+
+and ``theta = angle mod 65536``. Inputs are the 26-bit O&M sums and the 24-bit VV sums, sign-extended.
+
+Edge symbols
+~~~~~~~~~~~~
+
+A sample outside the burst reads as zero, so an edge symbol never takes another burst's samples. The error on the
+first or last symbol is then the missing samples times their Lagrange weights. With ``mu`` = 0.5 the weight of
+``x[n-1]`` and of ``x[n+2]`` is -0.0625 and that of ``x[n+1]`` is 0.5625. At a timing of 0.5 samples symbol 0 loses
+``x[-1]``, an error of at most 6.25% of full scale. At 3.5 samples the last symbol loses ``x[4N]`` and ``x[4N+1]``,
+up to 62.5% of full scale, which the turbo decoder sees as one weak symbol. Timings from 1 to 2 samples lose nothing.
+
+Buffer and replay
+-----------------
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The eight SRAMs form two sets of four banks, 512 rows of one 32-bit word each. The buffer is one ring of 1,024 rows:
+row ``r`` lies in set ``r div 512`` at address ``r mod 512``, and word ``c`` of a row lies in bank ``c``. Each burst
+starts at a new row. Word ``w`` of a burst lies in row ``base + w div 4`` (modulo 1,024) and bank ``w mod 4``. A
+lane reads the four words ``w0`` to ``w0 + 3``, one from each bank, which hold eight consecutive samples. They may
+lie in two rows, and at the end of the ring in two sets. A bank whose word lies outside the burst is not read.
+
+Capture collects four words and writes the row through port 0 of its set in one cycle, with the bank enables of the
+words that belong to the burst. Lane 1 reads through port 1 of each bank, and lane 2 through port 0. Lane 2 waits one
+cycle when capture writes the set that it needs. With one lane, both passes read through port 1.
+
+Rows are released as lane 2 passes them. Capture never writes a row that is not released. If it would, the burst is
+abandoned, counted as dropped, and skipped by replay. A burst is admitted at its first word when a burst slot (eight
+in the block), ``K`` free estimate entries (64 in the block) and room in the timing request queue are free.
+
+Estimation and replay order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing request of a block is issued when its last word has been summed, and waits in a four-entry queue for the
+CORDIC. The VV request of a block is issued when lane 1 has passed its last symbol. VV requests have priority at the
+CORDIC, because lane 2 waits for them. The estimate table writes each result into the burst's entry for that block,
+unwrapped against the entry before it.
+
+Lane 1 starts a burst when the burst's capture is complete and the timing of its first block is known, and runs its
+blocks in order. Before each block it obtains ``Tt[j]`` from the smoother, which waits until ``ut`` is valid for
+blocks up to ``j + hj``. Lane 2 starts block ``j`` only when ``Tt[j]`` and ``Tp[j]`` are known, which needs ``up`` of
+blocks up to ``j + hj``. Its lag behind lane 1 therefore follows the estimation latency and the window, and never
+reads an invalid entry. With one lane the passes alternate by burst: pass 1 of a burst, then pass 2 of the same burst.
+
+Each lane issues one symbol per cycle. Lane 2 issues a symbol only when the 32-entry output FIFO has room for it and
+for every symbol already in its pipeline, so backpressure on ``sym_ready`` stops lane 2 at issue and never inside the
+pipeline. Lane 1 stops at issue when the VV request of a finished block cannot yet be queued.
+
+A burst's result (its ``RESULT0`` and ``RESULT1`` fields) is pushed into the result FIFO when its last symbol is
+transferred on the symbol port. Its entries and its slot are released when lane 2 has issued its last symbol.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+After the last word of a burst, its last timing request waits at most one VV request and takes at most two CORDIC
+passes of 20 cycles, and the smoother needs at most 10 cycles for each of ``Tt[0]`` and, for lane 2, ``Tp[0]``.
+Lane 2 starts block ``j`` at most ``(h + 1) B`` symbols plus 80 cycles after lane 1 starts it, and its pipeline adds
+40 cycles. For a burst of 128 symbols with ``B`` = 128 this gives lane 2 ending at most
+40 + 128 + 80 + 40 + 128 = 416 cycles after capture ends, with lane 1 free for the next burst after 168. A stalled
+cycle of lane 2 for a capture write costs at most one cycle in eight. The next burst ends its capture 512 cycles
+later, so bursts of 128 symbols are sustained. Exact latencies are measured by the testbench's workload run.
+
+Clock domains and crossings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - ``clk_smp`` to ``clk_core``: word, tags, handshake state
+     - timed single-cycle path. Words enter through at most a two-input mux. A toggle bit marks each new word,
+       because the core samples each sample-domain register twice
+   * - ``clk_core`` to ``clk_smp``: armed descriptor, ``FRAME_LAST``, core reset
+     - timed single-cycle path. Each arm carries a sequence bit, and the sample side answers with the sequence bit
+       of the arm that it took
+   * - ``clk_core`` and ``clk_apb``: configuration and status
+     - ``config_sync`` handshake, one toggle request and one toggle acknowledge through ``sync_2ff``, data held
+       stable while the request is open
+   * - ``clk_core`` to ``clk_apb``: results
+     - ``result_fifo`` with Gray pointers through ``sync_2ff``
+   * - reset ports and the resets of the other side of a crossing
+     - ``reset_sync`` and ``sync_2ff``
+   * - ``clk_fwd``
+     - none. The pass-through has no path to another domain
+
+A reset of either ``clk_core`` or ``clk_apb`` clears both halves of ``result_fifo`` and of both ``config_sync``
+instances. Each half takes the other domain's reset through a ``sync_2ff`` in its own domain and applies it as a
+synchronous clear, in addition to its own reset.

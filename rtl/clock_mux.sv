@@ -1,0 +1,15 @@
+module clock_mux (
+  input  logic clk_functional,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (clk_functional),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
