@@ -133,9 +133,18 @@ Both estimates are unwrapped from block to block of one burst before they are av
     phase:   up[0] = phi[0]          up[j] = up[j-1] + wrap(phi[j] - up[j-1], P)          (20 bits, modulo 2^20)
 
 The first timing value is taken from 0 to 4 samples, which the descriptor's start rule centres on the nominal
-position of symbol 0 (Azurite-BDM interface, Descriptors), so a noisy first estimate cannot make the whole burst
-slip by a symbol. Unwrapping follows a drift across a symbol boundary, and the integer part of the timing moves the
-lane's sample address.
+position of symbol 0 (Azurite-BDM interface, Descriptors). A noisy first estimate makes the whole burst slip by a
+symbol only when the true timing lies within the estimate's noise of 0 or 4 samples, that is nearly half a symbol
+from the nominal position. At 15 dB and a true timing of 0.08 samples the reference model's first block wrapped in
+15%, 7% and 1.3% of 300 trials at blocks of 32, 64 and 128 symbols. Unwrapping follows a drift across a symbol
+boundary, and the integer part of the timing moves the lane's sample address.
+
+Phase unwrapping holds while the carrier phase moves less than ``1 / (2M)`` turn between the centres of
+neighbouring blocks. The last block can hold up to ``2B - 1`` symbols, so its centre can lie ``1.5B`` symbols from
+the one before, and the tolerated carrier offset is below ``1 / (3MB)`` cycles per symbol: 0.0026, 0.0013 and 0.00065
+for QPSK at blocks of 32, 64 and 128 symbols, and half of these for 8PSK. Estimation noise takes part of this
+margin, and the ``modes`` run uses half of the limit. The derotation phase is constant over a block, which leaves
+a phase error of up to ``f B / 2`` turn at the block edges for an offset ``f``. Larger offsets need shorter blocks.
 
 Smoothing
 ~~~~~~~~~
@@ -149,7 +158,8 @@ equally on both sides, ``hj = min(h, j, K - 1 - j)``, so that every average is c
     Sp[j] = sum of wrap(up[i] - up[j], 2^20) for i = j - hj to j + hj
     Tp[j] = (up[j] + ((Sp[j] * R[hj] + 32768) >>> 16)) mod 65536             (16 bits)
 
-Tt is the smoothed timing in 1/1,024 sample and Tp the smoothed phase in 1/65,536 turn. A cut-off window would
+Tt is the smoothed timing in 1/1,024 sample and Tp the smoothed phase in 1/65,536 turn. ``Tt[0]`` and ``Tp[0]``,
+and those of the last block, are single-block estimates. A cut-off window would
 average blocks that all lie on one side of an end block, which turns a carrier offset into a phase error of up to
 1.5 blocks of drift there.
 

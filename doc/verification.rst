@@ -10,7 +10,7 @@ needs no Python.
 Case files
 ----------
 
-Each run has a folder ``tests/cases/RUN/`` with four files for ``$readmemh``. Fields are hexadecimal.
+Each run has a folder ``tests/cases/RUN/`` with five files for ``$readmemh``. Fields are hexadecimal.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,8 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
      - throughput, power activity
    * - ``modes``
      - QPSK and 8PSK bursts at every ``BLOCK`` and ``WINDOW`` (windows 1 and 7 with each block length among them),
-       lengths one below and one above a multiple of the block, and a carrier offset of 0.0008 cycles per symbol
+       lengths one below and one above a multiple of the block, carrier offsets at half the tolerated limit, and
+       8PSK bursts of eight full 64-symbol blocks at window 7 and 0.0008 cycles per symbol
      - DR-1, smoothing at burst ends, remainder blocks
    * - ``long_short``
      - back-to-back sequences 1,024 + 4 x 128, 256 + 4 x 128 and 1,024 + 128 + 1,024, no drop allowed
@@ -75,8 +76,9 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
        2 samples with noise, and one whose timing drifts from 3.6 to 4.4 samples across the burst
      - DR-3, DR-5, first-block timing range
    * - ``backpressure``
-     - back-to-back 128- and 256-symbol bursts with ``sym_ready`` low half of the time at random and one stall of
-       40 us; outcome 3 allowed
+     - back-to-back 128- and 256-symbol bursts with ``sym_ready`` low half of the time at random, and two stalls
+       of 100 us, the first with 512-symbol bursts that run the ring out of rows and the second with 32-symbol
+       bursts that run out of burst slots; outcome 3 allowed
      - output FIFO, lane 2 stop at issue, overrun abandon, drop counting
    * - ``config``
      - ``MODE`` changed while a burst is being captured, a short frame with a burst at word 0 of a frame whose
