@@ -2,7 +2,8 @@ Azurite-BDM design review
 =========================
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it. A
-second reading of the plan raised the cases R-1 to R-6. Each row gives the failing case, its severity, the fix now
+second reading of the plan raised the cases R-1 to R-6, and a review of the revised plan, which has the ring
+buffer, raised R-7 to R-15. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. A run named here is a run of the top-level testbench
 (Azurite-BDM verification plan) unless it says otherwise.
 
@@ -114,3 +115,51 @@ in the specification, and the test or run that covers it. A run named here is a 
      - medium
      - The remainder is added to the last full block.
      - ``modes`` (lengths one below and one above a multiple of the block)
+   * - R-7
+     - The VV powers use fixed shifts, so at a symbol amplitude of 48 the 8PSK block sums take only four values
+       and the phase estimate is lost.
+     - high
+     - The interface manual requires the channelizer's gain control to hold the amplitude from 64 to 127 and
+       states the error below it. A per-burst normalisation was not added, to keep the lanes' arithmetic fixed.
+     - ``modes`` and every other run at an amplitude of 90
+   * - R-8
+     - A lane 2 pipeline deeper than the 32 output credits would cap lane 2 below one symbol per cycle.
+     - medium
+     - Lane 2's pipeline is at most 30 cycles deep.
+     - ``workload`` (sustained throughput figure)
+   * - R-9
+     - A descriptor armed during a burst longer than half a frame was judged late on the burst's own words.
+     - medium
+     - During a capture the armed descriptor is late only when its start equals the time of a word of that burst.
+     - ``config``
+   * - R-10
+     - A reset of one domain cleared only one end of the arm sequence bit, so the next arm read as already taken.
+     - medium
+     - Both sequence bits return to 0 when either domain is in reset.
+     - ``reset_core``, ``reset_smp``
+   * - R-11
+     - ``apb_presetn`` reloaded ``FRAME_LAST`` in mid-frame and made a waiting descriptor late.
+     - medium
+     - ``FRAME_LAST`` takes effect at the next word with ``smp_sync``.
+     - ``reset_apb``
+   * - R-12
+     - The latency budget left out the long last block, the smoother and the capture-write stalls.
+     - low
+     - The budget is derived again; 128-symbol bursts keep 80 cycles of margin.
+     - ``workload``, ``long_short``
+   * - R-13
+     - A 16-bit unwrapped timing could wrap on a burst of noise and send lane 2 back into released rows.
+     - low
+     - Timing is held in 18 bits, and rows are released two rows behind lane 2's window.
+     - ``timing`` (negative timing), arithmetic widths in the reference model
+   * - R-14
+     - The interface did not state the window at the start of a core reset in which APB accesses still complete
+       normally.
+     - low
+     - The interface manual states both windows.
+     - ``reset_core``
+   * - R-15
+     - ``sym_valid`` can fall one edge later than stated when the reset meets the synchronizer's setup time.
+     - low
+     - The interface manual says the third or fourth edge.
+     - ``reset_core``

@@ -145,9 +145,9 @@ nominal centre is the first sample of word ``S + 1``, so that the true position 
 two samples before it to two samples after it (the timing range 0 to 4 samples of the specification).
 
 The head of the queue is armed for capture. Descriptors are served strictly in order. The armed descriptor is
-dropped as late, and counted in ``DESC_LATE``, when a word arrives whose time lies from 0 to ``F / 2`` words after
-``S`` (modulo ``F = FRAME_LAST + 1``) without starting the burst. This happens when its start has already passed, or
-when the start falls inside the burst being captured. A start that lies more than ``F / 2`` words behind the current
+dropped as late, and counted in ``DESC_LATE``, when its start falls on a word of the burst being captured, or,
+with no burst in capture, when a word arrives whose time lies from 1 to ``F / 2`` words after ``S`` (modulo
+``F = FRAME_LAST + 1``). ``FRAME_LAST`` takes effect at the next word with ``smp_sync``. A start that lies more than ``F / 2`` words behind the current
 time belongs to the next frame and is waited for. The next descriptor is armed while the current burst is being
 captured, so that a burst may start at the word after the last word of the previous one.
 
@@ -158,6 +158,9 @@ word and counted in ``BURSTS_DROPPED``. No output is produced for a dropped burs
 
 ``desc_ready`` is high when the queue has a free entry, ``CONTROL.ACCEPT`` is 1, the core and sample domains are out
 of reset, and the configuration has been reloaded after the last core reset.
+
+The channelizer's gain control is expected to hold the symbol amplitude between 64 and 127 at the pulse peak,
+where the carrier phase estimate has its stated accuracy (Azurite-BDM specification, Phase estimate).
 
 Symbols
 -------
@@ -317,8 +320,10 @@ Requests that meet
        reloaded, so no descriptor is taken. A reset of the sample domain flushes the queue; each flushed descriptor
        is counted in ``BURSTS_DROPPED``.
    * - APB access and a core reset
-     - A core-side access during the reset completes with ``apb_pslverr``. The first access after the core's
-       reset ends returns either the error or the register, depending on the 2-flop synchronizer delay.
+     - The APB side sees ``rst_core_n`` through a two-flop synchronizer, two or three ``clk_apb`` edges after it is
+       asserted and after it is released. A core-side access completes with ``apb_pslverr`` from then until the
+       same delay after release. An access in the window at assertion completes normally on the values held before
+       the reset. The first access after the window at release returns the register.
    * - ``MODE`` write and a descriptor transfer in the same 1 us
      - The burst uses either the old or the new ``MODE`` in full, never a mixture.
 
@@ -339,7 +344,7 @@ synchronous resets of their domains, so that the other of these two timed-togeth
    * - ``rst_core_n``
      - 160 ns (four ``clk_apb`` periods)
      - Clears the whole core: queue, bursts in the buffer, estimates, lanes, output FIFO, counters. ``sym_valid``
-       and ``desc_ready`` are low from the third ``clk_core`` edge after the reset is asserted. The sample side drops its armed
+       and ``desc_ready`` are low from the third or fourth ``clk_core`` edge after the reset is asserted. The sample side drops its armed
        descriptor and any burst in progress. Both halves of the result FIFO and of the configuration and status
        crossings are cleared, so results are lost. After release the core reloads every APB register before
        ``desc_ready`` rises. APB-side registers keep their values.
@@ -366,7 +371,7 @@ Sustained throughput
 With ``sym_ready`` held high and two lanes, no burst is dropped for lack of room when every burst holds at least 128
 symbols and bursts follow each other without gaps, in any mix of lengths, for every ``BLOCK`` and ``WINDOW``. The
 condition is met because replay of a burst of ``N`` symbols takes less than ``4N`` core cycles once the burst's
-estimation latency (at most 384 cycles, see the specification) is added, while its capture takes ``4N`` cycles,
+estimation latency (at most 432 cycles at ``N`` = 128, see the specification) is added, while its capture takes ``4N`` cycles,
 and because the ring buffer releases words as lane 2 passes them. With one lane the shortest sustained burst is 256
 symbols. Backpressure on ``sym_ready`` holds replay, and a burst whose capture then reaches words that replay still
 needs is abandoned.

@@ -118,7 +118,10 @@ estimator scales it and raises it to the M-th power::
     p2      = sat(sq(p1) >>> 7, 2047)                 (each part)
     p3      = sat(sq(p2) >>> 7, 2047)                 (each part, 8PSK only)
 
-The block sum is ``Z = -(sum of p2)`` for QPSK and ``Z = sum of p3`` for 8PSK, in 24 bits. The constellation has its
+The block sum is ``Z = -(sum of p2)`` for QPSK and ``Z = sum of p3`` for 8PSK, in 24 bits. The fixed shifts
+assume the level that the channelizer's gain control delivers: a symbol amplitude from 64 to 127 at the pulse
+peak. Below it the truncated powers lose the phase, by 0.9 degrees for 8PSK at an amplitude of 64 and 11.5 degrees
+at 48, and for QPSK by 10 degrees at 32. The constellation has its
 points at odd multiples of 45 degrees for QPSK and at multiples of 45 degrees for 8PSK, so Z points at M times the
 carrier phase. The CORDIC gives ``theta`` of Z, and the raw phase is ``phi = theta >>> 2`` for QPSK and
 ``theta >>> 3`` for 8PSK, with theta taken as a signed 16-bit value. phi is in 1/65,536 turn and is known modulo
@@ -127,9 +130,10 @@ carrier phase. The CORDIC gives ``theta`` of Z, and the raw phase is ``phi = the
 Unwrapping
 ~~~~~~~~~~
 
-Both estimates are unwrapped from block to block of one burst before they are averaged::
+Both estimates are unwrapped from block to block of one burst before they are averaged. Each timing step can
+add up to 2,047, so 18 bits hold the timing of 32 blocks whatever the input, a burst of noise included::
 
-    timing:  ut[0] = tau[0]          ut[j] = ut[j-1] + wrap(tau[j] - ut[j-1], 4096)       (16 bits)
+    timing:  ut[0] = tau[0]          ut[j] = ut[j-1] + wrap(tau[j] - ut[j-1], 4096)       (18 bits)
     phase:   up[0] = phi[0]          up[j] = up[j-1] + wrap(phi[j] - up[j-1], P)          (20 bits, modulo 2^20)
 
 The first timing value is taken from 0 to 4 samples, which the descriptor's start rule centres on the nominal
@@ -154,7 +158,7 @@ equally on both sides, ``hj = min(h, j, K - 1 - j)``, so that every average is c
 ``R = (65536, 21845, 13107, 9362)`` for ``hj`` = 0 to 3::
 
     St[j] = sum of ut[i] for i = j - hj to j + hj
-    Tt[j] = (St[j] * R[hj] + 32768) >>> 16                                   (16 bits)
+    Tt[j] = (St[j] * R[hj] + 32768) >>> 16                                   (18 bits)
     Sp[j] = sum of wrap(up[i] - up[j], 2^20) for i = j - hj to j + hj
     Tp[j] = (up[j] + ((Sp[j] * R[hj] + 32768) >>> 16)) mod 65536             (16 bits)
 
@@ -230,7 +234,8 @@ Capture collects four words and writes the row through port 0 of its set in one 
 words that belong to the burst. Lane 1 reads through port 1 of each bank, and lane 2 through port 0. Lane 2 waits one
 cycle when capture writes the set that it needs. With one lane, both passes read through port 1.
 
-Rows are released as lane 2 passes them. Capture never writes a row that is not released. If it would, the burst is
+Rows are released as lane 2 passes them, two rows behind the first word of its current window, because the
+timing of the next block may lie up to two samples earlier. Capture never writes a row that is not released. If it would, the burst is
 abandoned, counted as dropped, and skipped by replay. A burst is admitted at its first word when a burst slot (eight
 in the block), ``K`` free estimate entries (64 in the block) and room in the timing request queue are free.
 
@@ -258,13 +263,31 @@ transferred on the symbol port. Its entries and its slot are released when lane 
 Latency budget
 ~~~~~~~~~~~~~~
 
-After the last word of a burst, its last timing request waits at most one VV request and takes at most two CORDIC
-passes of 20 cycles, and the smoother needs at most 10 cycles for each of ``Tt[0]`` and, for lane 2, ``Tp[0]``.
-Lane 2 starts block ``j`` at most ``(h + 1) B`` symbols plus 80 cycles after lane 1 starts it, and its pipeline adds
-40 cycles. For a burst of 128 symbols with ``B`` = 128 this gives lane 2 ending at most
-40 + 128 + 80 + 40 + 128 = 416 cycles after capture ends, with lane 1 free for the next burst after 168. A stalled
-cycle of lane 2 for a capture write costs at most one cycle in eight. The next burst ends its capture 512 cycles
-later, so bursts of 128 symbols are sustained. Exact latencies are measured by the testbench's workload run.
+Lane 2's pipeline, from issue to the output FIFO, is at most 30 cycles deep, so that the 32 credits of the FIFO
+let it issue one symbol per cycle while ``sym_ready`` is high.
+
+For a burst of ``N`` symbols, lane 1 starts at most ``L1 = 70`` cycles after the burst's last word: the last timing
+request may wait for one VV request (20 cycles), takes one CORDIC pass (20 cycles), is unwrapped, and the smoother
+needs up to 10 cycles for ``Tt[0]``. Lane 2 starts block ``j`` once lane 1 has passed the last symbol of block
+``j + hj`` and that block's VV result has passed the CORDIC and the smoother, which is at most 60 cycles after. Its
+lag behind lane 1 is therefore at most the symbols of blocks ``j`` to ``j + hj`` plus 60, and it also waits one
+cycle for each capture row write into its set, one cycle in eight at most. Lane 2 of a burst of 128 symbols at
+``B`` = 128 ends at most 70 + 128 + 60 + 128 x 9 / 8 + 30 = 432 cycles after the burst's last word, and lane 1 is
+free for the next burst after 198. The next burst of 128 symbols ends its capture 512 cycles after this one, so
+bursts of 128 symbols are sustained with two lanes. With one lane the passes run in turn, about 70 + 128 + 60 + 144
++ 30 = 432 cycles plus the next pass 1, which sustains bursts of 256 symbols (1,024 cycles of capture). The
+testbench's ``workload`` run measures the throughput that results.
+
+Descriptor arming
+~~~~~~~~~~~~~~~~~
+
+The core arms the head of the descriptor queue by setting ``arm_valid`` with the start, the word count and a
+sequence bit. The sample side takes an arm when its start time arrives or when it is late, and answers with the
+sequence bit of the arm that it took. The core sees the answer and arms the next descriptor within two sample
+words. Both sequence bits return to 0 when either the core or the sample domain is in reset. While a burst is being
+captured, the armed descriptor is late when its start equals the time of a word of that burst. Otherwise it is
+late when a word arrives up to ``F / 2`` words after its start. ``FRAME_LAST`` takes effect at the next word with
+``smp_sync``, so a change by a write or by ``apb_presetn`` never moves the frame in the middle.
 
 Clock domains and crossings
 ---------------------------

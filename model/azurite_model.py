@@ -174,7 +174,7 @@ def smooth_timing(ut, half, registers):
     tt = []
     for j, hj in enumerate(half):
         total = sum(ut[j - hj:j + hj + 1])
-        tt.append(registers.hold((total * RECIPROCAL[hj] + 32768) >> 16, 16, "Tt"))
+        tt.append(registers.hold((total * RECIPROCAL[hj] + 32768) >> 16, 18, "Tt"))
     return tt
 
 
@@ -222,7 +222,7 @@ def demodulate(data, length, psk8, block_code, window_code, burst_id=0, kind=0):
             block.ut = block.tau
         else:
             previous = blocks[j - 1].ut
-            block.ut = registers.hold(previous + wrap(block.tau - previous, 4096), 16, "ut")
+            block.ut = registers.hold(previous + wrap(block.tau - previous, 4096), 18, "ut")
     for block, tt in zip(blocks, smooth_timing([b.ut for b in blocks], half, registers)):
         block.tt = tt
 
