@@ -135,7 +135,8 @@ in the specification, and the test or run that covers it. A run named here is a 
    * - R-10
      - A reset of one domain cleared only one end of the arm sequence bit, so the next arm read as already taken.
      - medium
-     - Both sequence bits return to 0 when either domain is in reset.
+     - Each new arm carries the inverse of the bit last returned, and the sample side clears its bit on either
+       reset.
      - ``reset_core``, ``reset_smp``
    * - R-11
      - ``apb_presetn`` reloaded ``FRAME_LAST`` in mid-frame and made a waiting descriptor late.

@@ -284,7 +284,8 @@ Descriptor arming
 The core arms the head of the descriptor queue by setting ``arm_valid`` with the start, the word count and a
 sequence bit. The sample side takes an arm when its start time arrives or when it is late, and answers with the
 sequence bit of the arm that it took. The core sees the answer and arms the next descriptor within two sample
-words. Both sequence bits return to 0 when either the core or the sample domain is in reset. While a burst is being
+words. The sample side clears its bit when either domain is in reset, and each new arm carries the inverse of the
+bit last returned, so a new arm is pending from its first cycle whatever a reset did to either bit. While a burst is being
 captured, the armed descriptor is late when its start equals the time of a word of that burst. Otherwise it is
 late when a word arrives up to ``F / 2`` words after its start. ``FRAME_LAST`` takes effect at the next word with
 ``smp_sync``, so a change by a write or by ``apb_presetn`` never moves the frame in the middle.
