@@ -151,7 +151,7 @@ in the specification, and the test or run that covers it. A run named here is a 
    * - R-13
      - A 16-bit unwrapped timing could wrap on a burst of noise and send lane 2 back into released rows.
      - low
-     - Timing is held in 18 bits, and rows are released two rows behind lane 2's window.
+     - Timing is held in 18 bits, and rows are released four rows behind lane 2's newest symbol.
      - ``timing`` (negative timing), arithmetic widths in the reference model
    * - R-14
      - The interface did not state the window at the start of a core reset in which APB accesses still complete

@@ -227,15 +227,16 @@ Sample buffer
 The eight SRAMs form two sets of four banks, 512 rows of one 32-bit word each. The buffer is one ring of 1,024 rows:
 row ``r`` lies in set ``r div 512`` at address ``r mod 512``, and word ``c`` of a row lies in bank ``c``. Each burst
 starts at a new row. Word ``w`` of a burst lies in row ``base + w div 4`` (modulo 1,024) and bank ``w mod 4``. A
-lane reads the four words ``w0`` to ``w0 + 3``, one from each bank, which hold eight consecutive samples. They may
-lie in two rows, and at the end of the ring in two sets. A bank whose word lies outside the burst is not read.
+lane addresses the four words ``w0`` to ``w0 + 3``, one in each bank, with ``w0 = (n - 1) >>> 1``. The three
+words ``w0`` to ``w0 + 2`` already hold the four taps, so the bank of ``w0 + 3`` is not read. The words may lie in
+two rows, and at the end of the ring in two sets. A bank whose word lies outside the burst is not read.
 
 Capture collects four words and writes the row through port 0 of its set in one cycle, with the bank enables of the
 words that belong to the burst. Lane 1 reads through port 1 of each bank, and lane 2 through port 0. Lane 2 waits one
 cycle when capture writes the set that it needs. With one lane, both passes read through port 1.
 
-Rows are released as lane 2 passes them, two rows behind the first word of its current window, because the
-timing of the next block may lie up to two samples earlier. Capture never writes a row that is not released. If it would, the burst is
+Rows are released as lane 2 passes them, four rows (16 words) behind the newest symbol that it has issued,
+because the smoothed timing of the next block may lie a few samples earlier. Capture never writes a row that is not released. If it would, the burst is
 abandoned, counted as dropped, and skipped by replay. A burst is admitted at its first word when a burst slot (eight
 in the block), ``K`` free estimate entries (64 in the block) and room in the timing request queue are free.
 

@@ -20,13 +20,13 @@ module estimate_table (
   input  logic [11:0] smooth_request_blocks,
   input  logic [3:0]  smooth_request_window_code,
   output logic [1:0]  smooth_done,
-  output logic [15:0] smooth_timing,
+  output logic [17:0] smooth_timing,
   output logic [15:0] smooth_phase
 );
 
   localparam int ENTRIES = 64;
 
-  logic signed [15:0] timing_q       [ENTRIES];
+  logic signed [17:0] timing_q       [ENTRIES];
   logic [19:0]        phase_q        [ENTRIES];
   logic [ENTRIES-1:0] timing_valid_q;
   logic [ENTRIES-1:0] phase_valid_q;
@@ -69,7 +69,7 @@ module estimate_table (
   // unwrapping against the burst's previous block
   // results of one burst arrive in block order, so the last value written is always that of
   // the entry before
-  logic signed [15:0] last_timing_q;
+  logic signed [17:0] last_timing_q;
   logic [19:0]        last_phase_q;
   logic [11:0]        timing_step;
   logic [13:0]        phase_step;
@@ -78,7 +78,7 @@ module estimate_table (
   logic [5:0]         step_entry_q;
   logic               step_first_q;
   logic [19:0]        step_q;
-  logic signed [15:0] timing_unwrapped;
+  logic signed [17:0] timing_unwrapped;
   logic [19:0]        phase_unwrapped;
 
   assign timing_step = 12'(raw_value_q) - 12'(last_timing_q);
@@ -109,7 +109,7 @@ module estimate_table (
     end
   end
 
-  assign timing_unwrapped = step_first_q ? 16'(step_q) : last_timing_q + 16'(step_q);
+  assign timing_unwrapped = step_first_q ? 18'(step_q) : last_timing_q + 18'(step_q);
   assign phase_unwrapped = step_first_q ? step_q : last_phase_q + step_q;
 
   always_ff @(posedge clk) begin
@@ -264,7 +264,7 @@ module estimate_table (
   logic [5:0]         read_entry;
   logic               read_center_q;
   logic               read_sum_q;
-  logic signed [15:0] read_timing_q;
+  logic signed [17:0] read_timing_q;
   logic [19:0]        read_phase_q;
 
   assign read_entry = (read_step_q == 3'd0) ? center_q : 6'(window_first_q + 6'(read_step_q) - 6'd1);
@@ -282,7 +282,7 @@ module estimate_table (
   end
 
   // sums over the window
-  logic signed [18:0] timing_sum_q;
+  logic signed [20:0] timing_sum_q;
   logic signed [22:0] phase_sum_q;
   logic [19:0]        center_phase_q;
   logic [19:0]        phase_difference;
@@ -295,7 +295,7 @@ module estimate_table (
       timing_sum_q <= '0;
       phase_sum_q <= '0;
     end else if (read_sum_q) begin
-      timing_sum_q <= timing_sum_q + 19'(read_timing_q);
+      timing_sum_q <= timing_sum_q + 21'(read_timing_q);
       phase_sum_q <= phase_sum_q + 23'(signed'(phase_difference));
     end
   end
@@ -305,7 +305,7 @@ module estimate_table (
   logic signed [22:0] multiplicand;
   logic signed [31:0] product_low_q;
   logic signed [31:0] product_high_q;
-  logic [15:0]        rounded;
+  logic [17:0]        rounded;
 
   always_comb begin
     case (half_q)
@@ -323,7 +323,7 @@ module estimate_table (
     product_high_q <= 32'(multiplicand) * 32'(signed'({1'b0, factor[16:8]}));
   end
 
-  assign rounded = 16'((32'(product_high_q <<< 8) + product_low_q + 32'sd32768) >>> 16);
+  assign rounded = 18'((32'(product_high_q <<< 8) + product_low_q + 32'sd32768) >>> 16);
 
   logic [15:0] phase_offset_q;
 
@@ -391,7 +391,7 @@ module estimate_table (
       smooth_timing <= rounded;
     end
     if (state_q == SMOOTH_SUM_PHASE) begin
-      phase_offset_q <= rounded;
+      phase_offset_q <= rounded[15:0];
     end
     if (state_q == SMOOTH_FINISH) begin
       smooth_phase <= center_phase_q[15:0] + phase_offset_q;
