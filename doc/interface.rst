@@ -322,8 +322,8 @@ Requests that meet
    * - APB access and a core reset
      - The APB side sees ``rst_core_n`` through a two-flop synchronizer, two or three ``clk_apb`` edges after it is
        asserted and after it is released. A core-side access completes with ``apb_pslverr`` from then until the
-       same delay after release. An access in the window at assertion completes normally on the values held before
-       the reset. The first access after the window at release returns the register.
+       same delay after release. An access in the window at assertion completes normally and may return a value from
+       before the reset or the cleared value. The first access after the window at release returns the register.
    * - ``MODE`` write and a descriptor transfer in the same 1 us
      - The burst uses either the old or the new ``MODE`` in full, never a mixture.
 
@@ -356,7 +356,9 @@ synchronous resets of their domains, so that the other of these two timed-togeth
    * - ``apb_presetn``
      - 160 ns (four ``clk_apb`` periods)
      - Returns every APB register to its reset value and clears both halves of the result FIFO and of the
-       crossings. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
+       crossings. Core-side registers answer with ``apb_pslverr`` until the status crossing has delivered a fresh
+       value, at most 300 ns after release, so a read never returns a count from before the reset. A result
+       pushed while either half of the result FIFO is cleared is counted in ``RESULTS_LOST``. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
        uses it from the next descriptor.
    * - ``rst_fwd_n``
      - 50 ns (four ``clk_fwd`` periods)
