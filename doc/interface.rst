@@ -198,8 +198,9 @@ for two ``clk_fwd`` edges after it is released, ``fwd_out`` is 0.
 Registers
 ---------
 
-The APB4 completer has no wait states: ``apb_pready`` is high in every access phase once ``apb_presetn`` has been
-released for two ``clk_apb`` edges, and low while it is asserted. Addresses are byte addresses of 32-bit registers;
+The APB4 completer has no wait states: ``apb_pready`` is high in the access phase of every transfer whose setup
+phase ends at the third ``clk_apb`` edge after ``apb_presetn`` is released or later, and low while it is asserted.
+A transfer whose setup phase ends earlier gets one or two wait states and then completes. Addresses are byte addresses of 32-bit registers;
 ``apb_paddr[1:0]`` are ignored. ``apb_pstrb`` selects the bytes that a write changes. ``apb_pprot`` is not used.
 An access to an address that the table does not name, or a write to a read-only register, completes with
 ``apb_pslverr`` high and changes nothing. While the core is in reset, an access to a register marked core-side
