@@ -352,7 +352,8 @@ synchronous resets of their domains, so that the other of these two timed-togeth
    * - ``rst_smp_n``
      - 94.2 ns (four ``clk_smp`` periods)
      - Clears the sample side and the time base. The core abandons the burst being captured, flushes the
-       descriptor queue and holds ``desc_ready`` low until the sample domain is out of reset. Bursts captured
+       descriptor queue and holds ``desc_ready`` low from the fourth ``clk_smp`` edge after the reset is asserted
+       until the sample domain is out of reset. A descriptor taken before that edge is flushed and counted. Bursts captured
        before the reset are still delivered.
    * - ``apb_presetn``
      - 160 ns (four ``clk_apb`` periods)
