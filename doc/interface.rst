@@ -293,7 +293,7 @@ completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
        1/65,536 turn. A read that finds a result removes it; an empty FIFO reads as 0
 
 Write ``MODE.BLOCK`` = 3 completes with ``apb_pslverr`` high and leaves ``MODE`` unchanged. Counters saturate at
-0xFFFF and are cleared by ``rst_core_n``. Register changes reach the core through a handshake. A descriptor
+0xFFFF and are cleared by ``rst_core_n`` only; ``apb_presetn`` leaves them counting. Register changes reach the core through a handshake. A descriptor
 transferred 1 us or more after the write's access phase uses the new ``MODE``, and one transferred earlier may use
 the old or the new. ``FRAME_LAST`` follows the same rule for the sample-time compare. ``STATUS`` and the counters are
 refreshed from the core at least every 1 us, so a read returns a value that was true at most 1 us earlier.

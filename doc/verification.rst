@@ -23,8 +23,7 @@ Each run has a folder ``tests/cases/RUN/`` with five files for ``$readmemh``. Fi
      - [63:0] ``desc_data`` as sent. [64] ``PSK8``, [66:65] ``BLOCK``, [68:67] ``WINDOW``: the ``MODE`` in force
        for this descriptor. [70:69] outcome: 0 delivered, 1 dropped as late, 2 invalid, 3 delivered or dropped
        for lack of room. [71] send the descriptor only after its start time has passed. [72] stream this burst's
-       sample words. [95:80] run-specific argument (for example the word of this burst at which a reset is
-       applied), [127:96] zero
+       sample words. [95:80] the run's argument, see below, [127:96] zero
    * - ``samples.mem``
      - 32 bits per word
      - the ``2N`` words of each burst whose bit 72 is set, in burst order
@@ -37,6 +36,14 @@ Each run has a folder ``tests/cases/RUN/`` with five files for ``$readmemh``. Fi
    * - ``frame.mem``
      - one 32-bit line
      - ``FRAME_LAST`` for the run
+
+The argument in ``bursts.mem`` [95:80] is 0 where nothing happens. Otherwise it gives the word of this burst at
+which the run's event begins: the ``MODE`` write for the next line in ``config``, a 100 us stall of ``sym_ready``
+in ``backpressure``, and the run's reset in ``reset_core``, ``reset_smp``, ``reset_apb`` and ``reset_fwd``. In
+``reset_all`` it is the position ``k`` of the four resets that come before this burst: ``k`` = 1 and 2 are the two
+``clk_core`` cycles of a sample-word transfer, and ``k`` = 3 to 18 the ``clk_core`` cycles from the start of a
+configuration handshake. Lines after a reset are sent once that reset has ended, and their start times count from
+the first ``smp_sync`` after it.
 
 The testbench streams sample words at the full rate, one per ``clk_smp`` cycle, unless a run says otherwise. The
 word time starts at 0 with ``smp_sync`` and follows the interface manual. A burst's words are sent from its start
