@@ -275,9 +275,19 @@ lag behind lane 1 is therefore at most the symbols of blocks ``j`` to ``j + hj``
 cycle for each capture row write into its set, one cycle in eight at most. Lane 2 of a burst of 128 symbols at
 ``B`` = 128 ends at most 70 + 128 + 60 + 128 x 9 / 8 + 30 = 432 cycles after the burst's last word, and lane 1 is
 free for the next burst after 198. The next burst of 128 symbols ends its capture 512 cycles after this one, so
-bursts of 128 symbols are sustained with two lanes. With one lane the passes run in turn, about 70 + 128 + 60 + 144
-+ 30 = 432 cycles plus the next pass 1, which sustains bursts of 256 symbols (1,024 cycles of capture). The
-testbench's ``workload`` run measures the throughput that results.
+bursts of 128 symbols are sustained with two lanes. With one lane the passes run in turn, and the budget above adds the
+next burst's pass 1 of 128 cycles, which gives 560 cycles against 512 and makes 256 symbols the length that the
+budget guarantees. The budget is pessimistic: the testbench's ``workload`` run sustains 21.25 Msym/s with one lane
+on back-to-back bursts of 128 symbols.
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (ORFS with the project's settings, sky130hd) gave 82,758 cells without the SRAMs with two lanes
+and 69,551 with one, of which 3,128 and 3,029 are buffers and ties. The cells take 633,000 and 545,000 um2. One lane
+comes nearer to the estimate of about 38,000 cells in the Azurite-BDM requirements and still sustains the full input
+rate on 128-symbol bursts, so ``LANES`` is 1. The estimate table (64 entries), the output FIFO and the Farrow and
+derotator arithmetic hold most of the cells.
 
 Descriptor arming
 ~~~~~~~~~~~~~~~~~

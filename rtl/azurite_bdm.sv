@@ -1,5 +1,5 @@
 module azurite_bdm #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_smp,
