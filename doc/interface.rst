@@ -193,7 +193,9 @@ Forward-link pass-through
 -------------------------
 
 ``fwd_out`` is ``fwd_in`` delayed by exactly two rising edges of ``clk_fwd``. While ``rst_fwd_n`` is asserted, and
-for two ``clk_fwd`` edges after it is released, ``fwd_out`` is 0.
+for four ``clk_fwd`` edges after it is released (two of the reset synchronizer and two of the ranks), ``fwd_out``
+is 0. It follows ``fwd_in`` from the sixth edge, and at the fifth it is 0 or follows ``fwd_in``, depending on the
+synchronizer.
 
 Registers
 ---------

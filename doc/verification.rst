@@ -116,6 +116,18 @@ Checks in every run: each delivered burst matches the model symbol for symbol, b
 never cut, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier, no transfer is taken while its port's domain
 is in reset, and a watchdog ends a run that stops making progress.
 
+Mutants
+-------
+
+The mutant draw of sign-off (``signoff run --only mutants``) left six survivors at the first run. Two were answered
+with sharper checks: a first rank of the pass-through without reset is now caught by the zero window after
+``rst_fwd_n``, and core-side registers that answer before the status crossing has delivered are caught by a counter
+read in the first access after ``apb_presetn``. Four remain and are listed here. The lane's clock-gate enable
+stuck at 1 only costs power, which no port shows. An inverted address bit in the reset clearing of the burst slots'
+abandoned flags permutes the slots that a reset clears, which a run starting from zeros cannot see. An inverted bit
+in the free-entry count and an inverted bit of the row write pointer change admission only when the ring's rows and
+the 64 estimate entries are nearly all in use at once while lane 2 is held, which no run sets up yet.
+
 Other checks
 ------------
 

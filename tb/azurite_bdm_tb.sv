@@ -581,10 +581,10 @@ module azurite_bdm_tb;
       if (fwd_edges > 2) begin
         if (!rst_fwd_n) begin
           if (sampled_out !== '0) fail($sformatf("fwd_out is %h while rst_fwd_n is asserted", sampled_out));
-          fwd_zero_edges = 3;
+          fwd_zero_edges = 4;
           fwd_grace = 1'b1;
         end else if (fwd_zero_edges > 0) begin
-          if (sampled_out !== '0) fail($sformatf("fwd_out is %h within two edges of the end of rst_fwd_n", sampled_out));
+          if (sampled_out !== '0) fail($sformatf("fwd_out is %h within four edges of the end of rst_fwd_n", sampled_out));
           fwd_zero_edges--;
         end else if (fwd_grace) begin
           if (sampled_out !== '0 && sampled_out !== expected) begin
@@ -1128,7 +1128,10 @@ module azurite_bdm_tb;
     // first accesses after the reset
     if (with_apb) begin
       results_excused_until = $realtime + 100.0;
-      apb_expect(ADDR_ID, ID_VALUE, "ID in the first access after apb_presetn");
+      // the status crossing needs several clk_apb cycles after the reset to deliver, so a counter read
+      // at once must still be refused rather than return a count from before the reset
+      apb_expect_error(1'b0, ADDR_BURSTS_DONE, 32'd0, 4'b0000, "BURSTS_DONE in the first access after apb_presetn");
+      apb_expect(ADDR_ID, ID_VALUE, "ID in the second access after apb_presetn");
       control_value = CONTROL_RESET;
       mode_value = MODE_RESET;
       frame_last_value = FRAME_LAST_RESET;
