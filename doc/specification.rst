@@ -328,3 +328,21 @@ Clock domains and crossings
 A reset of either ``clk_core`` or ``clk_apb`` clears both halves of ``result_fifo`` and of both ``config_sync``
 instances. Each half takes the other domain's reset through a ``sync_2ff`` in its own domain and applies it as a
 synchronous clear, in addition to its own reset.
+
+Scan chains
+-----------
+
+Every flip-flop except the first stage of each synchronizer is a scan flip-flop whose SCE pin is driven by
+``scan_en``. The chains are stitched after global placement (``flow/scripts/scan_stitch.tcl``). There are eight
+chains, from ``scan_in[i]`` to ``scan_out[i]``, and their lengths differ by at most one flip-flop.
+
+Within a chain the flip-flops of one clock domain are contiguous. The domains follow the order clk_fwd, clk_apb,
+clk_smp, clk_core, and within a domain the order follows placement. Where a chain passes from one domain to the next,
+a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named ``scan_chain<i>_lockup<k>``) is clocked by the launching
+domain's clock. It is transparent while that clock is low, so it holds the shifted bit through the capturing
+flip-flop's edge and adds no shift cycle. The stitching stage writes the order of every chain to a file beside its
+database, which is the reference for chain lengths.
+
+To shift, ``scan_mode`` and ``scan_en`` are held high, every reset input is held high, and ``scan_clk`` runs at
+25 MHz or less. A bit applied to ``scan_in[i]`` appears at ``scan_out[i]`` after as many rising edges as chain ``i``
+has flip-flops. In functional mode each ``scan_out[i]`` follows the last flip-flop of its chain.
