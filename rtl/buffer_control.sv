@@ -162,38 +162,52 @@ module buffer_control (
 
   assign row_available = write_pointer_q != {!release_pointer_q[10], release_pointer_q[9:0]};
 
-  // pass 1 view
+  // pass views
+  // the views are registered because their slot multiplexers drive the replay's address and smoother
+  // paths. They trail the pointers by one cycle, and the replay looks at a view again only two cycles
+  // after it has moved on
   logic [2:0] pass1_slot;
-
-  assign pass1_slot = pass1_pointer_q[2:0];
-  assign pass1_valid = pass1_pointer_q != slot_write_q
-                       && (slot_complete_q[pass1_slot] || slot_abandoned_q[pass1_slot]);
-  assign pass1_abandoned = slot_abandoned_q[pass1_slot];
-  assign pass1_id = slot_id_q[pass1_slot];
-  assign pass1_length = slot_length_q[pass1_slot];
-  assign pass1_kind = slot_kind_q[pass1_slot];
-  assign pass1_psk8 = slot_psk8_q[pass1_slot];
-  assign pass1_block_code = slot_block_code_q[pass1_slot];
-  assign pass1_window_code = slot_window_code_q[pass1_slot];
-  assign pass1_base_row = slot_base_q[pass1_slot][9:0];
-  assign pass1_first_entry = slot_first_entry_q[pass1_slot];
-  assign pass1_blocks = slot_blocks_q[pass1_slot];
-
-  // pass 2 view, which never overtakes pass 1
   logic [2:0] pass2_slot;
 
+  assign pass1_slot = pass1_pointer_q[2:0];
   assign pass2_slot = pass2_pointer_q[2:0];
-  assign pass2_valid = pass2_pointer_q != pass1_pointer_q;
-  assign pass2_abandoned = slot_abandoned_q[pass2_slot];
-  assign pass2_id = slot_id_q[pass2_slot];
-  assign pass2_length = slot_length_q[pass2_slot];
-  assign pass2_kind = slot_kind_q[pass2_slot];
-  assign pass2_psk8 = slot_psk8_q[pass2_slot];
-  assign pass2_block_code = slot_block_code_q[pass2_slot];
-  assign pass2_window_code = slot_window_code_q[pass2_slot];
-  assign pass2_base_row = slot_base_q[pass2_slot][9:0];
-  assign pass2_first_entry = slot_first_entry_q[pass2_slot];
-  assign pass2_blocks = slot_blocks_q[pass2_slot];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass1_valid <= 1'b0;
+      pass2_valid <= 1'b0;
+    end else begin
+      pass1_valid <= pass1_pointer_q != slot_write_q
+                     && (slot_complete_q[pass1_slot] || slot_abandoned_q[pass1_slot]);
+      pass2_valid <= pass2_pointer_q != pass1_pointer_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass1_abandoned <= slot_abandoned_q[pass1_slot];
+    pass1_id <= slot_id_q[pass1_slot];
+    pass1_length <= slot_length_q[pass1_slot];
+    pass1_kind <= slot_kind_q[pass1_slot];
+    pass1_psk8 <= slot_psk8_q[pass1_slot];
+    pass1_block_code <= slot_block_code_q[pass1_slot];
+    pass1_window_code <= slot_window_code_q[pass1_slot];
+    pass1_base_row <= slot_base_q[pass1_slot][9:0];
+    pass1_first_entry <= slot_first_entry_q[pass1_slot];
+    pass1_blocks <= slot_blocks_q[pass1_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    pass2_abandoned <= slot_abandoned_q[pass2_slot];
+    pass2_id <= slot_id_q[pass2_slot];
+    pass2_length <= slot_length_q[pass2_slot];
+    pass2_kind <= slot_kind_q[pass2_slot];
+    pass2_psk8 <= slot_psk8_q[pass2_slot];
+    pass2_block_code <= slot_block_code_q[pass2_slot];
+    pass2_window_code <= slot_window_code_q[pass2_slot];
+    pass2_base_row <= slot_base_q[pass2_slot][9:0];
+    pass2_first_entry <= slot_first_entry_q[pass2_slot];
+    pass2_blocks <= slot_blocks_q[pass2_slot];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -206,7 +220,7 @@ module buffer_control (
       end
       if (pass2_next) begin
         pass2_pointer_q <= pass2_pointer_q + 4'd1;
-        entry_release_q <= entry_release_q + {1'b0, pass2_blocks};
+        entry_release_q <= entry_release_q + {1'b0, slot_blocks_q[pass2_slot]};
       end
     end
   end

@@ -182,9 +182,15 @@ module estimate_table (
   // smoother requests
   // a request is taken only when its last entry is valid. The entries before it were written
   // earlier, because each burst's results arrive in block order
+  // the window of each request is registered before the valid bits are looked up, because its fields
+  // come from the burst list through the replay control. A request's fields are stable while it is
+  // held, so a request counts only from its second cycle, when the registered window is its own
   logic [1:0] eligible_q;
-  logic [1:0] half_window [2];
-  logic [5:0] last_entry  [2];
+  logic [1:0] requested_q;
+  logic [1:0] request_half_q [2];
+  logic [5:0] request_center_q [2];
+  logic [5:0] request_last_q  [2];
+  logic [1:0] request_phase_q;
   logic [1:0] eligible;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
@@ -192,10 +198,12 @@ module estimate_table (
     logic [5:0] block;
     logic [5:0] blocks_left;
     logic [5:0] half;
+    logic [5:0] center;
 
     assign window = smooth_request_window_code[2*port +: 2];
     assign block = smooth_request_block[6*port +: 6];
     assign blocks_left = smooth_request_blocks[6*port +: 6] - 6'd1 - block;
+    assign center = smooth_request_first_entry[6*port +: 6] + block;
 
     always_comb begin
       half = {4'd0, window};
@@ -207,10 +215,23 @@ module estimate_table (
       end
     end
 
-    assign half_window[port] = half[1:0];
-    assign last_entry[port] = smooth_request_first_entry[6*port +: 6] + block + half;
-    assign eligible[port] = smooth_request_valid[port] && timing_valid_q[last_entry[port]]
-                            && (!smooth_request_phase[port] || phase_valid_q[last_entry[port]]);
+    always_ff @(posedge clk) begin
+      request_half_q[port] <= half[1:0];
+      request_center_q[port] <= center;
+      request_last_q[port] <= center + half;
+      request_phase_q[port] <= smooth_request_phase[port];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        requested_q[port] <= 1'b0;
+      end else begin
+        requested_q[port] <= smooth_request_valid[port];
+      end
+    end
+
+    assign eligible[port] = smooth_request_valid[port] && requested_q[port] && timing_valid_q[request_last_q[port]]
+                            && (!request_phase_q[port] || phase_valid_q[request_last_q[port]]);
   end
 
   typedef enum logic [2:0] {
@@ -373,12 +394,11 @@ module estimate_table (
   always_ff @(posedge clk) begin
     if (take) begin
       port_q <= take_port;
-      with_phase_q <= smooth_request_phase[take_port];
-      half_q <= half_window[take_port];
-      center_q <= 6'(smooth_request_first_entry[6*take_port +: 6] + smooth_request_block[6*take_port +: 6]);
-      window_first_q <= 6'(smooth_request_first_entry[6*take_port +: 6] + smooth_request_block[6*take_port +: 6]
-                            - {4'd0, half_window[take_port]});
-      read_count_q <= {half_window[take_port], 1'b1};
+      with_phase_q <= request_phase_q[take_port];
+      half_q <= request_half_q[take_port];
+      center_q <= request_center_q[take_port];
+      window_first_q <= request_center_q[take_port] - {4'd0, request_half_q[take_port]};
+      read_count_q <= {request_half_q[take_port], 1'b1};
       read_step_q <= '0;
     end else if (state_q == SMOOTH_READ) begin
       read_step_q <= read_step_q + 3'd1;
