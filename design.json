@@ -65,7 +65,7 @@
   "model": "model/azurite_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/flow.sdc"]},
   "goal": {"figure": "bench_sustained_msym_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,91 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+FLOW_SETTINGS ?= flow/settings.tcl
+SIGNOFF_CONFIG := signoff/azurite_bdm.toml
+
+# simulation
+
+# model
+
+# flow
+FLOW := build/flow
+RESULTS := $(FLOW)/results
+LOGS := $(FLOW)/logs
+VIEWS := $(FLOW)/views
+ORFS_HOME := $(FLOW)/orfs
+ORFS_RESULTS := $(ORFS_HOME)/results/sky130hd/azurite_bdm/base
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+RTL := $(wildcard rtl/*.sv)
+STAGE_INPUTS := flow/scripts/load.tcl flow/settings.tcl flow/sdc/flow.sdc $(SRAM_VIEWS)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: views synth floorplan global-place place ci-flow check-floorplan clean-flow
+
+views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: flow/scripts/sram_views.tcl
+	tclsh flow/scripts/sram_views.tcl $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+		$(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(VIEWS)
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.v &: $(RTL) flow/config.mk flow/sdc/flow.sdc $(SRAM_VIEWS)
+	mkdir -p $(RESULTS) $(LOGS)
+	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $(RESULTS)/1_synth.odb
+	awk '/=== design hierarchy ===/ { found = 1 } found && $$3 == "azurite_bdm" { print "synthesized cells", $$1, "area", $$2; exit }' \
+		$(ORFS_HOME)/reports/sky130hd/azurite_bdm/base/synth_stat.txt
+
+# own stages, each restartable from the database before it
+define stage
+$(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb flow/scripts/$(3).tcl $(STAGE_INPUTS)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call stage,2_2_pdn,2_1_floorplan,pdn))
+$(eval $(call stage,2_3_tapcell,2_2_pdn,tapcell))
+$(eval $(call stage,2_4_scan,2_3_tapcell,scan))
+$(eval $(call stage,3_1_global_place,2_4_scan,global_place))
+
+# the chains are stitched once global placement gives the order of the flops
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(STAGE_INPUTS)
+	SCAN_INPUT=$< SCAN_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 \
+		| tee $(LOGS)/3_2_scan_stitch.log
+
+$(eval $(call stage,3_3_detail_place,3_2_scan_stitch,detail_place))
+$(eval $(call stage,3_4_repair,3_3_detail_place,repair))
+
+floorplan: $(RESULTS)/2_4_scan.odb
+global-place: $(RESULTS)/3_1_global_place.odb
+place: $(RESULTS)/3_4_repair.odb
+
+# the stages stop on a constraint that matches nothing (every stage), an illegal sram placement
+# (floorplan), an unconnected supply (tapcell) and an unconstrained endpoint (global placement)
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(RESULTS)/3_2_scan_stitch.odb; \
+	echo "ci-flow: synthesis through global placement and stitching in $$(( $$(date +%s) - start )) s"
+
+FLOORPLAN_DB ?= $(RESULTS)/3_2_scan_stitch.odb
+check-floorplan: $(FLOORPLAN_DB)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# sign-off
+
+# continuous integration
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb
+	$(MAKE) --no-print-directory check-floorplan

@@ -1,0 +1,32 @@
+# clock tree
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_delay_buffer sky130_fd_sc_hd__clkbuf_8
+
+# the clk_smp root is delayed until its crossing flops see clk_core within this much at the slow corner
+set smp_match_tolerance 0.15
+set smp_match_limit 12
+
+# trunk wires, double width and double spacing on met3 and met4
+set trunk_rule clock_trunk
+set trunk_width 0.6
+set trunk_spacing 0.6
+set trunk_levels 2
+
+# post-tree repair
+set cts_setup_margin 0.05
+set cts_hold_margin 0.08
+
+# global route
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route_congestion_iterations 100
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed routing starts only when setup at the slow corner is no worse than this
+set route_setup_floor -0.3
+set route_threads 8
+
+# finish
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

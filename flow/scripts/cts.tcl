@@ -1,0 +1,171 @@
+source flow/scripts/load.tcl
+source flow/backend_settings.tcl
+load_stage $::env(CTS_INPUT)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# slack reports
+proc slack_summary {corner delay args} {
+    set failing [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0 {*}$args]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [$path slack]}]
+    }
+    set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+    set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+    return [format "wns %.3f ns tns %.3f ns, %d failing endpoints" $wns [sta::time_sta_ui $total] [llength $failing]]
+}
+
+proc report_corners {title} {
+    puts "--- $title"
+    puts "slow setup: [slack_summary slow max]"
+    puts "fast hold: [slack_summary fast min]"
+    puts "slow hold: [slack_summary slow min]"
+}
+
+# mean clock_core minus clk_smp latency over the crossing paths, in ns, at the slow corner
+proc crossing_offset {} {
+    set offsets {}
+    foreach from {clk_smp clk_core} to {clk_core clk_smp} {
+        set ends [find_timing_paths -corner slow -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach end $ends {
+            set source [$end source_clk_latency]
+            set target [$end target_clk_delay]
+            set core_latency [expr {$from eq "clk_core" ? $source : $target}]
+            set smp_latency [expr {$from eq "clk_core" ? $target : $source}]
+            lappend offsets [expr {$core_latency - $smp_latency}]
+        }
+    }
+    if {![llength $offsets]} {
+        error "no path crosses between clk_smp and clk_core"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    return [list [sta::time_sta_ui $mean] [llength $offsets]]
+}
+
+# sram clock pins off the tree builder
+# the builder gives macro clock pins a tree of their own and then delays every register to match it,
+# so the sram pins are taken off before the tree is built and hung on its nearest leaf afterwards
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach name {clk0 clk1} {
+        set iterm [$inst findITerm $name]
+        set root [[[$iterm getNet] getFirstOutput] getInst]
+        lappend sram_clock_pins [list $iterm $root]
+        $iterm disconnect
+    }
+}
+puts "[llength $sram_clock_pins] sram clock pins taken off the tree"
+
+# stock tree under each clock mux
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+    -repair_clock_nets -apply_ndr none
+
+# leaf nets of each root, reached through clock buffers only
+proc leaf_nets {root} {
+    set leaves {}
+    set nets [list [[$root findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__clkbuf_} $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            set driver [[$net getFirstOutput] getInst]
+            lappend leaves [list $net {*}[[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+        }
+    }
+    return $leaves
+}
+
+# sram clock pins on the nearest leaf
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    if {![info exists leaves($root)]} {
+        set leaves($root) [leaf_nets $root]
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves($root) {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {$best_distance / 1000.0}]]
+}
+detailed_placement
+if {[info exists ::env(CTS_TREE_OUTPUT)]} {
+    save_stage $::env(CTS_TREE_OUTPUT)
+}
+
+# propagated clocks from here on, and port budgets taken against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_corners "after clock tree"
+
+# clk_smp root delay
+# clk_smp drives far fewer sinks than clk_core, so its tree is shorter, and it is delayed at the
+# root until the crossing flops on both sides see the same edge
+set smp_root [[[$block findInst u_clk_smp_mux/u_cell] findITerm X] getNet]
+for {set i 0} {$i < $smp_match_limit} {incr i} {
+    lassign [crossing_offset] offset paths
+    puts [format "clk_core minus clk_smp at %d crossing paths: %.3f ns" $paths $offset]
+    if {$offset < $smp_match_tolerance} {
+        break
+    }
+    insert_buffer -net [$smp_root getName] -buffer_cell $cts_delay_buffer -buffer_name smp_root_delay \
+        -net_name smp_root_delay
+    set inst [[lindex [$smp_root getITerms] [lsearch -exact [lmap iterm [$smp_root getITerms] {$iterm isInputSignal}] 1]] getInst]
+    set location [[$block findInst u_clk_smp_mux/u_cell] getLocation]
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_clock_latency -digits 3
+
+# setup and hold repair at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+estimate_parasitics -placement
+report_corners "after setup repair"
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after hold repair"
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+
+foreach clock {clk_core clk_smp clk_fwd clk_apb scan_clk} {
+    puts "slow setup $clock: [slack_summary slow max -path_group $clock]"
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_design_area
+
+save_stage $::env(CTS_OUTPUT)

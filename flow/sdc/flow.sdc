@@ -1,0 +1,106 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 11.764 [get_ports clk_core]
+create_clock -name clk_smp -period 23.528 -waveform {0 11.764} [get_ports clk_smp]
+create_clock -name clk_fwd -period 12.5 [get_ports clk_fwd]
+create_clock -name clk_apb -period 40.0 [get_ports clk_apb]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.35 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan_mode and scan_en are left free, so that repair sees functional and shift paths in one session.
+# scan_clk then reaches every register beside its functional clock, but the clock muxes pass only one
+# of them at a time.
+set_clock_groups -logically_exclusive -group {scan_clk} -group {clk_core clk_smp clk_fwd clk_apb}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# samples, west
+set sample_inputs [get_ports {smp_valid smp_sync smp_data[*]}]
+set_input_delay {*}[at_mean_arrival clk_smp] -max 10.6 $sample_inputs
+set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $sample_inputs
+
+# forward link, west in and east out
+set_input_delay {*}[at_mean_arrival clk_fwd] -max 6.9 [get_ports {fwd_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_fwd] -min 0.0 [get_ports {fwd_in[*]}]
+set_output_delay {*}[at_mean_arrival clk_fwd] -max 6.3 [get_ports {fwd_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_fwd] -min 0.0 [get_ports {fwd_out[*]}]
+
+# symbols, east
+set_input_delay {*}[at_mean_arrival clk_core] -max 4.7 [get_ports sym_ready]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports sym_ready]
+set symbol_outputs [get_ports {sym_valid sym_data[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -max 5.9 $symbol_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $symbol_outputs
+
+# descriptors, north
+set descriptor_inputs [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 5.3 $descriptor_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $descriptor_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 5.3 [get_ports desc_ready]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports desc_ready]
+
+# apb, north
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival clk_apb] -max 16.0 $apb_inputs
+set_input_delay {*}[at_mean_arrival clk_apb] -min 0.0 $apb_inputs
+set_output_delay {*}[at_mean_arrival clk_apb] -max 16.0 $apb_outputs
+set_output_delay {*}[at_mean_arrival clk_apb] -min 0.0 $apb_outputs
+
+# test ports, south
+set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 $test_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $test_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_out[*]}]
+
+# resets
+# each reset is asserted asynchronously and released through its domain's synchronizer, so the port
+# gets a bound of one period of its domain instead of a budget, and no hold check
+set_max_delay -ignore_clock_latency 11.764 -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+# as above, for the sample domain
+set_max_delay -ignore_clock_latency 23.528 -from [get_ports rst_smp_n]
+set_false_path -hold -from [get_ports rst_smp_n]
+# as above, for the forward-link domain
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_fwd_n]
+set_false_path -hold -from [get_ports rst_fwd_n]
+# as above, for the apb domain
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+
+# apb and core crossings
+# clk_apb is asynchronous to the core, and every crossing goes through a two-flop synchronizer or a
+# gray-coded or handshake-qualified word, so each path is bounded to one clk_core period without a hold check
+set_max_delay -ignore_clock_latency 11.764 -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# as above, in the other direction
+set_max_delay -ignore_clock_latency 11.764 -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+
+# scan hops
+# the chains run through the domains in the order clk_fwd, clk_apb, clk_smp, clk_core, with a lockup latch
+# at each hop. In functional mode these hops carry no data, so the two that cross between unrelated
+# clocks are bounded to the capturing clock's period without a hold check.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
+# as above, for the hop from clk_apb into clk_smp
+set_max_delay -ignore_clock_latency 23.528 -from [get_clocks clk_apb] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
+
+# slew
+# the sram's view limits its address and mask pins to 0.04 ns, which no cell meets at ss, so the flow
+# runs on a copy without that limit and those pins are held to this one, the view's default for its other pins
+set_max_transition 0.5 [current_design]
