@@ -7,8 +7,23 @@ FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_CONFIG := signoff/azurite_bdm.toml
 
 # simulation
+.PHONY: sim reset-sim scan-shift
+sim:
+	scripts/run_bench.sh
+
+reset-sim:
+	scripts/reset_four_state.sh
+
+scan-shift: $(RESULTS)/3_2_scan_stitch.odb
+	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb
 
 # model
+.PHONY: cases check-model
+cases:
+	python3 model/gen_cases.py
+
+check-model:
+	python3 model/check_model.py
 
 # flow
 FLOW := build/flow
@@ -85,7 +100,10 @@ clean-flow:
 # continuous integration
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	python3 model/check_model.py
+	scripts/reset_four_state.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory scan-shift
