@@ -40,7 +40,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: views synth floorplan global-place place ci-flow check-floorplan clean-flow
+.PHONY: picture views synth floorplan global-place place ci-flow check-floorplan clean-flow
 
 views: $(SRAM_VIEWS)
 
@@ -91,6 +91,12 @@ ci-flow:
 FLOORPLAN_DB ?= $(RESULTS)/3_2_scan_stitch.odb
 check-floorplan: $(FLOORPLAN_DB)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the committed layout picture, placed instances coloured by unit
+PICTURE_DB ?= $(RESULTS)/3_4_repair.odb
+picture: $(PICTURE_DB) scripts/instance_boxes.tcl scripts/layout_picture.py
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW)/boxes.tsv $(OPENROAD) scripts/instance_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/boxes.tsv runs/layout.png
 
 clean-flow:
 	rm -rf $(FLOW)
