@@ -346,3 +346,82 @@ database, which is the reference for chain lengths.
 To shift, ``scan_mode`` and ``scan_en`` are held high, every reset input is held high, and ``scan_clk`` runs at
 25 MHz or less. A bit applied to ``scan_in[i]`` appears at ``scan_out[i]`` after as many rising edges as chain ``i``
 has flip-flops. In functional mode each ``scan_out[i]`` follows the last flip-flop of its chain.
+
+Floorplan
+---------
+
+The outline follows from the eight SRAM columns and 45% starting utilization, counted as standard cells and SRAMs
+over the core. Each SRAM is 683.1 um by 416.54 um and blocks met1 to met4, and met5 carries no signals, so signals
+cross a column only through its channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - core height
+     - 2,113.44 um
+     - 10 um margin, 80 um south channel, four SRAMs of 416.54 um with three 80 um channels (rounded up so that each
+       SRAM top edge lies 0.8 um above a multiple of 6.9 um, which the router clears), and the 120 um north channel
+       for the pass-through bus, rounded to rows of 2.72 um
+   * - core width
+     - 2,967.46 um
+     - (545,458 + 2,276,308) um2 of cells and SRAMs from the first synthesis with one lane, over 0.45 of the core
+       height, rounded to sites of 0.46 um
+   * - die
+     - 2,987.70 um by 2,135.20 um
+     - 10 um margin on each side, 1.40:1
+   * - SRAM columns
+     - set 0 at x = 70.4 um, set 1 at x = 2,234.2 um
+     - a 60 um strip outside each column for the west and east port nets
+   * - centre band
+     - about 1,480 um
+     - the width between the columns
+
+Within a column the SRAMs alternate R0 and MX (set 1 mirrored, MY and R180), so facing edges carry the same port
+and the outer channels take the lighter port-1 edges. The flow places the columns by query on the SRAM master and
+the ``u_sram_s<set>_b<bank>`` names, and stops on an SRAM outside the core, off the manufacturing grid or
+overlapping another. Soft blockages keep general logic out of the channels. During global placement exclusive
+regions hold each SRAM column's read-capture registers and drivers beside it (their ``dout`` pins allow 27.6 fF),
+the units in data-flow order across the centre band, and the descriptor queue and register file under their north
+pins. The pass-through ranks are fixed beside the ``fwd_in`` and ``fwd_out`` pins at the north ends of the west and
+east edges, so the bus crosses the die in the north channel.
+
+Pins follow the ports table of the interface manual: ``fwd_in`` and ``fwd_out`` at the north ends of the west and
+east edges, ``smp_*`` and ``sym_*`` at their south ends, the descriptor port, clocks and resets and the APB port
+along the north edge with the clocks at its centre, and the scan ports at the centre of the south edge. Signals use
+met1 to met4.
+
+Stage budget
+------------
+
+A clk_core stage has at most 8.5 ns of slow-corner logic and wire before derating. The period of 11.764 ns less
+0.35 ns of uncertainty, about 0.78 ns of scan-flop clock-to-output and 0.47 ns of setup leaves 10.16 ns. With the 5%
+late derate, 8.5 ns of logic takes 8.93 ns, which leaves 1.23 ns for up to 0.6 ns of skew and the derate on the
+clock paths (5% of 3.5 ns early and late, 0.35 ns).
+
+Clocking
+--------
+
+Each functional clock enters through a ``clock_mux`` that selects ``scan_clk`` in scan mode. clk_core's insertion
+delay is budgeted at 0.5 ns for the mux, 2.3 ns for a placed trunk on met3 and met4 with buffers about every 500 um
+down the centre band and along the channels to the 16 SRAM clock pins, and 0.6 ns for the leaves, 3.4 ns against
+the limit of 3.5 ns. clk_smp's tree is delayed at its root to match clk_core at the crossing flops, where the skew
+between them is at most 0.6 ns at every corner. clk_fwd has one branch to each rank at the north corners, and
+clk_apb a small tree at the north.
+
+Power grid
+----------
+
+The grid has met1 rails under the rows, met4 straps of 1.6 um at a pitch of 55.2 um upright and met5 straps of 1.6 um
+at a pitch of 27.2 um across the core, each pitch holding one VDD and one VSS strap. Over the SRAMs only the met5
+straps run, joined to the SRAMs' met4 supply rings. The grid is fed at the ends of the met5 straps on the west and
+east edges. The met4 pitch leaves 53.6 um of every 55.2 um to signal tracks.
+
+The limit is 3% of 1.8 V, 54 mV, on each rail at the typical corner. For an estimate, the eight SRAMs take 8 mW each
+and the logic was taken as 60 mW, about 125 mW or 69 mA. The 77 met5 straps of each net share that current. A strap
+of 1.6 um over the 2,988 um width has 53 ohm at 0.0285 ohm per square, and with its load spread evenly and both
+ends fed, the drop at its middle is 0.9 mA x 53 ohm / 8, 6 mV. The met4 straps and rails between met5 straps add a
+few millivolts, so the drop is estimated at about 0.6%, well inside the limit. The sign-off run measures it from
+the workload's activity.
