@@ -45,7 +45,9 @@ def main():
             print("check_model: FAIL, the generator stopped with an error")
             return 1
 
-        committed_files = listing(cases)
+        # only the runs' folders are the generator's; other cases under tests/cases belong to other checks
+        runs = {name for name in os.listdir(fresh) if os.path.isdir(os.path.join(fresh, name))}
+        committed_files = {name for name in listing(cases) if name.split(os.sep)[0] in runs}
         fresh_files = listing(fresh)
         faults = []
         for name in sorted(committed_files - fresh_files):
