@@ -14,9 +14,6 @@ sim:
 reset-sim:
 	scripts/reset_four_state.sh
 
-scan-shift: $(RESULTS)/3_2_scan_stitch.odb
-	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb
-
 # model
 .PHONY: cases check-model
 cases:
@@ -91,6 +88,9 @@ ci-flow:
 FLOORPLAN_DB ?= $(RESULTS)/3_2_scan_stitch.odb
 check-floorplan: $(FLOORPLAN_DB)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+scan-shift: $(RESULTS)/3_2_scan_stitch.odb
+	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb
 
 # the committed layout picture, placed instances coloured by unit
 PICTURE_DB ?= $(RESULTS)/3_4_repair.odb

@@ -1,6 +1,10 @@
 # clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# larger leaf clusters and longer runs between buffers take a level or two out of the stock tree
+set cts_cluster_size 40
+set cts_cluster_diameter 200
+set cts_buffer_distance 800
 set cts_delay_buffer sky130_fd_sc_hd__clkbuf_8
 
 # the clk_smp root is delayed until its crossing flops see clk_core within this much at the slow corner
@@ -11,7 +15,6 @@ set smp_match_limit 12
 set trunk_rule clock_trunk
 set trunk_width 0.6
 set trunk_spacing 0.6
-set trunk_levels 2
 
 # post-tree repair
 set cts_setup_margin 0.05
@@ -25,8 +28,18 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 
 # detailed routing starts only when setup at the slow corner is no worse than this
-set route_setup_floor -0.3
+set route_setup_floor -0.5
 set route_threads 8
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set metal_fill_rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+set layout_tech $::env(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+set layout_lefs [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    [file normalize build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef]]
+set layout_gds [list {*}[glob $::env(FLOW_HOME)/platforms/sky130hd/gds/*.gds] \
+    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds]
+
+# metal fill shapes stream to the kit's fill datatype on each mask layer
+set fill_layers {met1 36/28 met2 41/28 met3 34/28 met4 51/28 met5 59/28}

@@ -1,49 +1,38 @@
 source flow/scripts/load.tcl
-source flow/backend_settings.tcl
+source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
+source flow/scripts/slack_report.tcl
 load_stage $::env(CTS_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# slack reports
-proc slack_summary {corner delay args} {
-    set failing [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0 {*}$args]
-    set total 0.0
-    foreach path $failing {
-        set total [expr {$total + [$path slack]}]
+# late arrival of the rising clock edge at a register's clock pin, at the slow corner
+proc clock_arrival {inst} {
+    foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]]] {
+        if {[get_property $pin is_clock]} {
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            return [sta::time_sta_ui [$path arrival]]
+        }
     }
-    set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
-    set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
-    return [format "wns %.3f ns tns %.3f ns, %d failing endpoints" $wns [sta::time_sta_ui $total] [llength $failing]]
+    error "[get_full_name $inst] has no clock pin"
 }
 
-proc report_corners {title} {
-    puts "--- $title"
-    puts "slow setup: [slack_summary slow max]"
-    puts "fast hold: [slack_summary fast min]"
-    puts "slow hold: [slack_summary slow min]"
-}
-
-# mean clock_core minus clk_smp latency over the crossing paths, in ns, at the slow corner
+# mean clk_core minus clk_smp arrival over the register pairs of the crossing paths, in ns
 proc crossing_offset {} {
+    report_wns -max
     set offsets {}
-    foreach from {clk_smp clk_core} to {clk_core clk_smp} {
-        set ends [find_timing_paths -corner slow -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
-            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-        foreach end $ends {
-            set source [$end source_clk_latency]
-            set target [$end target_clk_delay]
-            set core_latency [expr {$from eq "clk_core" ? $source : $target}]
-            set smp_latency [expr {$from eq "clk_core" ? $target : $source}]
-            lappend offsets [expr {$core_latency - $smp_latency}]
+    foreach {from to} {clk_smp clk_core clk_core clk_smp} {
+        foreach end [find_timing_paths -corner slow -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set launch [clock_arrival [[get_property $end startpoint] instance]]
+            set capture [clock_arrival [[get_property $end endpoint] instance]]
+            lappend offsets [expr {$from eq "clk_core" ? $launch - $capture : $capture - $launch}]
         }
     }
     if {![llength $offsets]} {
         error "no path crosses between clk_smp and clk_core"
     }
-    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    return [list [sta::time_sta_ui $mean] [llength $offsets]]
+    return [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [llength $offsets]]
 }
 
 # sram clock pins off the tree builder
@@ -62,8 +51,15 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_clock_pins] sram clock pins taken off the tree"
 
 # stock tree under each clock mux
+set cts_options {}
+foreach {option value} [list -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance] {
+    if {$value ne ""} {
+        lappend cts_options $option $value
+    }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none {*}$cts_options
 
 # leaf nets of each root, reached through clock buffers only
 proc leaf_nets {root} {
@@ -118,6 +114,9 @@ foreach entry $sram_clock_pins {
 detailed_placement
 if {[info exists ::env(CTS_TREE_OUTPUT)]} {
     save_stage $::env(CTS_TREE_OUTPUT)
+    if {[info exists ::env(CTS_TREE_ONLY)]} {
+        exit
+    }
 }
 
 # propagated clocks from here on, and port budgets taken against the built tree
