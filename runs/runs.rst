@@ -1,0 +1,45 @@
+Runs
+====
+
+Timing is at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with ideal clocks and placement parasitics
+until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276,308 um2 of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - clk_core WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - area (um2)
+     - record
+   * - r01
+     - synthesis, LANES = 2 and 1
+     -
+     -
+     -
+     -
+     -
+     - 2,909,501 and 2,822,732
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - placement and repair
+     - -1.291 ns (-0.92 ns functional)
+     - -8.459 ns
+     - +0.100 ns
+     - not routed
+     - not routed
+     - 3,081,223
+     - ``r02_first_placement.rst``
+   * - r03
+     - placement and repair
+     - -0.350 ns
+     - -1.240 ns
+     - +0.097 ns
+     - not routed
+     - not routed
+     - 3,083,786
+     - ``r03_registered_views.rst``
