@@ -96,7 +96,7 @@ foreach entry $sram_clock_pins {
     if {![info exists leaves($root)]} {
         set leaves($root) [leaf_nets $root]
     }
-    lassign [$iterm getAvgXY] found x y
+    lassign [$iterm getAvgXY] -> x y
     set best ""
     set best_distance 1e12
     foreach leaf $leaves($root) {
@@ -123,7 +123,6 @@ if {[info exists ::env(CTS_TREE_OUTPUT)]} {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_latency -digits 3
 report_corners "after clock tree"
 
 # clk_smp root delay
@@ -138,14 +137,17 @@ for {set i 0} {$i < $smp_match_limit} {incr i} {
     }
     insert_buffer -net [$smp_root getName] -buffer_cell $cts_delay_buffer -buffer_name smp_root_delay \
         -net_name smp_root_delay
-    set inst [[lindex [$smp_root getITerms] [lsearch -exact [lmap iterm [$smp_root getITerms] {$iterm isInputSignal}] 1]] getInst]
+    foreach iterm [$smp_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
     set location [[$block findInst u_clk_smp_mux/u_cell] getLocation]
     $inst setLocation [lindex $location 0] [lindex $location 1]
     $inst setPlacementStatus PLACED
     detailed_placement
     estimate_parasitics -placement
 }
-report_clock_latency -digits 3
 
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin $cts_setup_margin

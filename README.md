@@ -26,6 +26,7 @@ sign-off run are still to come, so no target that depends on them has a figure y
 | cells | about 38,000 (estimate) | 69,551 with one lane, 82,758 with two | r01 |
 | starting utilization | 45% | 45.0% at floorplan, 49% after repair | r03 |
 | bench coverage and mutants | sign-off bars | pass; four survivors listed in the verification plan | `signoff --only coverage,mutants` |
+| gate simulation of the synthesized netlist | every run passes | all twelve runs pass from random and all-ones starts (69,227 cells); the final netlist does not exist yet | `signoff --only size,gatesim` |
 
 The lane count is 1: it comes nearer to the estimated size, and one lane still sustains the full input rate on
 128-symbol bursts (the specification, Size and lane count). The locked planned size of 76,000 cells is twice the
