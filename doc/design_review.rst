@@ -64,7 +64,8 @@ in the specification, and the test or run that covers it. A run named here is a 
        at ss.
      - high
      - Pass-through ranks in the north channel, and a placed clk_core trunk on met3 and met4.
-     - insertion and skew report on the routed design (not yet run)
+     - insertion and skew report (``scripts/clock_report.tcl``); a stock tree read 4.87 ns at ss before
+       routing (run r04), so the trunk is still to be built
    * - DR-9
      - A stage budget of 9.5 ns left too little for skew and clock OCV.
      - medium
@@ -75,7 +76,7 @@ in the specification, and the test or run that covers it. A run named here is a 
      - medium
      - Read-capture registers and SRAM drivers are placed near the pins, and the transition limit is handled by a
        run-time copy of the SRAM view, a ``set_max_transition`` and listed pins.
-     - electrical check on the routed design (not yet run)
+     - electrical check on the routed design (not yet run); the pins are listed for sign-off
    * - R-1
      - Bursts of 1,024, 128 and 1,024 symbols: with fixed sets the third burst found no set with room although the
        mix is sustainable.

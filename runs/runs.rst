@@ -43,3 +43,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - 3,083,786
      - ``r03_registered_views.rst``
+   * - r04
+     - clock trees (stock) and global route, on the r02 placement
+     - -0.432 ns after repair
+     - -1.20 ns
+     - -0.163 ns
+     - 30,161
+     - not routed
+     - 3,095,811
+     - ``r04_first_clock_tree_and_global_route.rst``

@@ -10,7 +10,9 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
 The design is not signed off. It is at the trial-netlist stage: the RTL passes every testbench run against the
 bit-exact reference model, and the flow runs through placement and repair. Clock trees, routing, GDS and a full
-sign-off run are still to come, so no target that depends on them has a figure yet.
+sign-off run are still to come. A first stock clock tree and global route (r04) missed the insertion and skew
+limits and left 30,161 global-route overflow in one dense spot of the centre band, so detailed routing was not
+started.
 
 ## Targets and results
 
@@ -19,9 +21,9 @@ sign-off run are still to come, so no target that depends on them has a figure y
 | sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s, one lane, 128-symbol bursts | `signoff --only bench`, workload run |
 | setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | clk_core -0.350 ns (9 endpoints), other clocks met; ideal clocks, placement parasitics | r03 |
 | hold at ss, tt and ff in both modes | no negative slack | ff +0.097 ns with ideal clocks; not measured with clock trees | r03 |
-| insertion delay per functional clock | at most 3.5 ns | not measured (no clock tree yet) | |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | not measured | |
-| hold-fix buffers | under 8% of cell area | 71 buffers with ideal clocks; the table by cause is not built yet | r03 |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 4.865 ns at ss with a stock tree (placement parasitics); clk_smp 3.41, clk_fwd 2.13, clk_apb 1.84 ns | r04 |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 1.124 ns, clk_smp to clk_core 1.303 ns at ss; other clocks at most 0.14 ns | r04 |
+| hold-fix buffers | under 8% of cell area | 0.32% (248 buffers) after the first tree, before routing | r04 |
 | static IR drop per rail | at most 3% | estimated 0.6% in the specification; not measured | |
 | cells | about 38,000 (estimate) | 69,551 with one lane, 82,758 with two | r01 |
 | starting utilization | 45% | 45.0% at floorplan, 49% after repair | r03 |
