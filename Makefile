@@ -133,6 +133,23 @@ hold-buffers: $(BACKEND)/6_final.odb
 	HOLD_BUFFERS_DB=$< FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log
 
 # sign-off
+# every result is rebuilt to gds, then the sign-off run and the project's own checks all run, and the
+# target fails at the end if any of them failed
+SIGNOFF_OUT := build/signoff/azurite_bdm
+.PHONY: signoff power-sources
+signoff: $(BACKEND)/6_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND)/signoff.log || failed="$$failed signoff"; \
+	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb --netlist $(BACKEND)/6_final.v 2>&1 | tee $(BACKEND)/scan_shift.log || failed="$$failed scan-shift"; \
+	scripts/reset_four_state.sh 2>&1 | tee $(BACKEND)/reset_four_state.log || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory hold-buffers || failed="$$failed hold-buffers"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off run and own checks finished"
+
+# feed points of the grid for the ir check, written into signoff/power_sources.toml
+power-sources: $(RESULTS)/2_2_pdn.odb
+	POWER_SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
 
 # continuous integration
 .PHONY: ci

@@ -28,7 +28,7 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # placement
-set place_density 0.60
+set place_density 0.45
 set fence_fill 0.45
 set fence_gap 20.0
 set fence_min_width 60.0
@@ -38,10 +38,10 @@ set north_fence_width 400.0
 
 # units by region, in data-flow order across the center band
 set west_units {u_sample_input u_capture u_om_estimator}
-set middle_units {u_estimate_table u_cordic_vector u_replay_control g_lane u_vv_estimator u_derotator}
+set middle_units {u_buffer_control u_estimate_table u_cordic_vector u_replay_control g_lane u_vv_estimator u_derotator}
 set east_units {u_symbol_output}
 set descriptor_units {u_descriptor_queue}
-set apb_units {u_apb_regs}
+set apb_units {u_apb_regs u_config_sync u_status_sync u_result_fifo u_event_counters}
 
 # routing
 set signal_layers {met1 met4}

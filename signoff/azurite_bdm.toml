@@ -1,12 +1,15 @@
-include = "signoff/azurite_bdm.limits.toml"
+include = ["signoff/azurite_bdm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_smp"]]
 
+[vars]
+final = "build/backend/6_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final/final.odb"
-gds = "build/flow/final/final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
@@ -41,3 +44,38 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 [[timing.macro_pin]]
 name = ["u_sram_s*_b*/u_macro/addr0*", "u_sram_s*_b*/u_macro/addr1*", "u_sram_s*_b*/u_macro/wmask0*"]
 reason = "the SRAM's typical-only view limits these pins to a 0.04 ns transition, which no sky130hd cell meets at ss (buf_12 gives 0.042 ns into the bare pin); the flow times a run-time copy of the view without that limit, and the SDC holds them to 0.5 ns, the view's limit on its other pins"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.destination_acknowledge_q", "u_config_sync.source_request_q", "u_status_sync.destination_acknowledge_q", "u_status_sync.source_request_q"]
+reason = "request and acknowledge levels of the configuration and status handshakes between clk_apb and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_result_fifo.read_gray_q", "u_result_fifo.write_gray_q"]
+reason = "Gray-coded pointers of the per-burst result FIFO, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.source_hold_q", "u_status_sync.source_hold_q"]
+to = ["u_config_sync.destination_data", "u_status_sync.destination_data"]
+reason = "held words of the handshakes, taken when the synchronized request changes and stable until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.storage_q"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "FIFO words written in clk_core and read in clk_apb only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_fwd_n", "apb_presetn"]
+modes = ["func"]
+reason = "each domain's reset port reaches only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_apb_sync.stage2_q", "u_rst_core_sync.stage2_q"]
+modes = ["func"]
+reason = "a reset of either the core or the apb domain clears both halves of each crossing, released in the other domain through a two-flop synchronizer"

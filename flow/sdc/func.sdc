@@ -99,6 +99,18 @@ set_false_path -hold -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
 set_max_delay -ignore_clock_latency 23.528 -from [get_clocks clk_apb] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
 
+# scan entry and lockup hops
+# with scan_en held low the scan inputs of the flops carry no data, but the flops' views still time them.
+# The chain that starts in the clk_fwd domain is fed from scan_in, whose budget is taken against clk_core,
+# so that path is bounded to one clk_fwd period without a hold check.
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports {scan_in[*]}] -to [get_clocks clk_fwd]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_fwd]
+# the lockup latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, which the
+# next clk_core edge meets half a clk_smp period early. It carries shift data only, so the hop is bounded
+# to one clk_core period from the latch without a hold check.
+set_max_delay -ignore_clock_latency 11.764 -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
+
 # slew
 # the sram's view limits its address and mask pins to 0.04 ns, which no cell meets at ss, so the flow
 # runs on a copy without that limit and those pins are held to this one, the view's default for its other pins
