@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # strap ends on the block edges
-# met5 straps run east-west and end on the west and east edges, met4 straps run north-south and end on the
-# north and south edges. Each end that reaches the die edge is one feed point, a strap width inside it.
+# the met5 straps run east-west, and each end that reaches the west or east edge is one feed point,
+# half a strap width inside it
 set lines {}
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -28,15 +28,6 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
                 }
                 if {$x1 == [$die xMax]} {
                     lappend points [list met5 [expr {($x1 - $inset) / $dbu}] $y]
-                }
-            } elseif {$layer eq "met4" && $y1 - $y0 > $x1 - $x0} {
-                set inset [expr {($x1 - $x0) / 2.0}]
-                set x [expr {($x0 + $x1) / 2.0 / $dbu}]
-                if {$y0 == [$die yMin]} {
-                    lappend points [list met4 $x [expr {($y0 + $inset) / $dbu}]]
-                }
-                if {$y1 == [$die yMax]} {
-                    lappend points [list met4 $x [expr {($y1 - $inset) / $dbu}]]
                 }
             }
         }
