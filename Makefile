@@ -37,9 +37,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: picture views synth floorplan global-place place ci-flow check-floorplan clean-flow
+.PHONY: picture sram-views synth floorplan global-place place ci-flow check-floorplan clean-flow
 
-views: $(SRAM_VIEWS)
+sram-views: $(SRAM_VIEWS)
 
 $(SRAM_VIEWS) &: flow/scripts/sram_views.tcl
 	tclsh flow/scripts/sram_views.tcl $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -131,6 +131,38 @@ clock-report: $(BACKEND)/6_final.odb
 
 hold-buffers: $(BACKEND)/6_final.odb
 	HOLD_BUFFERS_DB=$< FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log
+
+# hand-off views, one openroad session for each corner and for each mode's constraints
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/azurite_bdm_$(corner).lib)
+HANDOFF_SPEFS := $(HANDOFF_LIBS:.lib=.spef)
+HANDOFF_SDCS := $(HANDOFF)/azurite_bdm_func.sdc $(HANDOFF)/azurite_bdm_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF)/azurite_bdm.gds $(HANDOFF)/azurite_bdm.lef $(HANDOFF)/azurite_bdm.v \
+	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+VIEWS_INPUTS := $(BACKEND)/6_final.odb flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(SRAM_VIEWS)
+VIEWS_RUN = VIEWS_INPUT=$(BACKEND)/6_final.odb VIEWS_OUTPUT=$(HANDOFF) $(OPENROAD) flow/scripts/views.tcl
+
+.PHONY: views
+views: $(HANDOFF_VIEWS)
+
+# the main corner's session also writes the abstract and the netlist
+define corner_views
+$(HANDOFF)/azurite_bdm_$(1).lib $(HANDOFF)/azurite_bdm_$(1).spef $(2) &: $(VIEWS_INPUTS)
+	mkdir -p $(HANDOFF)
+	VIEWS_CORNER=$(1) $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/views_$(1).log
+endef
+$(eval $(call corner_views,ss_100C_1v60,$(HANDOFF)/azurite_bdm.lef $(HANDOFF)/azurite_bdm.v))
+$(eval $(call corner_views,tt_025C_1v80))
+$(eval $(call corner_views,ff_n40C_1v95))
+
+# each mode's constraints are written at the main corner, on its parasitics
+$(HANDOFF)/azurite_bdm_%.sdc: $(HANDOFF)/azurite_bdm_ss_100C_1v60.spef $(VIEWS_INPUTS)
+	VIEWS_CORNER=ss_100C_1v60 VIEWS_MODE=$* $(VIEWS_RUN) 2>&1 | tee $(HANDOFF)/views_$*.log
+
+$(HANDOFF)/azurite_bdm.gds: $(BACKEND)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
 
 # sign-off
 # every result is rebuilt to gds, then the sign-off run and the project's own checks all run, and the

@@ -8,6 +8,13 @@ replays the buffer through cubic Farrow interpolators, derotates and delivers 8-
 The block ``azurite_bdm`` is one flat level in sky130hd, timed at 85 MHz at ss 1.60 V 100 C. Its targets are those of
 the Azurite-BDM requirements. Ports and registers are given in the Azurite-BDM interface manual.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e4c910c``, the RTL of every placement from run r03 on. After it, an RTL change needs a
+reason from a timing or sign-off report, a design review finding or a failing test, and the run record that gives
+it. Coverage (90% of lines and branches) and the mutant run are part of CI.
+
 Data flow
 ---------
 

@@ -43,3 +43,19 @@ set layout_gds [list {*}[glob $::env(FLOW_HOME)/platforms/sky130hd/gds/*.gds] \
 
 # metal fill shapes stream to the kit's fill datatype on each mask layer
 set fill_layers {met1 36/28 met2 41/28 met3 34/28 met4 51/28 met5 59/28}
+
+# clock trunk
+# clk_core leaves its mux through two clkbuf_16 beside it, one for each half of the registers, and each
+# trunk level below splits its registers in four, so that 2 x 4^levels taps carry the same count
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_levels 2
+# sram clock pins this close, in um, share one branch buffer
+set sram_pin_reach 250
+# an sram branch gets delay buffers until its pins are this close, in ns, to the registers' median arrival
+set sram_match_tolerance 0.1
+set sram_match_limit 8
+
+# eco
+set eco_setup_margin 0.05
+set eco_hold_margin 0.08
+set eco_antenna_rounds 3

@@ -35,82 +35,8 @@ proc crossing_offset {} {
     return [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [llength $offsets]]
 }
 
-# sram clock pins off the tree builder
-# the builder gives macro clock pins a tree of their own and then delays every register to match it,
-# so the sram pins are taken off before the tree is built and hung on its nearest leaf afterwards
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach name {clk0 clk1} {
-        set iterm [$inst findITerm $name]
-        set root [[[$iterm getNet] getFirstOutput] getInst]
-        lappend sram_clock_pins [list $iterm $root]
-        $iterm disconnect
-    }
-}
-puts "[llength $sram_clock_pins] sram clock pins taken off the tree"
-
-# stock tree under each clock mux
-set cts_options {}
-foreach {option value} [list -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-        -distance_between_buffers $cts_buffer_distance] {
-    if {$value ne ""} {
-        lappend cts_options $option $value
-    }
-}
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -repair_clock_nets -apply_ndr none {*}$cts_options
-
-# leaf nets of each root, reached through clock buffers only
-proc leaf_nets {root} {
-    set leaves {}
-    set nets [list [[$root findITerm X] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {__clkbuf_} $master]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend nets $output
-                }
-            } elseif {[[$inst getMaster] isSequential]} {
-                incr registers
-            }
-        }
-        if {$registers} {
-            set driver [[$net getFirstOutput] getInst]
-            lappend leaves [list $net {*}[[$driver getBBox] xMin] [[$driver getBBox] yMin]]
-        }
-    }
-    return $leaves
-}
-
-# sram clock pins on the nearest leaf
-foreach entry $sram_clock_pins {
-    lassign $entry iterm root
-    if {![info exists leaves($root)]} {
-        set leaves($root) [leaf_nets $root]
-    }
-    lassign [$iterm getAvgXY] -> x y
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaves($root) {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {$best_distance / 1000.0}]]
-}
+# clk_core trunk, sram branches and leaf trees
+source flow/scripts/clock_trunk.tcl
 detailed_placement
 if {[info exists ::env(CTS_TREE_OUTPUT)]} {
     save_stage $::env(CTS_TREE_OUTPUT)
