@@ -107,21 +107,26 @@ BACKEND := build/backend
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slack_report.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts route final gds clock-report hold-buffers
+.PHONY: cts global-route route final gds clock-report hold-buffers
 
 $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 
-$(BACKEND)/5_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl $(BACKEND_INPUTS)
-	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$(BACKEND)/5_1_global_route.odb ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
-		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_route.log
+$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl $(BACKEND_INPUTS)
+	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log
+
+$(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_route.tcl $(BACKEND_INPUTS)
+	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BACKEND)/6_final.log
 
 cts: $(BACKEND)/4_cts.odb
+global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds

@@ -25,7 +25,13 @@ set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_iterations 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
+set antenna_route_rounds 3
 set antenna_ratio_margin 30
+
+# detailed routing starts only with this much global-route overflow at most. The residue sits in tiles
+# just inside the sram outlines along their pin edges, where the global router counts no capacity, and
+# the detailed router has to find those connections in the channels; its violation count is the judge.
+set route_overflow_limit 400
 
 # detailed routing starts only when setup at the slow corner is no worse than this
 set route_setup_floor -0.5
@@ -45,10 +51,17 @@ set layout_gds [list {*}[glob $::env(FLOW_HOME)/platforms/sky130hd/gds/*.gds] \
 set fill_layers {met1 36/28 met2 41/28 met3 34/28 met4 51/28 met5 59/28}
 
 # clock trunk
-# clk_core leaves its mux through two clkbuf_16 beside it, one for each half of the registers, and each
-# trunk level below splits its registers in four, so that 2 x 4^levels taps carry the same count
+# clk_core leaves its mux through eight clkbuf_16 beside it, one for each eighth of the registers,
+# and each trunk level below splits its part in four, with one buffer for each quarter
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_levels 2
+# the registers of a tap span at most this much, in um of width plus height, and a split leaves at
+# least the tap minimum of registers on each side
+set tap_reach 600
+set tap_minimum 60
+# a tap gets delay buffers until its registers' mean arrival is this close, in ns, to the latest tap's
+set tap_match_tolerance 0.2
+set tap_match_limit 8
 # sram clock pins this close, in um, share one branch buffer
 set sram_pin_reach 250
 # an sram branch gets delay buffers until its pins are this close, in ns, to the registers' median arrival

@@ -1,4 +1,18 @@
 set db [ord::get_db]
+
+# clock muxes beside their pins
+# the placer pulls a mux toward its loads and leaves the port driving a run of a millimetre or more,
+# so every mux that scan_clk reaches is set in the top rows under the pin of its own clock
+set top [[$block getCoreArea] yMax]
+set clock_muxes {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    set mux [$iterm getInst]
+    lappend clock_muxes $mux
+    set port [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $mux setLocation [$pin_box xMin] [expr {$top - 4 * [[$mux getMaster] getHeight]}]
+    $mux setPlacementStatus PLACED
+}
 set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
 set core_root [[$core_mux findITerm X] getNet]
 
@@ -43,39 +57,82 @@ proc split_half {sinks} {
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# one trunk buffer at the centroid of its registers, feeding four quarters made by two splits at the
-# median across the longer side, so that every tap sits at the same depth and carries as many registers
-proc trunk_branch {input sinks depth name {location ""}} {
-    global block db trunk_buffer taps tap_parents
+proc split_parts {sinks count} {
+    if {$count == 1} {
+        return [list $sinks]
+    }
+    set parts {}
+    foreach half [split_half $sinks] {
+        lappend parts {*}[split_parts $half [expr {$count / 2}]]
+    }
+    return $parts
+}
+
+# a part wider than the tap reach, width plus height, is split again at its median, so that no leaf
+# tree spans a sparse stretch of the core, and a part is never split below the tap minimum
+proc compact_parts {sinks reach} {
+    global tap_minimum
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $reach * 1000 || [llength $sinks] < 2 * $tap_minimum} {
+        return [list $sinks]
+    }
+    set parts {}
+    foreach half [split_half $sinks] {
+        lappend parts {*}[compact_parts $half $reach]
+    }
+    return $parts
+}
+
+proc centroid {sinks} {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-    if {$location ne ""} {
-        lassign $location x y
-    }
+    return [list $x $y]
+}
+
+proc place_buffer {name x y input} {
+    global block db trunk_buffer trunk_buffers
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    lappend trunk_buffers $buffer
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
+    return $output
+}
+
+# a trunk node holds one buffer for each part of its registers, each driving a single run to the
+# centroid of its part, because one buffer driving every run of a level took 0.6 to 0.9 ns at ss.
+# Parts come from splits at the median across the longer side, so every tap sits at the same depth.
+# The runs of the last level are the tap nets, and the tree builder starts each leaf tree at the far
+# end of its run.
+proc trunk_node {input sinks depth name x y count reach} {
+    global taps tap_parents
     if {$depth == 0} {
         foreach sink $sinks {
             [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $output
+            [lindex $sink 0] connect $input
         }
-        lappend taps [list $output $x $y]
+        lappend taps [list $input $x $y]
         return
     }
     if {$depth == 1} {
-        lappend tap_parents [list $output $x $y]
+        lappend tap_parents [list $input $x $y]
+    }
+    set parts [split_parts $sinks $count]
+    if {$depth == 1} {
+        set parts [concat {*}[lmap part $parts {compact_parts $part $reach}]]
     }
     set index 0
-    foreach half [split_half $sinks] {
-        foreach quarter [split_half $half] {
-            trunk_branch $output $quarter [expr {$depth - 1}] ${name}_$index
-            incr index
-        }
+    foreach part $parts {
+        lassign [centroid $part] part_x part_y
+        set output [place_buffer ${name}_$index $x $y $input]
+        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach
+        incr index
     }
 }
 
@@ -94,24 +151,45 @@ proc nearest {nodes x y} {
 }
 
 # trunk
-# two first buffers, one for each half of the registers, stand beside the mux, so that the mux drives no
-# long wire and each of them drives half the spine
+# the first buffers stand beside the mux, so that the mux drives no long wire
 set taps {}
 set tap_parents {}
+set trunk_buffers {}
+lassign [$core_mux getLocation] mux_x mux_y
+trunk_node $core_root $sinks $trunk_levels clock_trunk $mux_x $mux_y 8 $tap_reach
+
+# lane clock gates
+# a gate stands beside the mux and drives one buffer beside it for each part of its registers, so
+# that the gate takes the place of a trunk level. Fed from a buffer and left among its registers,
+# the gate and its spread leaf tree were the latest branch by about 0.6 ns at ss.
+set registers_per_tap [expr {[llength $sinks] / [llength $taps]}]
+set trunk_parents $tap_parents
 set index 0
-foreach half [split_half $sinks] {
-    trunk_branch $core_root $half $trunk_levels clock_trunk_$index [$core_mux getLocation]
+foreach gate $gates {
+    $gate setLocation $mux_x $mux_y
+    $gate setPlacementStatus PLACED
+    set lane_net [[$gate findITerm GCLK] getNet]
+    set lane_sinks {}
+    foreach iterm [$lane_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] -> x y
+        lappend lane_sinks [list $iterm $x $y]
+    }
+    # one part for each tap's worth of registers, to the nearest power of two
+    set parts [expr {2 ** max(0, round(log(double([llength $lane_sinks]) / $registers_per_tap) / log(2)))}]
+    trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y $parts $tap_reach
     incr index
 }
+set tap_parents $trunk_parents
 set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
 
-# clock gates and sram branches on feeds of their own
-# a gate with its own leaf tree is slower than a trunk buffer with its tap and leaf tree, so the gates
-# are fed by a buffer beside the mux, at the depth of the first trunk buffers but without their load.
-# The sram branches get a second such feed, so that their long runs load neither the trunk nor the gates.
+# sram feed
+# the sram branches get a buffer beside the mux of their own, so that their long runs load
+# neither the trunk nor the gates
 proc feed_buffer {name} {
-    global block db trunk_buffer core_mux core_root
+    global block db trunk_buffer trunk_buffers core_mux core_root
     set feed [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    lappend trunk_buffers $feed
     lassign [$core_mux getLocation] x y
     $feed setLocation $x $y
     $feed setPlacementStatus PLACED
@@ -120,16 +198,6 @@ proc feed_buffer {name} {
     [$feed findITerm A] connect $core_root
     [$feed findITerm X] connect $net
     return $net
-}
-
-if {[llength $gates]} {
-    set feed_net [feed_buffer clock_gate_feed]
-}
-foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $feed_net
-    lappend tap_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
 # sram branches
@@ -161,6 +229,7 @@ foreach group $sram_groups {
     lassign [nearest $tap_parents $x $y] parent tap_x tap_y
     set name clock_sram_$index
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    lappend trunk_buffers $buffer
     $buffer setLocation $tap_x $tap_y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block $name]
@@ -175,7 +244,7 @@ foreach group $sram_groups {
 }
 detailed_placement
 
-# leaf trees under the taps, the gates and the other clock roots
+# leaf trees under the taps and the other clock roots
 set clock_nets $tap_nets
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     set net [[[$iterm getInst] findITerm X] getNet]
@@ -190,9 +259,76 @@ foreach {option value} [list -sink_clustering_size $cts_cluster_size -sink_clust
         lappend cts_options $option $value
     }
 }
+# the tree builder moves the driver of each listed net onto its registers, so the trunk buffers and
+# the clock muxes are held where they stand while it runs
+foreach inst [concat $trunk_buffers $clock_muxes] {
+    $inst setPlacementStatus FIRM
+}
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$cts_options
+foreach inst [concat $trunk_buffers $clock_muxes] {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
+
+# early taps
+# a tap whose registers see the clock earlier than the latest tap's by more than the tolerance at the
+# slow corner gets a delay buffer at the far end of its run, so that the near taps do not set the skew.
+# At the near end the delay buffer would drive the run itself, which added up to 0.7 ns.
+set_propagated_clock [all_clocks]
+set tap_names [dict create]
+foreach tap $taps {
+    dict set tap_names [[lindex $tap 0] getName] 1
+}
+set tap_pins [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $tap_names [$net getName]]} {
+        set driver [$net getFirstOutput]
+        set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {$net ne "NULL"} {
+        dict lappend tap_pins [$net getName] $pin
+    }
+}
+for {set round 0} {$round < $tap_match_limit} {incr round} {
+    estimate_parasitics -placement
+    report_wns -max
+    set tap_times [dict create]
+    dict for {name pins} $tap_pins {
+        set times {}
+        foreach pin $pins {
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            if {$path ne "NULL"} {
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        if {[llength $times]} {
+            dict set tap_times $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
+    set early 0
+    dict for {name time} $tap_times {
+        if {$time >= $latest - $tap_match_tolerance} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                break
+            }
+        }
+        insert_buffer -net $name -buffer_cell $cts_delay_buffer \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_tap_delay \
+            -net_name clock_tap_delay
+        incr early
+    }
+    puts [format "taps' mean arrival up to %.3f ns, %d taps delayed" $latest $early]
+    if {!$early} {
+        break
+    }
+    detailed_placement
+}
 
 # sram arrival match
 # an sram branch has no leaf levels, so delay buffers are added beside its pins until the pins see the

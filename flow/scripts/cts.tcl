@@ -54,7 +54,9 @@ report_corners "after clock tree"
 # clk_smp root delay
 # clk_smp drives far fewer sinks than clk_core, so its tree is shorter, and it is delayed at the
 # root until the crossing flops on both sides see the same edge
+# scan_mode is held low while it is measured, so that no pin takes its arrival from scan_clk
 set smp_root [[[$block findInst u_clk_smp_mux/u_cell] findITerm X] getNet]
+set_case_analysis 0 [get_ports scan_mode]
 for {set i 0} {$i < $smp_match_limit} {incr i} {
     lassign [crossing_offset] offset paths
     puts [format "clk_core minus clk_smp at %d crossing paths: %.3f ns" $paths $offset]
@@ -74,6 +76,7 @@ for {set i 0} {$i < $smp_match_limit} {incr i} {
     detailed_placement
     estimate_parasitics -placement
 }
+unset_case_analysis [get_ports scan_mode]
 
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin $cts_setup_margin

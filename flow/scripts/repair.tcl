@@ -3,15 +3,6 @@ load_stage $results/3_3_detail_place.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# lockup hop
-# the flow leaves scan_en free, so the lockup latch at the clk_smp to clk_core hop of a chain looks like a
-# clk_smp to clk_core path into a scan input. It carries shift data only, and in shift one clock drives
-# both trees, so its setup is not repaired here.
-set lockup_outputs [get_pins -quiet -of_objects [get_cells -quiet scan_chain*_lockup*] -filter "direction == output"]
-if {[llength $lockup_outputs]} {
-    set_false_path -setup -from [get_clocks clk_smp] -through $lockup_outputs -to [get_clocks clk_core]
-}
-
 # slack reports
 proc slack_summary {corner delay args} {
     set failing [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \

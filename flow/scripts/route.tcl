@@ -8,7 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # trunk rule
-# nets that feed only other clock buffers carry the long runs of each tree, so they get double width and
+# clock nets that feed only other clock buffers carry the long runs of each tree, so they get double width and
 # double spacing to cut their resistance and coupling
 # every routing layer needs a rule of its own, so the layers below keep their default width and spacing.
 # A width of 0 leaves the trunk on default rules.
@@ -27,6 +27,7 @@ if {$trunk_width > 0} {
         }
     }
     foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
@@ -57,22 +58,8 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# repair waits for the detailed routes, since each incremental reroute here spent about 40 s a pass
+# on the overflow at the sram edges that no pass removes
 check_antennas
-estimate_parasitics -global_routing
-report_corners "after antenna repair"
 report_design_area
 save_stage $::env(ROUTE_GLOBAL_OUTPUT)
-
-# detailed routing only without overflow and once setup is close
-if {$overflow > 0} {
-    error "global routing left an overflow of $overflow: detailed routing not started"
-}
-set setup [worst_slack slow max]
-if {$setup < $route_setup_floor} {
-    error [format "setup at the slow corner is %.3f ns, below %.3f ns: detailed routing not started" $setup $route_setup_floor]
-}
-set_thread_count $route_threads
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc [file rootname $::env(ROUTE_OUTPUT)]_drc.rpt -verbose 1
-save_stage $::env(ROUTE_OUTPUT)

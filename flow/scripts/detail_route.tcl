@@ -1,0 +1,48 @@
+source flow/scripts/load.tcl
+source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
+source flow/scripts/slack_report.tcl
+set ::clock_tree_built 1
+set input $::env(DETAIL_ROUTE_INPUT)
+load_stage $input
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# overflow left by global routing, from the report beside its database
+set congestion_report [file rootname $input]_congestion.rpt
+set overflow 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set text [read $handle]
+    close $handle
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} $text] {
+        incr overflow $count
+    }
+}
+puts "global route overflow: $overflow"
+
+# detailed routing only with overflow at most the stated residue, and once setup is close
+if {$overflow > $route_overflow_limit} {
+    error "global routing left an overflow of $overflow, above $route_overflow_limit: detailed routing not started"
+}
+estimate_parasitics -global_routing
+set setup [worst_slack slow max]
+if {$setup < $route_setup_floor} {
+    error [format "setup at the slow corner is %.3f ns, below %.3f ns: detailed routing not started" $setup $route_setup_floor]
+}
+set_thread_count $route_threads
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
+
+# antennas on the routed wires
+# diodes go in beside the failing gates, and the nets that changed are routed again
+for {set round 0} {$round < $antenna_route_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets in violation"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+        -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
+}
+check_antennas
+save_stage $::env(DETAIL_ROUTE_OUTPUT)
