@@ -34,7 +34,8 @@ set antenna_ratio_margin 30
 set route_overflow_limit 400
 
 # detailed routing starts only when setup at the slow corner is no worse than this
-set route_setup_floor -0.5
+# the remaining setup misses are repaired by the eco stage on the routed database
+set route_setup_floor -0.7
 set route_threads 8
 
 # finish

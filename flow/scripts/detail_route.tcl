@@ -29,7 +29,7 @@ if {$setup < $route_setup_floor} {
     error [format "setup at the slow corner is %.3f ns, below %.3f ns: detailed routing not started" $setup $route_setup_floor]
 }
 set_thread_count $route_threads
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+detailed_route \
     -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
 
 # antennas on the routed wires
@@ -41,7 +41,7 @@ for {set round 0} {$round < $antenna_route_rounds} {incr round} {
         break
     }
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    detailed_route \
         -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
 }
 check_antennas

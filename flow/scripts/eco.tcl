@@ -136,8 +136,7 @@ puts "$changed nets changed, $destroyed of them lose their wires for rerouting"
 # routing of the changed nets
 global_route -end_incremental
 set_thread_count $route_threads
-set route_arguments [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc [file rootname $output]_drc.rpt -verbose 1]
+set route_arguments [list -output_drc [file rootname $output]_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # antennas

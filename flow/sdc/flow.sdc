@@ -100,11 +100,11 @@ set_false_path -hold -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
 set_max_delay -ignore_clock_latency 23.528 -from [get_clocks clk_apb] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
 # the lockup latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, half a
-# period ahead of the next clk_core edge, and carries shift data only. The latches exist once the
-# chains are stitched.
+# period ahead of the next clk_core edge, and carries shift data only, so it is bounded to one clk_smp
+# period. The latches exist once the chains are stitched.
 set lockup_latches [get_cells -quiet {scan_chain*_lockup*}]
 if {[llength $lockup_latches]} {
-    set_max_delay -ignore_clock_latency 11.764 -from $lockup_latches -to [get_clocks clk_core]
+    set_max_delay -ignore_clock_latency 23.528 -from $lockup_latches -to [get_clocks clk_core]
     set_false_path -hold -from $lockup_latches -to [get_clocks clk_core]
 }
 

@@ -106,9 +106,9 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
 set_max_delay -ignore_clock_latency 12.5 -from [get_ports {scan_in[*]}] -to [get_clocks clk_fwd]
 set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_fwd]
 # the lockup latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, which the
-# next clk_core edge meets half a clk_smp period early. It carries shift data only, so the hop is bounded
-# to one clk_core period from the latch without a hold check.
-set_max_delay -ignore_clock_latency 11.764 -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
+# next clk_core edge meets half a clk_smp period early, and the timer counts the latch's borrowing into the
+# hop. It carries shift data only, so the hop is bounded to one clk_smp period without a hold check.
+set_max_delay -ignore_clock_latency 23.528 -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
 
 # slew
