@@ -107,7 +107,7 @@ BACKEND := build/backend
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slack_report.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts global-route route final gds clock-report hold-buffers
+.PHONY: cts global-route route eco final gds clock-report hold-buffers
 
 $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
@@ -121,13 +121,22 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_rout
 	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
-$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
+# setup and hold repair on the routed database, with parasitics extracted from it
+$(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
+	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \
+		2>&1 | tee $(BACKEND)/5_route_extract.log
+
+$(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
+	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
+
+$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_2_eco.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BACKEND)/6_final.log
 
 cts: $(BACKEND)/4_cts.odb
 global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
+eco: $(BACKEND)/5_2_eco.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds
 

@@ -391,8 +391,8 @@ and the outer channels take the lighter port-1 edges. The flow places the column
 the ``u_sram_s<set>_b<bank>`` names, and stops on an SRAM outside the core, off the manufacturing grid or
 overlapping another. Soft blockages keep general logic out of the channels. During global placement exclusive
 regions hold each SRAM column's read-capture registers and drivers beside it (their ``dout`` pins allow 27.6 fF),
-the units in data-flow order across the centre band, and the descriptor queue and register file under their north
-pins. The pass-through ranks are fixed beside the ``fwd_in`` and ``fwd_out`` pins at the north ends of the west and
+the units in data-flow order across the centre band, and the descriptor queue, and the register file with the result FIFO, the handshakes and the event
+counters, under their north pins. The pass-through ranks are fixed beside the ``fwd_in`` and ``fwd_out`` pins at the north ends of the west and
 east edges, so the bus crosses the die in the north channel.
 
 Pins follow the ports table of the interface manual: ``fwd_in`` and ``fwd_out`` at the north ends of the west and
@@ -411,12 +411,32 @@ clock paths (5% of 3.5 ns early and late, 0.35 ns).
 Clocking
 --------
 
-Each functional clock enters through a ``clock_mux`` that selects ``scan_clk`` in scan mode. clk_core's insertion
-delay is budgeted at 0.5 ns for the mux, 2.3 ns for a placed trunk on met3 and met4 with buffers about every 500 um
-down the centre band and along the channels to the 16 SRAM clock pins, and 0.6 ns for the leaves, 3.4 ns against
-the limit of 3.5 ns. clk_smp's tree is delayed at its root to match clk_core at the crossing flops, where the skew
-between them is at most 0.6 ns at every corner. clk_fwd has one branch to each rank at the north corners, and
-clk_apb a small tree at the north.
+Each functional clock enters through a ``clock_mux`` that selects ``scan_clk`` in scan mode. The muxes are set in
+the top rows under their own clock pins, because the placer pulls them toward their loads and the port then drives a
+run of a millimetre or more. The budget for clk_core's insertion delay is 0.5 ns for the port and mux, 2.3 ns for a
+placed trunk and 0.6 ns for the leaves, 3.4 ns against the limit of 3.5 ns.
+
+The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder runs.
+
+* Eight clkbuf_16 beside the mux each take one eighth of the registers, split at the median across the longer
+  side. Each trunk level below splits its part in four, with one buffer for each quarter driving a single run to
+  the quarter's centroid, so every tap sits at the same depth. A part wider than 600 um (width plus height) is
+  split again, down to 60 registers.
+* The two lane clock gates stand beside the mux and drive one buffer for each part of their registers, so a gate
+  takes the place of a trunk level.
+* The 16 SRAM clock pins are taken off the tree builder, grouped within 250 um, and fed by branch buffers from a
+  feed buffer of their own beside the mux. Delay buffers beside the pins bring them within 0.1 ns of the
+  registers' median arrival at ss.
+* The tree builder builds the leaf trees under the tap nets, the gates and the other three roots, with the trunk
+  buffers and muxes held in place. A tap whose registers see the clock more than 0.2 ns before the latest tap's
+  gets a delay buffer at the far end of its run.
+* Clock nets that feed only other clock buffers are routed on met3 and met4 with a rule of double width and
+  double spacing.
+
+clk_smp's tree is delayed at its root, one clkbuf_8 at a time, until the mean difference between the clk_core and
+clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. clk_fwd and
+clk_apb get plain trees from the tree builder. ``scripts/clock_report.tcl`` measures insertion delay and skew per
+clock and the clk_smp to clk_core skew at the crossing flops, in both modes at the three corners.
 
 Power grid
 ----------

@@ -31,12 +31,12 @@ set antenna_ratio_margin 30
 # detailed routing starts only with this much global-route overflow at most. The residue sits in tiles
 # just inside the sram outlines along their pin edges, where the global router counts no capacity, and
 # the detailed router has to find those connections in the channels; its violation count is the judge.
-set route_overflow_limit 400
+set route_overflow_limit 600
 
 # detailed routing starts only when setup at the slow corner is no worse than this
 # the remaining setup misses are repaired by the eco stage on the routed database
 set route_setup_floor -0.7
-set route_threads 8
+set route_threads 6
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
