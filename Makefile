@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: picture sram-views synth floorplan global-place place ci-flow check-floorplan clean-flow
+.PHONY: picture routed-picture sram-views synth floorplan global-place place ci-flow check-floorplan clean-flow
 
 sram-views: $(SRAM_VIEWS)
 
@@ -97,6 +97,10 @@ PICTURE_DB ?= $(RESULTS)/3_4_repair.odb
 picture: $(PICTURE_DB) scripts/instance_boxes.tcl scripts/layout_picture.py
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW)/boxes.tsv $(OPENROAD) scripts/instance_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/boxes.tsv runs/layout.png
+
+# the committed picture of the routed block, drawn from the final gds
+routed-picture: $(BACKEND)/6_final.gds scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py $< runs/layout.png
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -36,7 +36,7 @@ set route_overflow_limit 600
 # detailed routing starts only when setup at the slow corner is no worse than this
 # the remaining setup misses are repaired by the eco stage on the routed database
 set route_setup_floor -0.7
-set route_threads 6
+set route_threads 7
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
