@@ -131,5 +131,27 @@ the 64 estimate entries are nearly all in use at once while lane 2 is held, whic
 Other checks
 ------------
 
-The scan shift simulation, the four-state reset simulation and the clock and hold-buffer reports are the project's
-own scripts in ``scripts/``. ``LANES`` = 1 is not run by the testbench, which cannot override parameters.
+The project's own checks are scripts in ``scripts/``, and ``make signoff`` runs them after the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - fails when
+   * - scan shift through every chain, on the final netlist
+     - ``scan_shift.sh``
+     - a chain's length or its shifted pattern differs from the stitching stage's order
+   * - four-state reset simulation (Icarus)
+     - ``reset_four_state.sh``
+     - a control output is unknown after reset
+   * - insertion delay and skew, both modes, three corners
+     - ``clock_report.tcl``
+     - insertion over 3.5 ns on a functional clock, skew over 0.6 ns within a domain or between clk_smp and
+       clk_core at the crossing flops
+   * - hold-fix buffer area by cause
+     - ``hold_buffers.tcl``
+     - the total is 8% of standard-cell area or more
+
+The SDC sets no clock-path transition limit, so no clock-pin slew check is needed. ``LANES`` = 2 is not run by
+the testbench, which cannot override parameters.

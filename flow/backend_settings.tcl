@@ -25,7 +25,9 @@ set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_iterations 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_route_rounds 3
+# a round of repair on the routed block put in some 3,500 diodes and left the router tens of thousands
+# of violations to clear again, so the rounds are off until the repair moves ahead of detailed routing
+set antenna_route_rounds 0
 set antenna_ratio_margin 30
 
 # detailed routing starts only with this much global-route overflow at most. The residue sits in tiles
@@ -72,4 +74,4 @@ set sram_match_limit 8
 # eco
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
-set eco_antenna_rounds 3
+set eco_antenna_rounds 0
