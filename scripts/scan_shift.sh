@@ -24,6 +24,8 @@ work=$root/build/scan/shift/${name%.*}
 mkdir -p "$work"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 chain_count=8
+# each tool gets this long, in seconds, which leaves room for a machine busy with other runs
+limit=600
 start=$(date +%s.%N)
 
 fail() {
@@ -43,7 +45,7 @@ if [ -z "$netlist" ]; then
 read_db $database
 write_verilog $netlist
 EOF
-  timeout 120 openroad -no_init -exit -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+  timeout "$limit" openroad -no_init -exit -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
     || fail "write_verilog failed, see $work/write_netlist.log"
 fi
 [ -f "$netlist" ] || fail "missing $netlist"
@@ -73,13 +75,13 @@ reasons=()
 # build
 # the kit's models give flops and latches a unit clock-to-output delay and gates none, so clock gates
 # and clock muxes add no skew and every flop samples the value from before the edge
-timeout 120 iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -s scan_shift_tb -o "$work/scan_shift.vvp" \
+timeout "$limit" iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sram_model/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   "$netlist" tb/scan_shift_tb.sv > "$work/build.log" 2>&1
 code=$?
 if [ $code -ne 0 ]; then
   grep -iE 'error' "$work/build.log" | head -20
-  [ $code -eq 124 ] && fail "iverilog timed out after 120 s"
+  [ $code -eq 124 ] && fail "iverilog timed out after $limit s"
   fail "iverilog exit $code, see $work/build.log"
 fi
 
@@ -88,12 +90,12 @@ arguments=()
 for ((c = 0; c < chain_count; c++)); do
   arguments+=("+length$c=${flops[c]}" "+lockups$c=${lockups[c]}")
 done
-timeout 120 vvp -n "$work/scan_shift.vvp" "${arguments[@]}" +extra=100 +seed=1 > "$work/run.log" 2>&1
+timeout "$limit" vvp -n "$work/scan_shift.vvp" "${arguments[@]}" +extra=100 +seed=1 > "$work/run.log" 2>&1
 code=$?
 grep -E '^chain [0-9]+: ' "$work/run.log"
 
 reasons=()
-[ $code -eq 124 ] && reasons+=("simulation timed out after 120 s")
+[ $code -eq 124 ] && reasons+=("simulation timed out after $limit s")
 [ $code -ne 0 ] && [ $code -ne 124 ] && reasons+=("vvp exit $code")
 result=$(grep -m1 '^SCAN SHIFT ' "$work/run.log")
 passed=$(grep -cE '^chain [0-9]+: .* PASS$' "$work/run.log")
