@@ -52,3 +52,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - 3,095,811
      - ``r04_first_clock_tree_and_global_route.rst``
+   * - r05
+     - placement and repair, every unit fenced, density 0.45
+     - +0.103 ns
+     - 0
+     - +0.108 ns
+     - not routed
+     - not routed
+     - 3,100,831
+     - ``r05_fenced_units_lower_density.rst``

@@ -36,6 +36,16 @@ names = ["apb_pprot"]
 reason = "the register file grants every access whatever its protection attributes"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above bit 23 (FRAME_LAST is the widest at 24 bits), so byte lane 3 is never written"
+
+[[allow]]
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"

@@ -62,8 +62,10 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_state $net]
 }
 
-# timing repair at both corners
+# electrical and timing repair at both corners
+# slew and capacitance first, since the routed wires of long buffer chains broke the 0.5 ns limit
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 report_corners "after repair_timing"

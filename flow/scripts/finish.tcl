@@ -7,11 +7,97 @@ set output $::env(FINISH_OUTPUT)
 set stem [file rootname $output]
 set design [[ord::get_db_block] getName]
 
+# net names
+# a verilog netlist cannot hold a wire and a cell of one name, and the trunk names its buffers after
+# their output nets, so such a net takes a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "$renamed nets renamed apart from cells"
+
+# sram rails
+# the power grid was laid before the rows were cut around the srams, so the met1 rails ran across them
+# and touched their inner met1. Each rail piece over a macro and its halo is cut back to the halo's
+# edges, pass after pass, since one rail crosses both columns.
+set halo [expr {round($sram_halo * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc cut_rails {block macro_boxes} {
+    set cut 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met1"} continue
+                lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x0 y0 x1 y1
+                foreach box $macro_boxes {
+                    lassign $box macro_x0 macro_y0 macro_x1 macro_y1
+                    if {$x1 <= $macro_x0 || $x0 >= $macro_x1 || $y1 <= $macro_y0 || $y0 >= $macro_y1} continue
+                    set layer [$sbox getTechLayer]
+                    set shape [$sbox getWireShapeType]
+                    odb::dbSBox_destroy $sbox
+                    if {$x0 < $macro_x0} {
+                        odb::dbSBox_create $swire $layer $x0 $y0 $macro_x0 $y1 $shape
+                    }
+                    if {$x1 > $macro_x1} {
+                        odb::dbSBox_create $swire $layer $macro_x1 $y0 $x1 $y1 $shape
+                    }
+                    incr cut
+                    break
+                }
+            }
+        }
+    }
+    return $cut
+}
+set total 0
+while {[set cut [cut_rails $block $macro_boxes]] > 0} {
+    incr total $cut
+}
+puts "$total rail pieces cut back from the srams"
+
 # filler cells and metal fill
 filler_placement $fill_cells
 global_connect
 check_placement
 density_fill -rules $metal_fill_rules
+
+# fill off the srams
+# the fill step sees only the sram's abstract and lays shapes over its inner metal, so every fill shape
+# within a micron of a macro's outline is taken out again
+set keep_out 1000
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
+set removed 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+            odb::dbFill_destroy $fill
+            incr removed
+            break
+        }
+    }
+}
+puts "$removed fill shapes taken off the srams, [llength [$block getFills]] kept"
 
 # final database and views
 save_stage $output

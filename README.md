@@ -6,29 +6,31 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Placed layout, instances coloured by unit, SRAMs in grey (run r03)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r07)](runs/layout.png)
 
-The design is not signed off. It is at the trial-netlist stage: the RTL passes every testbench run against the
-bit-exact reference model, and the flow runs through placement and repair. Clock trees, routing, GDS and a full
-sign-off run are still to come. A first stock clock tree and global route (r04) missed the insertion and skew
-limits and left 30,161 global-route overflow in one dense spot of the centre band, so detailed routing was not
-started.
+The design is not signed off. It is routed to GDS, and one whole sign-off run (r07) has been made on it, with
+every miss listed in `signoff/pending`. The RTL is frozen at commit `e4c910c` (the specification, RTL freeze).
+The main open items are the clock tree's insertion delay and clock-pin slew, antenna repair, the residue of
+global-route overflow at the SRAM edges, and the repair of the last setup and hold misses on the routed database.
 
 ## Targets and results
 
+Figures are from run r07 on `build/backend/6_final.odb` unless another run is named. Those that involve the SRAM
+rest on its typical-only view and are estimates.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s, one lane, 128-symbol bursts | `signoff --only bench`, workload run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | clk_core -0.350 ns (9 endpoints), other clocks met; ideal clocks, placement parasitics | r03 |
-| hold at ss, tt and ff in both modes | no negative slack | ff +0.097 ns with ideal clocks; not measured with clock trees | r03 |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 4.865 ns at ss with a stock tree (placement parasitics); clk_smp 3.41, clk_fwd 2.13, clk_apb 1.84 ns | r04 |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 1.124 ns, clk_smp to clk_core 1.303 ns at ss; other clocks at most 0.14 ns | r04 |
-| hold-fix buffers | under 8% of cell area | 0.32% (248 buffers) after the first tree, before routing | r04 |
-| static IR drop per rail | at most 3% | estimated 0.6% in the specification; not measured | |
-| cells | about 38,000 (estimate) | 69,551 with one lane, 82,758 with two | r01 |
-| starting utilization | 45% | 45.0% at floorplan, 49% after repair | r03 |
-| bench coverage and mutants | sign-off bars | pass; four survivors listed in the verification plan | `signoff --only coverage,mutants` |
-| gate simulation of the synthesized netlist | every run passes | all twelve runs pass from random and all-ones starts (69,227 cells); the final netlist does not exist yet | `signoff --only size,gatesim` |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s, one lane, 128-symbol bursts | r07 sign-off, bench |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | SETUP_FIGURE | r07 sign-off, slack |
+| hold at ss, tt and ff in both modes | no negative slack | HOLD_FIGURE | r07 sign-off, slack |
+| insertion delay per functional clock | at most 3.5 ns | INSERTION_FIGURE | r07, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | SKEW_FIGURE | r07, `make clock-report` |
+| hold-fix buffers | under 8% of cell area | 0.19% (160 buffers, 1,481 um2) | r07, `make hold-buffers` |
+| static IR drop per rail | at most 3% | IR_FIGURE | r07 sign-off, ir |
+| cells | about 38,000 (estimate) | 69,227 synthesized with one lane (69,551 in the trial) | r01, r07 sign-off, size |
+| starting utilization | 45% | 45.0% at floorplan, 50% after the clock tree | r05, r07 |
+| coverage and mutants | sign-off bars | pass; four survivors listed in the verification plan | r07 sign-off |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r07 sign-off, gatesim |
 
 The lane count is 1: it comes nearer to the estimated size, and one lane still sustains the full input rate on
 128-symbol bursts (the specification, Size and lane count). The locked planned size of 76,000 cells is twice the
@@ -62,6 +64,19 @@ The test command, which CI runs, is:
 
 It runs the testbench, mutants and coverage through `signoff`, the check of the committed test cases, the
 four-state reset simulation, the flow through global placement and scan stitching, `signoff run --early` on the
-placed database, the floorplan check and the scan shift simulation. From a clean checkout it took about 7 minutes. Other targets: `make sim` runs the twelve testbench runs,
-`make cases` regenerates the test cases, `make synth`, `make floorplan` and `make place` build the flow's stages
-under `build/flow/`, and `make picture` draws `runs/layout.png` from the placed database.
+placed database, the floorplan check and the scan shift simulation. From a clean checkout it takes about
+10 minutes.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS (synthesis, floorplan, power grid, taps, scan,
+placement and stitching, repair, clock trees, global and detailed routing, fill and GDS), then runs
+`signoff run signoff/azurite_bdm.toml` and the project's own checks: the scan shift simulation on the final
+netlist, the four-state reset simulation, the insertion and skew report (`scripts/clock_report.tcl`) and the
+hold-buffer table by cause (`scripts/hold_buffers.tcl`). It fails at the end if any of them failed. It takes
+about three hours on 8 threads. `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at
+ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make eco` builds the
+repair stage on the routed database, which is not yet part of the chain (run r07). Other targets: `make sim`,
+`make cases`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make picture` (placed
+instances by unit) and `make routed-picture` (`runs/layout.png` from the final GDS).
+
+`make power-sources` regenerates `signoff/power_sources.toml`, the grid's feed points at the met5 strap ends on the
+west and east edges, from the power grid stage.
