@@ -64,8 +64,10 @@ in the specification, and the test or run that covers it. A run named here is a 
        at ss.
      - high
      - Pass-through ranks in the north channel, and a placed clk_core trunk on met3 and met4.
-     - insertion and skew report (``scripts/clock_report.tcl``); a stock tree read 4.87 ns at ss before
-       routing (run r04), so the trunk is still to be built
+     - insertion and skew report (``scripts/clock_report.tcl``) on the routed, extracted design (run r07):
+       clk_core 3.951 ns and 0.941 ns of skew at ss, 0.642 ns of skew at tt, both over; clk_smp to clk_core
+       0.247 ns at ss, clk_smp, clk_fwd and clk_apb within both limits at every corner. A stock tree read
+       5.24 ns on the same netlist. Open in ``signoff/pending``
    * - DR-9
      - A stage budget of 9.5 ns left too little for skew and clock OCV.
      - medium
@@ -76,7 +78,9 @@ in the specification, and the test or run that covers it. A run named here is a 
      - medium
      - Read-capture registers and SRAM drivers are placed near the pins, and the transition limit is handled by a
        run-time copy of the SRAM view, a ``set_max_transition`` and listed pins.
-     - electrical check on the routed design (not yet run); the pins are listed for sign-off
+     - electrical check on the routed design (run r07): nine ``dout`` pins over 27.56 fF at tt, the worst
+       107.4 fF (``u_sram_s1_b2`` ``dout1[17]``); the placement of those read-capture registers is not yet
+       read from the layout. Open in ``signoff/pending``. The address and mask pins are listed for sign-off
    * - R-1
      - Bursts of 1,024, 128 and 1,024 symbols: with fixed sets the third burst found no set with room although the
        mix is sustainable.

@@ -451,4 +451,5 @@ and the logic was taken as 60 mW, about 125 mW or 69 mA. The 77 met5 straps of e
 of 1.6 um over the 2,988 um width has 53 ohm at 0.0285 ohm per square, and with its load spread evenly and both
 ends fed, the drop at its middle is 0.9 mA x 53 ohm / 8, 6 mV. The met4 straps and rails between met5 straps add a
 few millivolts, so the drop is estimated at about 0.6%, well inside the limit. The sign-off run measures it from
-the workload's activity.
+the workload's activity, with the feed points at the met5 strap ends listed in ``signoff/power_sources.toml``;
+run r07 gave 0.40% on each rail (7.3 mV on VDD, 7.1 mV on VSS).

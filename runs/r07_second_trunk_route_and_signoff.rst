@@ -53,3 +53,36 @@ Verilog netlist cannot hold, so the netlist checks stopped; the finish stage now
 stage ran before the rows were cut around the SRAMs, so its met1 rails crossed the SRAMs and touched their inner
 met1 (769,598 faults at the macro edges in LVS); the finish stage cuts the rails back to the SRAM halos, and the
 stage order is to be corrected at the next placement.
+
+Sign-off. ``signoff run signoff/azurite_bdm.toml`` on ``build/backend/6_final`` (the routed database without the
+ECO) gave, in order of completion::
+
+    PASS  lock, design, size, bench, coverage, structure, equiv, mutants, gatesim (24 of 24), placement,
+          crossings (8 of 8), grid, macros, parasitics, corners, power, constrained, exceptions, sdc, ir
+    FAIL  antenna      717 nets break an antenna rule
+    FAIL  electrical   slew/func/ss_100C_1v60: 1149 pins over; worst u_replay_control/wire5890/A 2.652 ns (at most 0.5)
+                       capacitance/func/ss_100C_1v60: 26 pins over; u_sram_s1_b2/u_macro/dout1[17] 110.5 fF (at most 27.56)
+    FAIL  slack        setup/func/ss_100C_1v60: -0.36463 ns; 25 of 26703 endpoints miss, by 3.743 ns in all
+                       hold/func/ss_100C_1v60: -0.28963 ns; 5 of 26674 endpoints miss
+                       hold/func/ff_n40C_1v95: -0.17447 ns; 5 of 26674 endpoints miss
+                       output_hold/shift/tt_025C_1v80: -0.14915 ns (apb_prdata)
+    FAIL  clocks       slew/func/tt_025C_1v80: 1129.4 ps (at most 150); 3042 of 10091 pins over
+    FAIL  rtl          registers: 1697 of 9894 registers' next states differ from the RTL
+                       macros: 6 of 472 macro inputs differ from the RTL (csb0)
+    FAIL  routing      rules/Short/met2: 4, at the port-0 edges of u_sram_s1_b3 and u_sram_s0_b3
+    FAIL  lvs          macro: 2 faults at the macro's edge, the same two places
+
+The IR check read 0.40% on each rail (7.3 mV on VDD, 7.1 mV on VSS) with the feed points at the met5 strap ends.
+The project's own checks on the same database::
+
+    clock_report   func ss clk_core 3.951 ns, skew 0.941 ns FAIL; func tt clk_core skew 0.642 ns FAIL;
+                   clk_smp-clk_core 0.247 ns (ss), 0.144 (tt), 0.096 (ff) pass; 4 misses in all
+    hold_buffers   160 buffers, 1,481 um2, 0.19% of 790,250 um2 of cells: PASS
+    scan_shift     8 chains through the final netlist: PASS
+    reset          four-state reset simulation: PASS
+
+Every miss is listed in ``signoff/pending``. The clock tree's leaf nets under the lane's read-capture registers
+carry the worst clock slew and most of the skew, so the next tree needs a slew target on its leaves; the repair
+after routing must be made to keep clock nets whole before it rejoins the chain, and antenna repair has to move
+ahead of detailed routing once the overflow at the SRAM edges is gone (the power grid stage before the row cut is
+the likely source, since the rails over the SRAMs also filled their edge tiles).

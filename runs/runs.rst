@@ -61,3 +61,21 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - 3,100,831
      - ``r05_fenced_units_lower_density.rst``
+   * - r06
+     - first trunk, global and detailed route (stopped in antenna repair)
+     - -0.61 ns at global route
+     - 
+     - 0.000 ns at global route
+     - 386
+     - 0 (680 antenna nets)
+     - 3,120,801
+     - ``r06_trunk_and_first_route.rst``
+   * - r07
+     - second trunk, routed, GDS, full sign-off run
+     - -0.365 ns
+     - -3.743 ns
+     - -0.290 ns (ss)
+     - 508
+     - 4 (717 antenna nets)
+     - 3,133,502
+     - ``r07_second_trunk_route_and_signoff.rst``

@@ -21,12 +21,12 @@ rest on its typical-only view and are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s, one lane, 128-symbol bursts | r07 sign-off, bench |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | SETUP_FIGURE | r07 sign-off, slack |
-| hold at ss, tt and ff in both modes | no negative slack | HOLD_FIGURE | r07 sign-off, slack |
-| insertion delay per functional clock | at most 3.5 ns | INSERTION_FIGURE | r07, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | SKEW_FIGURE | r07, `make clock-report` |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.365 ns at ss, 25 endpoints (TNS -3.743 ns), on SRAM read paths; the routed database is not yet repaired | r07 sign-off, slack |
+| hold at ss, tt and ff in both modes | no negative slack | -0.290 ns at ss, -0.275 ns at tt, -0.174 ns at ff, 5 endpoints on scan inputs; -0.149 ns on apb_prdata outputs in shift mode | r07 sign-off, slack |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 3.951 ns at ss (miss), 2.282 at tt, 1.528 at ff; clk_smp 3.253, clk_fwd 2.525, clk_apb 2.226 ns at ss | r07, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.941 ns at ss and 0.642 ns at tt (miss), 0.460 ns at ff; clk_smp to clk_core 0.247 ns at ss; other clocks at most 0.29 ns | r07, `make clock-report` |
 | hold-fix buffers | under 8% of cell area | 0.19% (160 buffers, 1,481 um2) | r07, `make hold-buffers` |
-| static IR drop per rail | at most 3% | IR_FIGURE | r07 sign-off, ir |
+| static IR drop per rail | at most 3% | 0.40% on VDD (7.3 mV) and VSS (7.1 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r07 sign-off, ir |
 | cells | about 38,000 (estimate) | 69,227 synthesized with one lane (69,551 in the trial) | r01, r07 sign-off, size |
 | starting utilization | 45% | 45.0% at floorplan, 50% after the clock tree | r05, r07 |
 | coverage and mutants | sign-off bars | pass; four survivors listed in the verification plan | r07 sign-off |
