@@ -84,5 +84,5 @@ The project's own checks on the same database::
 Every miss is listed in ``signoff/pending``. The clock tree's leaf nets under the lane's read-capture registers
 carry the worst clock slew and most of the skew, so the next tree needs a slew target on its leaves; the repair
 after routing must be made to keep clock nets whole before it rejoins the chain, and antenna repair has to move
-ahead of detailed routing once the overflow at the SRAM edges is gone (the power grid stage before the row cut is
-the likely source, since the rails over the SRAMs also filled their edge tiles).
+ahead of detailed routing once the overflow at the SRAM edges is gone. Whether the met1 rails that crossed the
+SRAMs during routing added to that overflow has not been checked.
