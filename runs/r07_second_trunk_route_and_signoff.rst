@@ -57,7 +57,7 @@ stage order is to be corrected at the next placement.
 Sign-off. ``signoff run signoff/azurite_bdm.toml`` on ``build/backend/6_final`` (the routed database without the
 ECO) gave, in order of completion::
 
-    PASS  lock, design, size, bench, coverage, structure, equiv, mutants, gatesim (24 of 24), placement,
+    PASS  lock, design, size, bench, coverage, structure, equiv, mutants, gatesim (24 of 24), placement, drc,
           crossings (8 of 8), grid, macros, parasitics, corners, power, constrained, exceptions, sdc, ir
     FAIL  antenna      717 nets break an antenna rule
     FAIL  electrical   slew/func/ss_100C_1v60: 1149 pins over; worst u_replay_control/wire5890/A 2.652 ns (at most 0.5)
