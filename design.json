@@ -57,7 +57,7 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",
-      "+test=reset_fwd",
+      "+test=short_bursts",
       "+test=reset_all"
     ]
   },

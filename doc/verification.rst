@@ -21,9 +21,9 @@ Each run has a folder ``tests/cases/RUN/`` with five files for ``$readmemh``. Fi
    * - ``bursts.mem``
      - 128 bits per burst, in the order in which descriptors are sent
      - [63:0] ``desc_data`` as sent. [64] ``PSK8``, [66:65] ``BLOCK``, [68:67] ``WINDOW``: the ``MODE`` in force
-       for this descriptor. [70:69] outcome: 0 delivered, 1 dropped as late, 2 invalid, 3 delivered or dropped
-       for lack of room. [71] send the descriptor only after its start time has passed. [72] stream this burst's
-       sample words. [95:80] the run's argument, see below, [127:96] zero
+       for this descriptor. [73] and [70:69] outcome, with [73] as its high bit: 0 delivered, 1 dropped as late,
+       2 invalid, 3 delivered or dropped, 4 dropped. [71] send the descriptor only after its start time has
+       passed. [72] stream this burst's sample words. [95:80] the run's argument, see below, [127:96] zero
    * - ``samples.mem``
      - 32 bits per word
      - the ``2N`` words of each burst whose bit 72 is set, in burst order
@@ -39,7 +39,8 @@ Each run has a folder ``tests/cases/RUN/`` with five files for ``$readmemh``. Fi
 
 The argument in ``bursts.mem`` [95:80] is 0 where nothing happens. Otherwise it gives the word of this burst at
 which the run's event begins: the ``MODE`` write for the next line in ``config``, a 100 us stall of ``sym_ready``
-in ``backpressure``, and the run's reset in ``reset_core``, ``reset_smp``, ``reset_apb`` and ``reset_fwd``. In
+in ``backpressure`` and ``long_blocks``, the run's reset in ``reset_core``, ``reset_smp`` and ``reset_apb``, and
+``rst_fwd_n`` in ``short_bursts``. In
 ``reset_all`` it is the position ``k`` of the four resets that come before this burst: ``k`` = 1 and 2 are the two
 ``clk_core`` cycles of a sample-word transfer, and ``k`` = 3 to 18 the ``clk_core`` cycles from the start of a
 configuration handshake. Lines after a reset are sent once that reset has ended, and their start times count from
@@ -49,12 +50,14 @@ The testbench streams sample words at the full rate, one per ``clk_smp`` cycle, 
 word time starts at 0 with ``smp_sync`` and follows the interface manual. A burst's words are sent from its start
 time, and words outside bursts are filler from a linear-feedback register. Descriptors are sent in file order, as
 soon as the queue takes them, but never before the ``MODE`` of the line has been in force for 1 us. Symbols of a
-burst with outcome 3 may be missing as a whole, and are then matched against ``BURSTS_DROPPED``.
+burst with outcome 3 may be missing as a whole, and are then matched against ``BURSTS_DROPPED``. A burst with
+outcome 4 must not leave the symbol port and must be counted in ``BURSTS_DROPPED``.
 
 Runs
 ----
 
-The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
+The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together on the RTL with
+``scripts/run_bench.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +66,16 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
      - what it does
      - covers
    * - ``workload``
-     - 24 back-to-back QPSK bursts of 128 symbols at the full input rate, ``sym_ready`` high, reset ``MODE``.
-       Prints ``FIGURE sustained_msym_s``: symbols delivered for bursts 4 to 24 over the time that their words
-       took at the input
+     - 100 back-to-back QPSK bursts of 256 symbols at the full input rate, ``sym_ready`` high, reset ``MODE``,
+       every burst delivered. Prints ``FIGURE sustained_msym_s`` and fails when the occupancy grows (see
+       `Throughput`_)
      - throughput, power activity
+   * - ``short_bursts``
+     - 100 back-to-back QPSK bursts of 128 symbols at the full input rate, reset ``MODE``, outcome 3, with the
+       rate and occupancy printed. ``rst_fwd_n`` alone for 50 ns at word 100 of the second burst with the
+       pass-through busy, then once more released between ``clk_fwd`` edges, and the pass-through checked in
+       every run
+     - throughput below the sustained length, pass-through
    * - ``modes``
      - QPSK and 8PSK bursts at every ``BLOCK`` and ``WINDOW`` (windows 1 and 7 with each block length among them),
        lengths one below and one above a multiple of the block, carrier offsets at half the tolerated limit, and
@@ -76,8 +85,12 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
      - back-to-back sequences 1,024 + 4 x 128, 256 + 4 x 128 and 1,024 + 128 + 1,024, no drop allowed
      - DR-4, ring buffer
    * - ``long_blocks``
-     - three back-to-back 1,024-symbol bursts at 32-symbol blocks and window 7
-     - DR-2, estimate entries
+     - three back-to-back 1,024-symbol bursts at 32-symbol blocks and window 7. Then two 1,024-symbol bursts at
+       32-symbol blocks, which take all 64 entries, with a stall that holds lane 2 in the first, so that a
+       32-symbol burst after them finds free rows but no entry and must be dropped. Then the ring filled from
+       empty during a stall by three bursts of 512 symbols and one of 1,024, twice, from start rows 128 apart.
+       The 1,024-symbol burst must be abandoned and the three before it delivered whole
+     - DR-2, estimate entries, admission, full ring
    * - ``timing``
      - 1,024-symbol bursts at timings of 0.5 and 3.5 samples, at 0.08 and 3.92 samples with noise, at the nominal
        2 samples with noise, and one whose timing drifts from 3.6 to 4.4 samples across the burst
@@ -97,15 +110,14 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
        then configuration read-back and a burst checked
      - DR-6, core reset
    * - ``reset_smp``
-     - ``rst_smp_n`` alone for 94.2 ns at word 700 of a capture, then a new frame and bursts checked
-     - DR-7, sample reset
+     - ``rst_smp_n`` alone for 94.2 ns at word 700 of a capture, then a new frame and bursts checked. Then seven
+       more resets, each at word 40 of a capture and followed by two bursts, so that the abandoned bursts fall
+       in each of the eight burst slots, and every slot is taken next by a burst that must be delivered
+     - DR-7, sample reset, reuse of an abandoned slot
    * - ``reset_apb``
      - ``apb_presetn`` alone for 160 ns in mid-traffic, an access in the first cycle after it ends, then
        read-back and a burst checked
      - DR-6, APB reset
-   * - ``reset_fwd``
-     - ``rst_fwd_n`` alone for 50 ns with the pass-through busy, and the pass-through checked in every run
-     - pass-through
    * - ``reset_all``
      - random traffic, then all four resets together at their minimum lengths, repeated with the assertion moved
        through each ``clk_core`` cycle of a sample-word transfer and of a configuration handshake, each time
@@ -113,8 +125,54 @@ The runs fit the sign-off bench limits: twelve runs, all under 40 s together.
      - resets from a random state
 
 Checks in every run: each delivered burst matches the model symbol for symbol, bursts leave in order, a burst is
-never cut, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier, no transfer is taken while its port's domain
-is in reset, and a watchdog ends a run that stops making progress.
+never cut, a burst that must be dropped never leaves, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier,
+no transfer is taken while its port's domain is in reset, and a watchdog ends a run that stops making progress.
+
+Throughput
+----------
+
+The Azurite-BDM interface manual (Sustained throughput) states that one lane sustains back-to-back bursts of 256
+symbols, so ``workload`` uses that length. The rate is timed at the symbol port. It counts the symbols of the
+delivered bursts after the first ten, over the time from the last symbol of the tenth burst to the last symbol of
+the last. A design that falls behind the input delivers its symbols over a longer time, so the rate then falls
+below 21.25 Msym/s.
+
+The testbench does not look inside the design, so occupancy is counted at the ports. At the first word of each
+burst it takes the bursts that have entered and whose last symbol has not left, which bounds the burst slots in
+use, and the sample words that have entered less two for each symbol that has left, which bounds the rows of the
+ring in use. Both are compared over the first and the second half of the measured bursts. ``workload`` fails when
+the largest count of bursts grows, or the largest count of words grows by more than 16. The specification states
+no rate for 128-symbol bursts with one lane, so ``short_bursts`` only prints its figures, and each of its bursts
+must be delivered whole or dropped and counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - symbols measured
+     - time at the symbol port
+     - rate
+     - bursts dropped
+     - bursts held, first and second half
+     - words held, first and second half
+   * - ``workload``, 256 symbols
+     - 23,040
+     - 1,084.2 us
+     - 21.251 Msym/s
+     - 0 of 100
+     - at most 1 and 1
+     - at most 512 and 512
+   * - ``short_bursts``, 128 symbols
+     - 11,520
+     - 542.1 us
+     - 21.251 Msym/s
+     - 0 of 100
+     - at most 1 and 1
+     - at most 256 and 256
+
+The full input rate is 21.251 Msym/s. At both lengths every burst has left the symbol port before the first
+word of the burst two places after it. A case of 100 bursts of 32 symbols, run as ``workload`` outside the
+committed cases, gave 20.206 Msym/s, held up to 4 and then 7 bursts, and failed on the occupancy check.
 
 Mutants
 -------
@@ -122,11 +180,31 @@ Mutants
 The mutant draw of sign-off (``signoff run --only mutants``) left six survivors at the first run. Two were answered
 with sharper checks: a first rank of the pass-through without reset is now caught by the zero window after
 ``rst_fwd_n``, and core-side registers that answer before the status crossing has delivered are caught by a counter
-read in the first access after ``apb_presetn``. Four remain and are listed here. The lane's clock-gate enable
-stuck at 1 only costs power, which no port shows. An inverted address bit in the reset clearing of the burst slots'
-abandoned flags permutes the slots that a reset clears, which a run starting from zeros cannot see. An inverted bit
-in the free-entry count and an inverted bit of the row write pointer change admission only when the ring's rows and
-the 64 estimate entries are nearly all in use at once while lane 2 is held, which no run sets up yet.
+read in the first access after ``apb_presetn``. Three more were answered later, and the table gives the run that
+now catches each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it does
+     - caught by
+   * - bit 5 of the entry count's constant 64 inverted in ``buffer_control``
+     - counts 32 more free estimate entries than there are, so a burst is admitted into entries still in use
+     - ``long_blocks``, the 32-symbol burst after the two bursts that take all 64 entries
+   * - an address bit of the clear of a slot's abandoned flag inverted in ``buffer_control``
+     - leaves the flag of an abandoned burst set when its slot is taken again, so the next burst in that slot is
+       skipped
+     - ``reset_smp``, the burst that takes slot 5 after an abandoned one
+   * - bit 7 of the row write pointer inverted at its register output in ``buffer_control``
+     - the pointer reads 128 rows off on every other cycle, so the release pointer of an empty ring can run 128
+       rows ahead, and capture then writes over rows that lane 2 still needs
+     - ``long_blocks``, the second fill of the ring
+
+One survivor remains. The lane's clock-gate enable stuck at 1 clocks the address pipeline and read-capture
+registers in idle cycles too. Every value that those registers load while idle is replaced before a valid symbol
+uses it, so no port shows the change and only power does. No run can catch it. The last sign-off mutant run
+caught 29 of 30 mutants over all modules and 20 of 20 in control logic.
 
 Other checks
 ------------

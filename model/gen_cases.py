@@ -31,8 +31,12 @@ than half a frame before its start. In reset_smp and reset_all, the start times 
 count from the first smp_sync after it.
 
 In the reset runs, the lines after the line that carries the reset are sent once that reset has
-ended. Outcome 3 in reset_core, reset_smp and reset_all marks a burst that the reset may lose
-whole, and in backpressure a burst that may be dropped for lack of room.
+ended. Outcome 3 in reset_core and reset_all marks a burst that the reset may lose whole, in
+backpressure a burst that may be dropped for lack of room, and in short_bursts any burst, since
+the specification states no sustained rate for 128-symbol bursts with one lane. Outcome 4 marks
+a burst that must be dropped whole: in reset_smp the burst that the reset abandons, and in
+long_blocks the burst that finds no free estimate entry and the bursts that reach rows that
+replay still needs.
 
 Each run prints its size, an estimate of its clk_core cycles, and the symbol errors of the
 expected soft symbols against the sent symbols once the M-fold phase ambiguity is removed
@@ -41,17 +45,18 @@ expected soft symbols against the sent symbols once the M-fold phase ambiguity i
 Run argument (bursts.mem [95:80]), 0 where nothing happens:
   config        at this word of the burst, MODE is written for the next line
   backpressure  at this word of the burst, a 100 us stall of sym_ready begins
+  long_blocks   at this word of the burst, a 100 us stall of sym_ready begins
   reset_core    at this word of the burst, rst_core_n is asserted
   reset_smp     at this word of the burst, rst_smp_n is asserted
   reset_apb     at this word of the burst, apb_presetn is asserted
-  reset_fwd     at this word of the burst, rst_fwd_n is asserted
+  short_bursts  at this word of the burst, rst_fwd_n is asserted
   reset_all     position k of the four resets that come before this burst: k = 1 and 2 are
                 the two clk_core cycles of a sample-word transfer, k = 3 to 18 the clk_core
                 cycles from the start of a configuration handshake
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "reset_fwd", "reset_all")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -201,8 +206,15 @@ def symbol_errors(burst):
 
 def plan_workload():
     plan = Plan("workload")
-    for _ in range(24):
-        plan.add(128)
+    for _ in range(100):
+        plan.add(256)
+    return plan
+
+
+def plan_short_bursts():
+    plan = Plan("short_bursts")
+    for index in range(100):
+        plan.add(128, outcome=3, argument=100 if index == 1 else 0)
     return plan
 
 
@@ -250,6 +262,26 @@ def plan_long_blocks():
     plan.add(1024, (0, 0, 3), offset=0.0004)
     plan.add(1024, offset=-0.0006, timing=(1.4, 2.6))
     plan.add(1024, offset=0.0002)
+
+    # two 1,024-symbol bursts at 32-symbol blocks take all 64 entries. The stall holds lane 2 in the
+    # first of them, which frees rows but keeps its entries, so the short burst after them is dropped
+    short_blocks = (0, 0, 0)
+    plan.add(1024, short_blocks, gap=2000)
+    plan.add(1024, short_blocks, argument=800)
+    plan.add(32, short_blocks, outcome=4)
+    plan.add(128, short_blocks, gap=STALL_WORDS)
+
+    # the ring filled from empty with lane 2 held. The fourth burst reaches rows that the first still
+    # needs and is abandoned, and the three before it must come out whole. The fill starts twice, 128
+    # rows apart, so that the ring runs full with bit 7 of the row pointer at 0 and at 1
+    for shift in (0, 256):
+        if shift:
+            plan.add(shift, RESET_MODE, gap=2000)
+        plan.add(512, RESET_MODE, gap=2000)
+        plan.add(512, argument=1)
+        plan.add(512)
+        plan.add(1024, outcome=4)
+    plan.extra_cycles = 4 * STALL_WORDS
     return plan
 
 
@@ -336,11 +368,21 @@ def plan_reset_core():
 def plan_reset_smp():
     plan = Plan("reset_smp")
     plan.add(256, (0, 2, 1))
-    plan.add(512, argument=700, outcome=3)
+    plan.add(512, argument=700, outcome=4)
     plan.new_frame()
     plan.add(128)
     plan.add(256)
-    plan.extra_cycles = 600
+
+    # abandoned bursts take the slots in steps of three, so each of the eight slots holds one, and the
+    # burst that takes the slot next must be delivered
+    for _ in range(7):
+        plan.add(int(plan.rng.integers(32, 65)), argument=40, outcome=4)
+        plan.new_frame()
+        plan.add(int(plan.rng.integers(32, 65)))
+        plan.add(int(plan.rng.integers(32, 65)))
+    for _ in range(8):
+        plan.add(int(plan.rng.integers(32, 65)))
+    plan.extra_cycles = 600 * 8
     return plan
 
 
@@ -352,14 +394,6 @@ def plan_reset_apb():
     plan.add(128, RESET_MODE, gap=256)
     plan.add(128)
     plan.extra_cycles = 600
-    return plan
-
-
-def plan_reset_fwd():
-    plan = Plan("reset_fwd")
-    plan.add(128)
-    plan.add(128, argument=100)
-    plan.add(128)
     return plan
 
 
@@ -395,7 +429,7 @@ def descriptor(burst, frame):
 def burst_line(burst, frame):
     psk8, block, window = burst.mode
     line = descriptor(burst, frame)
-    line |= psk8 << 64 | block << 65 | window << 67 | burst.outcome << 69
+    line |= psk8 << 64 | block << 65 | window << 67 | (burst.outcome & 3) << 69 | (burst.outcome >> 2) << 73
     line |= int(burst.send_late) << 71 | int(burst.stream) << 72 | burst.argument << 80
     return line
 

@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [--cases DIR] [--rtl DIR] [--period NS] [--jobs N] [RUN ...]
+# usage: scripts/run_bench.sh [--cases DIR] [--rtl DIR] [--period NS] [--jobs N] [--threads N] [--work DIR] [RUN ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 runs_all=(workload modes long_short long_blocks timing backpressure config reset_core reset_smp reset_apb
-  reset_fwd reset_all)
+  short_bursts reset_all)
 cases=tests/cases
 rtl=rtl
 period=11.764
 jobs=1
+threads=3
+work=$root/build/bench
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -18,6 +20,8 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$2; shift 2 ;;
     --period) period=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    --work) work=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
     -*) echo "run_bench: unknown option $1"; exit 2 ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -25,7 +29,6 @@ done
 [ ${#runs[@]} -eq 0 ] && runs=("${runs_all[@]}")
 [ "$jobs" -gt 3 ] && jobs=3
 
-work=$root/build/bench
 mkdir -p "$work/logs"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -34,7 +37,7 @@ sram_models=(tb/sram_model/*.v)
 [ -e "${sram_models[0]}" ] || sram_models=()
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 \
-  --top-module azurite_bdm_tb -j 3 -Mdir "$work/obj" -o azurite_bdm_tb \
+  --top-module azurite_bdm_tb -j "$threads" -Mdir "$work/obj" -o azurite_bdm_tb \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" "${sram_models[@]}" \
   "$rtl"/*.sv tb/azurite_bdm_tb.sv > "$work/logs/build.log" 2>&1
 result=$?

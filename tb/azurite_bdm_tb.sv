@@ -39,6 +39,10 @@ module azurite_bdm_tb;
   localparam realtime STALL_NS = 100000.0;
   localparam realtime PROGRESS_LIMIT_NS = 150000.0;
   localparam int HANDSHAKE_CYCLES = 16;
+  localparam int MEASURE_SKIP = 10;
+
+  // four rows of jitter in the words held between the two halves of the workload
+  localparam int HELD_WORDS_MARGIN = 16;
 
   localparam int STATE_PENDING = 0;
   localparam int STATE_DELIVERING = 1;
@@ -123,7 +127,9 @@ module azurite_bdm_tb;
   string test_name = "";
   string case_dir = "";
   bit is_workload = 1'b0;
+  bit is_short_bursts = 1'b0;
   bit is_backpressure = 1'b0;
+  bit is_long_blocks = 1'b0;
   bit is_config = 1'b0;
   bit reset_core_kind = 1'b0;
   bit reset_smp_kind = 1'b0;
@@ -258,6 +264,8 @@ module azurite_bdm_tb;
   int line_symbol_base [MAX_LINES];
   int line_result_index [MAX_LINES];
   bit line_is_reset [MAX_LINES];
+  longint line_symbols_before [MAX_LINES];
+  int line_bursts_before [MAX_LINES];
   int line_wait_episodes [MAX_LINES];
   int line_frame [MAX_LINES];
 
@@ -326,14 +334,18 @@ module azurite_bdm_tb;
 
     for (int line = 0; line < line_count; line++) begin
       entry = line_word[line];
-      if (entry[127:96] != '0 || entry[79:73] != '0) begin
+      if (entry[127:96] != '0 || entry[79:74] != '0) begin
         fail($sformatf("bursts.mem line %0d has reserved bits set: %h", line, entry));
       end
       line_start[line] = int'(entry[36:13]);
       line_length[line] = int'(entry[47:37]);
       line_id[line] = int'(entry[12:0]);
       line_mode[line] = {22'd0, entry[68:67], 2'd0, entry[66:65], 3'd0, entry[64]};
-      line_outcome[line] = int'(entry[70:69]);
+      line_outcome[line] = int'({entry[73], entry[70:69]});
+      if (line_outcome[line] > 4) fail($sformatf("bursts.mem line %0d has outcome %0d", line, line_outcome[line]));
+      if (line_outcome[line] == 4 && !entry[72]) begin
+        fail($sformatf("bursts.mem line %0d drops a burst that is not streamed", line));
+      end
       line_late[line] = entry[71];
       line_streamed[line] = entry[72];
       line_argument[line] = int'(entry[95:80]);
@@ -364,11 +376,12 @@ module azurite_bdm_tb;
         episode_count++;
         line_wait_episodes[line] = episode_count;
       end else if (line_argument[line] != 0 && (reset_core_kind || reset_smp_kind || reset_apb_kind ||
-                                                 reset_fwd_kind || is_config || is_backpressure)) begin
+                                                 reset_fwd_kind || is_config || is_backpressure ||
+                                                 is_long_blocks)) begin
         if (!line_streamed[line] || line_argument[line] >= 2 * line_length[line]) begin
           fail($sformatf("bursts.mem line %0d acts at word %0d, which is not streamed", line, line_argument[line]));
         end
-        if (!is_config && !is_backpressure) begin
+        if (!is_config && !is_backpressure && !is_long_blocks) begin
           line_is_reset[line] = 1'b1;
           episode_last_line[episode_count] = line;
           episode_count++;
@@ -415,7 +428,9 @@ module azurite_bdm_tb;
     if ((reset_core_kind || reset_smp_kind || reset_apb_kind || reset_all_kind) && episode_count == 0) begin
       fail("the case marks no burst at which a reset is applied");
     end
-    if (is_workload && expected_count < 4) fail("the workload case needs at least four bursts");
+    if ((is_workload || is_short_bursts) && expected_count < 2 * MEASURE_SKIP) begin
+      fail($sformatf("the case needs at least %0d bursts to measure throughput", 2 * MEASURE_SKIP));
+    end
   endtask
 
   // bench state
@@ -434,7 +449,6 @@ module azurite_bdm_tb;
   realtime line_transfer_time [MAX_LINES];
   realtime line_done_time [MAX_LINES];
   realtime line_first_taken [MAX_LINES];
-  realtime line_last_taken [MAX_LINES];
   bit line_sent [MAX_LINES];
 
   int episodes_triggered = 0;
@@ -673,10 +687,27 @@ module azurite_bdm_tb;
                      line_length[line]);
   endfunction
 
+  // the first symbol of a burst that must be dropped, with no expected burst of the same id still to come
+  function automatic int dropped_line_of(input logic [31:0] word);
+    logic [31:0] expected;
+    if (!word[29]) return -1;
+    for (int index = expected_pointer; index < expected_count; index++) begin
+      expected = symbol_word[line_symbol_base[expected_lines[index]]];
+      if (word[31:16] == expected[31:16]) return -1;
+    end
+    for (int line = 0; line < line_count; line++) begin
+      if (line_outcome[line] == 4 && line_sent[line] && int'(word[28:16]) == line_id[line]) return line;
+    end
+    return -1;
+  endfunction
+
   task automatic take_symbol(input logic [31:0] word);
     int line;
     logic [31:0] expected;
     if (current_line < 0) begin
+      line = dropped_line_of(word);
+      if (line >= 0) fail($sformatf("line %0d (id %0d) must be dropped, but its first symbol %h arrived", line,
+                                    line_id[line], word));
       forever begin
         if (expected_pointer >= expected_count) fail($sformatf("symbol %h arrived after every expected burst", word));
         line = expected_lines[expected_pointer];
@@ -878,15 +909,18 @@ module azurite_bdm_tb;
               if (!line_sent[line]) fail($sformatf("the reset word of line %0d came before its descriptor", line));
               trigger_reset();
             end
-            if (is_backpressure) stall_until = $realtime + STALL_NS;
+            if (is_backpressure || is_long_blocks) stall_until = $realtime + STALL_NS;
             word_reached[line] = 1'b1;
           end
-          if (word_index == 0) line_first_taken[line] = $realtime - 1.0 + smp_period;
+          if (word_index == 0) begin
+            line_first_taken[line] = $realtime - 1.0 + smp_period;
+            line_symbols_before[line] = symbols_received;
+            line_bursts_before[line] = delivered_bursts;
+          end
           smp_data = sample_word[line_sample_base[line] + word_index];
           last_progress = $realtime;
           word_index++;
           if (word_index == 2 * line_length[line]) begin
-            line_last_taken[line] = $realtime - 1.0 + smp_period;
             cursor = frame_word_count + 1;
             stream_next = line + 1;
             line = next_streamed_line(stream_next, frame);
@@ -902,6 +936,9 @@ module azurite_bdm_tb;
           end
         end else begin
           smp_data = next_filler();
+
+          // waiting for the start of a burst still to come is progress
+          if (line >= 0) last_progress = $realtime;
         end
         frame_word_count++;
       end
@@ -1172,11 +1209,12 @@ module azurite_bdm_tb;
   initial begin
     sym_ready = 1'b1;
     wait (setup_done);
-    if (is_backpressure) begin
+    if (is_backpressure || is_long_blocks) begin
       forever begin
         core_drive_point();
         if ($realtime < stall_until) sym_ready = 1'b0;
-        else sym_ready = 1'($urandom_range(0, 1));
+        else if (is_backpressure) sym_ready = 1'($urandom_range(0, 1));
+        else sym_ready = 1'b1;
       end
     end
   end
@@ -1356,6 +1394,12 @@ module azurite_bdm_tb;
       end
       expected_pointer++;
     end
+    for (int line = 0; line < line_count; line++) begin
+      if (line_outcome[line] == 4) begin
+        if (!line_sent[line] || line_first_taken[line] < 0.0) fail($sformatf("line %0d was never streamed", line));
+        line_state[line] = STATE_MISSING;
+      end
+    end
   endtask
 
   task automatic check_counters();
@@ -1412,7 +1456,6 @@ module azurite_bdm_tb;
       line_transfer_time[line] = -1.0;
       line_done_time[line] = 0.0;
       line_first_taken[line] = -1.0;
-      line_last_taken[line] = -1.0;
       line_sent[line] = 1'b0;
       word_reached[line] = 1'b0;
     end
@@ -1423,13 +1466,17 @@ module azurite_bdm_tb;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     case (test_name)
       "workload": is_workload = 1'b1;
-      "modes", "long_short", "long_blocks", "timing": ;
+      "short_bursts": begin
+        is_short_bursts = 1'b1;
+        reset_fwd_kind = 1'b1;
+      end
+      "modes", "long_short", "timing": ;
+      "long_blocks": is_long_blocks = 1'b1;
       "backpressure": is_backpressure = 1'b1;
       "config": is_config = 1'b1;
       "reset_core": reset_core_kind = 1'b1;
       "reset_smp": reset_smp_kind = 1'b1;
       "reset_apb": reset_apb_kind = 1'b1;
-      "reset_fwd": reset_fwd_kind = 1'b1;
       "reset_all": reset_all_kind = 1'b1;
       default: fail("unknown run");
     endcase
@@ -1532,7 +1579,7 @@ module azurite_bdm_tb;
 
     $display("%0d bursts delivered, %0d missing, %0d symbols, %0d results, %0d pass-through words checked",
              delivered_bursts, count_state(STATE_MISSING), symbols_received, results_checked, fwd_checked);
-    if (is_workload) report_throughput();
+    if (is_workload || is_short_bursts) report_throughput();
     if (!failed) $display("BENCH PASS");
     $finish;
   end
@@ -1544,22 +1591,91 @@ module azurite_bdm_tb;
     return count;
   endfunction
 
-  // throughput of bursts 4 onwards, over the time that their words took at the input
+  // throughput and occupancy at the ports
+  // occupancy is the bursts and sample words that have entered less those whose symbols have left, taken at the
+  // first word of each burst, because the bench does not look inside the design
   task automatic report_throughput();
+    int delivered [$];
+    int streamed [$];
     int symbols;
-    int first_line;
-    int last_line;
-    first_line = expected_lines[3];
-    last_line = expected_lines[expected_count - 1];
+    int dropped;
+    int entered_bursts;
+    longint entered_words;
+    int held_bursts [$];
+    longint held_words [$];
+    int half;
+    int bursts_max [2];
+    longint words_max [2];
+    real bursts_mean [2];
+    real words_mean [2];
+    realtime interval;
+    real rate;
+
+    dropped = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (!line_streamed[line] || line_first_taken[line] < 0.0) continue;
+      streamed.push_back(line);
+      if (line_state[line] == STATE_DELIVERED) delivered.push_back(line);
+      if (line_state[line] == STATE_MISSING) dropped++;
+    end
+    if (delivered.size() < MEASURE_SKIP + 2) begin
+      fail($sformatf("%0d bursts were delivered, too few to measure", delivered.size()));
+    end
     symbols = 0;
-    for (int index = 3; index < expected_count; index++) begin
-      if (line_state[expected_lines[index]] == STATE_DELIVERED) symbols += line_length[expected_lines[index]];
+    for (int index = MEASURE_SKIP; index < delivered.size(); index++) symbols += line_length[delivered[index]];
+    interval = line_done_time[delivered[delivered.size() - 1]] - line_done_time[delivered[MEASURE_SKIP - 1]];
+    rate = 1000.0 * symbols / interval;
+
+    // occupancy at each first word
+    entered_bursts = 0;
+    entered_words = 0;
+    foreach (streamed[index]) begin
+      int line;
+      line = streamed[index];
+      if (index >= MEASURE_SKIP) begin
+        held_bursts.push_back(entered_bursts - line_bursts_before[line]);
+        held_words.push_back(entered_words - 2 * line_symbols_before[line]);
+      end
+      if (line_state[line] == STATE_DELIVERED) begin
+        entered_bursts++;
+        entered_words += 2 * line_length[line];
+      end
     end
-    if (line_first_taken[first_line] < 0.0 || line_last_taken[last_line] < 0.0) begin
-      fail("the measured bursts were not streamed");
+    half = held_bursts.size() / 2;
+    for (int part = 0; part < 2; part++) begin
+      int first;
+      int last;
+      first = part == 0 ? 0 : half;
+      last = part == 0 ? half : held_bursts.size();
+      bursts_max[part] = 0;
+      words_max[part] = 0;
+      bursts_mean[part] = 0.0;
+      words_mean[part] = 0.0;
+      for (int index = first; index < last; index++) begin
+        if (held_bursts[index] > bursts_max[part]) bursts_max[part] = held_bursts[index];
+        if (held_words[index] > words_max[part]) words_max[part] = held_words[index];
+        bursts_mean[part] += real'(held_bursts[index]) / real'(last - first);
+        words_mean[part] += real'(held_words[index]) / real'(last - first);
+      end
     end
-    $display("FIGURE sustained_msym_s %0.3f",
-             1000.0 * symbols / (line_last_taken[last_line] - line_first_taken[first_line] + smp_period));
+
+    $display("%0d bursts streamed, %0d dropped, %0d symbols over %0.1f us at the symbol port", streamed.size(),
+             dropped, symbols, interval / 1000.0);
+    $display("bursts held at a first word: at most %0d then %0d, mean %0.2f then %0.2f", bursts_max[0],
+             bursts_max[1], bursts_mean[0], bursts_mean[1]);
+    $display("words held at a first word: at most %0d then %0d, mean %0.1f then %0.1f", words_max[0], words_max[1],
+             words_mean[0], words_mean[1]);
+    if (!is_workload) begin
+      $display("short bursts: %0.3f Msym/s at the symbol port", rate);
+      return;
+    end
+    $display("FIGURE sustained_msym_s %0.3f", rate);
+    if (bursts_max[1] > bursts_max[0]) begin
+      fail($sformatf("the bursts held grow from at most %0d to %0d", bursts_max[0], bursts_max[1]));
+    end
+    if (words_max[1] > words_max[0] + HELD_WORDS_MARGIN) begin
+      fail($sformatf("the words held grow from at most %0d to %0d", words_max[0], words_max[1]));
+    end
   endtask
 
 endmodule
