@@ -32,7 +32,7 @@ ORFS_RESULTS := $(ORFS_HOME)/results/sky130hd/azurite_bdm/base
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 RTL := $(wildcard rtl/*.sv)
-STAGE_INPUTS := flow/scripts/load.tcl flow/settings.tcl flow/sdc/flow.sdc $(SRAM_VIEWS)
+STAGE_INPUTS := flow/scripts/load.tcl flow/scripts/slack_report.tcl flow/scripts/hold_record.tcl flow/settings.tcl flow/sdc/flow.sdc $(SRAM_VIEWS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -61,9 +61,9 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb flow/scripts/$(3).tcl $(STAGE_INPUTS)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 $(eval $(call stage,2_1_floorplan,1_synth,floorplan))
-$(eval $(call stage,2_2_pdn,2_1_floorplan,pdn))
-$(eval $(call stage,2_3_tapcell,2_2_pdn,tapcell))
-$(eval $(call stage,2_4_scan,2_3_tapcell,scan))
+$(eval $(call stage,2_2_tapcell,2_1_floorplan,tapcell))
+$(eval $(call stage,2_3_pdn,2_2_tapcell,pdn))
+$(eval $(call stage,2_4_scan,2_3_pdn,scan))
 $(eval $(call stage,3_1_global_place,2_4_scan,global_place))
 
 # the chains are stitched once global placement gives the order of the flops
@@ -79,7 +79,7 @@ global-place: $(RESULTS)/3_1_global_place.odb
 place: $(RESULTS)/3_4_repair.odb
 
 # the stages stop on a constraint that matches nothing (every stage), an illegal sram placement
-# (floorplan), an unconnected supply (tapcell) and an unconstrained endpoint (global placement)
+# (floorplan), an unconnected supply (power grid) and an unconstrained endpoint (global placement)
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(RESULTS)/3_2_scan_stitch.odb; \
@@ -108,7 +108,7 @@ clean-flow:
 # clock trees, routing and the final database
 # clock tree, routing and finish
 BACKEND := build/backend
-BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slack_report.tcl
+BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 .PHONY: cts global-route route eco final gds clock-report hold-buffers
@@ -148,8 +148,12 @@ gds: $(BACKEND)/6_final.gds
 clock-report: $(BACKEND)/6_final.odb
 	CLOCK_REPORT_DB=$< tclsh scripts/clock_report.tcl 2>&1 | tee $(BACKEND)/clock_report.log
 
+# the hold repair records of the stages in the chain to the final database, and the sign-off run's hold reports
 hold-buffers: $(BACKEND)/6_final.odb
-	HOLD_BUFFERS_DB=$< FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log
+	HOLD_BUFFERS_DB=$< HOLD_BUFFERS_RECORDS="$(RESULTS)/3_4_repair_hold.txt $(BACKEND)/4_cts_hold.txt $(BACKEND)/5_1_global_route_hold.txt" \
+		HOLD_BUFFERS_TIMING=$(SIGNOFF_OUT)/timing HOLD_BUFFERS_TABLE=doc/hold_buffers.rst \
+		HOLD_BUFFERS_LIST=$(BACKEND)/hold_buffers_list.txt FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log
 
 # hand-off views, one openroad session for each corner and for each mode's constraints
 HANDOFF := build/handoff
@@ -183,6 +187,16 @@ $(HANDOFF)/azurite_bdm.gds: $(BACKEND)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
+# read-back of the views against the netlist, the floorplan's pin sides and the block's own timing
+.PHONY: check-views handoff
+check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	CHECK_VIEWS_DIR=$(HANDOFF) CHECK_VIEWS_DB=$(BACKEND)/6_final.odb $(OPENROAD) scripts/check_views.tcl 2>&1 \
+		| tee $(HANDOFF)/check_views.log
+
+# the text views that chip integration reads are committed in handoff/, once they pass the read-back
+handoff: check-views
+	cp $(HANDOFF)/azurite_bdm.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) handoff/
+
 # sign-off
 # every result is rebuilt to gds, then the sign-off run and the project's own checks all run, and the
 # target fails at the end if any of them failed
@@ -199,7 +213,7 @@ signoff: $(BACKEND)/6_final.gds
 	echo "make signoff: sign-off run and own checks finished"
 
 # feed points of the grid for the ir check, written into signoff/power_sources.toml
-power-sources: $(RESULTS)/2_2_pdn.odb
+power-sources: $(RESULTS)/2_3_pdn.odb
 	POWER_SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
 
 # continuous integration

@@ -36,6 +36,10 @@ set rank_offset 10.0
 set rank_pitch 16.0
 set north_fence_width 400.0
 
+# read-capture registers stand this far outside the sram halo, and within the reach of their dout pin
+set read_register_gap 3.0
+set read_register_reach 120.0
+
 # units by region, in data-flow order across the center band
 set west_units {u_sample_input u_capture u_om_estimator}
 set middle_units {u_buffer_control u_estimate_table u_cordic_vector u_replay_control g_lane u_vv_estimator u_derotator}

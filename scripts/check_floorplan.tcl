@@ -313,6 +313,29 @@ foreach inst [$block getInsts] {
 }
 expect {$off_chain == 0} "$off_chain scan flops are on no chain"
 
+# read-capture registers within reach of their dout pins
+set far {}
+set read_registers 0
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq $inst} continue
+            incr read_registers
+            lassign [center [$load getInst]] x y
+            set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            if {$distance > $read_register_reach} {
+                lappend far [format "%s %.0f um" [[$load getInst] getName] $distance]
+            }
+        }
+    }
+}
+expect {$read_registers > 0} "no register takes sram read data"
+expect {[llength $far] == 0} "[llength $far] read-capture registers stand more than $read_register_reach um from their dout pin, such as [lrange $far 0 2]"
+
 # routing layers
 set top_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 set bottom_layer [$tech findRoutingLayer [$block getMinRoutingLayer]]

@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(POWER_SOURCES_DB)] ? $::env(POWER_SOURCES_DB) : "build/flow/results/2_2_pdn.odb"}]
+set database [expr {[info exists ::env(POWER_SOURCES_DB)] ? $::env(POWER_SOURCES_DB) : "build/flow/results/2_3_pdn.odb"}]
 set output [expr {[info exists ::env(POWER_SOURCES_OUTPUT)] ? $::env(POWER_SOURCES_OUTPUT) : "signoff/power_sources.toml"}]
 read_db $database
 set block [ord::get_db_block]

@@ -225,6 +225,47 @@ foreach inst [concat $members(rank1) $members(rank2)] {
     $inst setPlacementStatus PLACED
 }
 
+# read-capture registers
+# the column fence lets a register that takes sram read data drift along the whole column, where its
+# dout net grew to 110 fF against the pin's 27.6 fF limit. Each one is set in the channel across from its
+# own dout pin instead, in one of two rows so that neighbours on a 12.5 um pin pitch do not collide,
+# and the detail placement stage fixes it there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set read_count 0
+foreach sram $srams {
+    set sram_box [$sram getBBox]
+    set bit 0
+    foreach iterm [$sram getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set top_edge [expr {[$pin_box yMax] >= [$sram_box yMax]}]
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $sram} continue
+            if {![[$inst getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+                error "[[$iterm getNet] getName] from [$sram getName] loads [$inst getName]/[[$load getMTerm] getName], not a register input"
+            }
+            set offset [expr {round(($sram_halo + $read_register_gap) * $dbu) + ($bit % 2) * $row_height}]
+            if {$top_edge} {
+                set y [expr {[$sram_box yMax] + $offset}]
+                set y [expr {[$core yMin] + ($y - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+            } else {
+                set y [expr {[$sram_box yMin] - $offset - $row_height}]
+                set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+            }
+            set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+            set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr read_count
+        }
+        incr bit
+    }
+}
+puts "$read_count read-capture registers set beside their dout pins"
+
 # fences to blockages
 # the legalizer's fence handling crashes with cell padding and leaves cells unplaced in narrow
 # fences, so the fences are dissolved once the cells stand in them. Soft blockages then keep the

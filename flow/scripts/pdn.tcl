@@ -1,13 +1,5 @@
 source flow/scripts/load.tcl
-load_stage $results/2_1_floorplan.odb
-
-# supply connections
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VDD -pin_pattern {^vccd1$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-add_global_connection -net VSS -pin_pattern {^vssd1$}
+load_stage $results/2_2_tapcell.odb
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -29,4 +21,8 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-save_stage $results/2_2_pdn.odb
+# supply check
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage $results/2_3_pdn.odb

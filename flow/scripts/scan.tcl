@@ -1,5 +1,5 @@
 source flow/scripts/load.tcl
-load_stage $results/2_3_tapcell.odb
+load_stage $results/2_3_pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
