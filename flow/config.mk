@@ -21,6 +21,7 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_memories.tcl
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
