@@ -127,12 +127,12 @@ exec klayout -zz -rd design_name=$design -rd in_def=$stem.def -rd in_files=[join
 puts "wrote $stem.gds"
 
 # spef at each corner from the kit's extraction rules, and timing on it
-foreach {corner rules} {slow max fast min} {
+foreach {corner rules} {slow max typical nom fast min} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $stem.$corner.spef
 }
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     read_spef -corner $corner $stem.$corner.spef
 }
 report_corners "final, extracted"

@@ -6,10 +6,13 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# corners, with the sram's typical view at both
-define_corners slow fast
+# corners, with the sram's typical view at each
+# hold is repaired at all three, since sign-off times hold at tt as well
+define_corners slow typical fast
 read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $sram_lib
+read_liberty -corner typical $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty -corner typical $sram_lib
 read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner fast $sram_lib
 

@@ -19,5 +19,6 @@ proc report_corners {title} {
     puts "--- $title"
     puts "slow setup: [slack_summary slow max]"
     puts "fast hold: [slack_summary fast min]"
+    puts "typical hold: [slack_summary typical min]"
     puts "slow hold: [slack_summary slow min]"
 }
