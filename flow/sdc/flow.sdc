@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan_clk then reaches every register beside its functional clock, but the clock muxes pass only one
 # of them at a time.
 set_clock_groups -logically_exclusive -group {scan_clk} -group {clk_core clk_smp clk_fwd clk_apb}
+# the groups do not stop a set_max_delay, so the reset bounds below would also time each reset's scan_clk
+# arrival into the functional clocks. Those paths are cut here for the same reason as the groups.
+set_false_path -setup -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_smp clk_fwd clk_apb}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -59,27 +62,38 @@ set_input_delay {*}[at_mean_arrival clk_apb] -min 0.0 $apb_inputs
 set_output_delay {*}[at_mean_arrival clk_apb] -max 16.0 $apb_outputs
 set_output_delay {*}[at_mean_arrival clk_apb] -min 0.0 $apb_outputs
 
-# test ports, south
-set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 $test_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $test_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_out[*]}]
-
 # resets
-# each reset is asserted asynchronously and released through its domain's synchronizer, so the port
-# gets a bound of one period of its domain instead of a budget, and no hold check
-set_max_delay -ignore_clock_latency 11.764 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# rst_core_n is asynchronous to its clock, and both its assertion and its release pass the two-flop
+# synchronizer of its domain, so the port gets a bound of one period of its domain instead of a budget,
+# and no hold check
+# each reset also carries the shift budget on scan_clk below, so it gets a zero delay on its own clock to
+# keep a start for the bound. The bound ends at the clocks timed with that one, because with scan_mode free
+# the reset also reaches outputs through its scan bypass, where the shift budget would leave 1.8 ns of it.
+set_input_delay -clock clk_core -add_delay 0.0 [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 11.764 -from [get_ports rst_core_n] -to [get_clocks {clk_core clk_smp}]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks {clk_core clk_smp}]
 # as above, for the sample domain
-set_max_delay -ignore_clock_latency 23.528 -from [get_ports rst_smp_n]
-set_false_path -hold -from [get_ports rst_smp_n]
-# as above, for the forward-link domain
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_fwd_n]
-set_false_path -hold -from [get_ports rst_fwd_n]
+set_input_delay -clock clk_smp -add_delay 0.0 [get_ports rst_smp_n]
+set_max_delay -ignore_clock_latency 23.528 -from [get_ports rst_smp_n] -to [get_clocks {clk_smp clk_core}]
+set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks {clk_smp clk_core}]
+# rst_fwd_n clears the flops of its domain's synchronizer directly, and only its release passes them, so
+# the port gets a bound of one period of its domain instead of a budget, and no removal check
+set_input_delay -clock clk_fwd -add_delay 0.0 [get_ports rst_fwd_n]
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_fwd_n] -to [get_clocks clk_fwd]
+set_false_path -hold -from [get_ports rst_fwd_n] -to [get_clocks clk_fwd]
 # as above, for the apb domain
-set_max_delay -ignore_clock_latency 40.0 -from [get_ports apb_presetn]
-set_false_path -hold -from [get_ports apb_presetn]
+set_input_delay -clock clk_apb -add_delay 0.0 [get_ports apb_presetn]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports apb_presetn] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_ports apb_presetn] -to [get_clocks clk_apb]
+
+# tester, in shift mode
+# every port also gets its shift budget on scan_clk, so that hold repair sees the shift paths at the ports
+# beside the functional ones
+set tester_inputs [all_inputs -no_clocks]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 -add_delay $tester_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay $tester_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 -add_delay [all_outputs]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay [all_outputs]
 
 # apb and core crossings
 # clk_apb is asynchronous to the core, and every crossing goes through a two-flop synchronizer or a
@@ -90,20 +104,23 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 11.764 -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
+# forward link
+# clk_fwd is asynchronous to clk_core and clk_smp and shares no path with them, so no exception is set.
+# A path between them would be timed on edges at most 0.6 ns apart, so it would fail.
+
 # scan hops
 # the chains run through the domains in the order clk_fwd, clk_apb, clk_smp, clk_core, with a lockup latch
-# at each hop. In functional mode these hops carry no data, so the two that cross between unrelated
-# clocks are bounded to the capturing clock's period without a hold check.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
-# as above, for the hop from clk_apb into clk_smp
-set_max_delay -ignore_clock_latency 23.528 -from [get_clocks clk_apb] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
-# the lockup latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, half a
-# period ahead of the next clk_core edge, and carries shift data only, so it is bounded to one clk_smp
-# period. The latches exist once the chains are stitched.
+# at each hop, clocked by the launching domain. In functional mode these hops carry no data, so the two
+# latches that feed an unrelated clock are bounded to the capturing clock's period without a hold check.
+# The latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, half a period ahead
+# of the next clk_core edge, and is bounded to one clk_smp period. The latches exist once the chains are
+# stitched.
 set lockup_latches [get_cells -quiet {scan_chain*_lockup*}]
 if {[llength $lockup_latches]} {
+    set_max_delay -ignore_clock_latency 40.0 -from $lockup_latches -to [get_clocks clk_apb]
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk_apb]
+    set_max_delay -ignore_clock_latency 23.528 -from $lockup_latches -to [get_clocks clk_smp]
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk_smp]
     set_max_delay -ignore_clock_latency 23.528 -from $lockup_latches -to [get_clocks clk_core]
     set_false_path -hold -from $lockup_latches -to [get_clocks clk_core]
 }

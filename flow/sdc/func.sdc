@@ -66,14 +66,16 @@ set_output_delay {*}[at_mean_arrival clk_core] -max [expr {0.25 * 11.764}] [get_
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# each reset is asserted asynchronously and released through its domain's synchronizer, so the port
-# gets a bound of one period of its domain instead of a budget, and no hold check
+# rst_core_n is asynchronous to its clock, and both its assertion and its release pass the two-flop
+# synchronizer of its domain, so the port gets a bound of one period of its domain instead of a budget,
+# and no hold check
 set_max_delay -ignore_clock_latency 11.764 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # as above, for the sample domain
 set_max_delay -ignore_clock_latency 23.528 -from [get_ports rst_smp_n]
 set_false_path -hold -from [get_ports rst_smp_n]
-# as above, for the forward-link domain
+# rst_fwd_n clears the flops of its domain's synchronizer directly, and only its release passes them, so
+# the port gets a bound of one period of its domain instead of a budget, and no removal check
 set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_fwd_n]
 set_false_path -hold -from [get_ports rst_fwd_n]
 # as above, for the apb domain
@@ -89,15 +91,20 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 11.764 -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
+# forward link
+# clk_fwd is asynchronous to clk_core and clk_smp and shares no path with them, so no exception is set.
+# A path between them would be timed on edges at most 0.6 ns apart, so it would fail.
+
 # scan hops
 # the chains run through the domains in the order clk_fwd, clk_apb, clk_smp, clk_core, with a lockup latch
-# at each hop. In functional mode these hops carry no data, so the two that cross between unrelated
-# clocks are bounded to the capturing clock's period without a hold check.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_fwd] -to [get_clocks clk_apb]
+# at each hop, clocked by the launching domain. In functional mode these hops carry no data, so the two
+# latches that feed an unrelated clock are bounded to the capturing clock's period without a hold check.
+set lockup_latches [get_cells {scan_chain*_lockup*}]
+set_max_delay -ignore_clock_latency 40.0 -from $lockup_latches -to [get_clocks clk_apb]
+set_false_path -hold -from $lockup_latches -to [get_clocks clk_apb]
 # as above, for the hop from clk_apb into clk_smp
-set_max_delay -ignore_clock_latency 23.528 -from [get_clocks clk_apb] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_smp]
+set_max_delay -ignore_clock_latency 23.528 -from $lockup_latches -to [get_clocks clk_smp]
+set_false_path -hold -from $lockup_latches -to [get_clocks clk_smp]
 
 # scan entry and lockup hops
 # with scan_en held low the scan inputs of the flops carry no data, but the flops' views still time them.
@@ -108,8 +115,8 @@ set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_fwd]
 # the lockup latch at the clk_smp to clk_core hop passes its data on the low phase of clk_smp, which the
 # next clk_core edge meets half a clk_smp period early, and the timer counts the latch's borrowing into the
 # hop. It carries shift data only, so the hop is bounded to one clk_smp period without a hold check.
-set_max_delay -ignore_clock_latency 23.528 -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
-set_false_path -hold -from [get_cells {scan_chain*_lockup*}] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 23.528 -from $lockup_latches -to [get_clocks clk_core]
+set_false_path -hold -from $lockup_latches -to [get_clocks clk_core]
 
 # slew
 # the sram's view limits its address and mask pins to 0.04 ns, which no cell meets at ss, so the flow
