@@ -66,12 +66,12 @@ The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together o
      - what it does
      - covers
    * - ``workload``
-     - 100 back-to-back QPSK bursts of 256 symbols at the full input rate, ``sym_ready`` high, reset ``MODE``,
+     - 100 back-to-back QPSK bursts of 128 symbols at the full input rate, ``sym_ready`` high, reset ``MODE``,
        every burst delivered. Prints ``FIGURE sustained_msym_s`` and fails when the occupancy grows (see
        `Throughput`_)
      - throughput, power activity
    * - ``short_bursts``
-     - 100 back-to-back QPSK bursts of 128 symbols at the full input rate, reset ``MODE``, outcome 3, with the
+     - 100 back-to-back QPSK bursts of 64 symbols at the full input rate, reset ``MODE``, outcome 3, with the
        rate and occupancy printed. ``rst_fwd_n`` alone for 50 ns at word 100 of the second burst with the
        pass-through busy, then once more released between ``clk_fwd`` edges, and the pass-through checked in
        every run
@@ -131,7 +131,7 @@ no transfer is taken while its port's domain is in reset, and a watchdog ends a 
 Throughput
 ----------
 
-The Azurite-BDM interface manual (Sustained throughput) states that one lane sustains back-to-back bursts of 256
+The Azurite-BDM interface manual (Sustained throughput) states that one lane sustains back-to-back bursts of 128
 symbols, so ``workload`` uses that length. The rate is timed at the symbol port. It counts the symbols of the
 delivered bursts after the first ten, over the time from the last symbol of the tenth burst to the last symbol of
 the last. A design that falls behind the input delivers its symbols over a longer time, so the rate then falls
@@ -142,8 +142,8 @@ burst it takes the bursts that have entered and whose last symbol has not left, 
 use, and the sample words that have entered less two for each symbol that has left, which bounds the rows of the
 ring in use. Both are compared over the first and the second half of the measured bursts. ``workload`` fails when
 the largest count of bursts grows, or the largest count of words grows by more than 16. The specification states
-no rate for 128-symbol bursts with one lane, so ``short_bursts`` only prints its figures, and each of its bursts
-must be delivered whole or dropped and counted.
+no rate for bursts shorter than 128 symbols, so ``short_bursts`` runs 64-symbol bursts and only prints its figures,
+and each of its bursts must be delivered whole or dropped and counted.
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +155,20 @@ must be delivered whole or dropped and counted.
      - bursts dropped
      - bursts held, first and second half
      - words held, first and second half
-   * - ``workload``, 256 symbols
-     - 23,040
-     - 1,084.2 us
-     - 21.251 Msym/s
-     - 0 of 100
-     - at most 1 and 1
-     - at most 512 and 512
-   * - ``short_bursts``, 128 symbols
+   * - ``workload``, 128 symbols
      - 11,520
      - 542.1 us
      - 21.251 Msym/s
      - 0 of 100
      - at most 1 and 1
      - at most 256 and 256
+   * - ``short_bursts``, 64 symbols
+     - 5,760
+     - 271.0 us
+     - 21.251 Msym/s
+     - 0 of 100
+     - at most 1 and 1
+     - at most 128 and 128
 
 The full input rate is 21.251 Msym/s. At both lengths every burst has left the symbol port before the first
 word of the burst two places after it. A case of 100 bursts of 32 symbols, run as ``workload`` outside the

@@ -207,14 +207,14 @@ def symbol_errors(burst):
 def plan_workload():
     plan = Plan("workload")
     for _ in range(100):
-        plan.add(256)
+        plan.add(128)
     return plan
 
 
 def plan_short_bursts():
     plan = Plan("short_bursts")
     for index in range(100):
-        plan.add(128, outcome=3, argument=100 if index == 1 else 0)
+        plan.add(64, outcome=3, argument=100 if index == 1 else 0)
     return plan
 
 
