@@ -190,7 +190,8 @@ $(HANDOFF)/azurite_bdm.gds: $(BACKEND)/6_final.gds
 # read-back of the views against the netlist, the floorplan's pin sides and the block's own timing
 .PHONY: check-views handoff
 check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl
-	CHECK_VIEWS_DIR=$(HANDOFF) CHECK_VIEWS_DB=$(BACKEND)/6_final.odb $(OPENROAD) scripts/check_views.tcl 2>&1 \
+	CHECK_VIEWS_DIR=$(HANDOFF) CHECK_VIEWS_DB=$(BACKEND)/6_final.odb CHECK_VIEWS_THREADS=$(THREADS) \
+		$(OPENROAD) scripts/check_views.tcl 2>&1 \
 		| tee $(HANDOFF)/check_views.log
 
 # the text views that chip integration reads are committed in handoff/, once they pass the read-back

@@ -315,9 +315,9 @@ Requests that meet
      - Both take effect. A push into a full FIFO is lost and counted, whatever pop is in progress; a pop of an empty
        FIFO removes nothing.
    * - capture of a burst and replay of earlier bursts in the same buffer set
-     - Capture writes a whole row of four words through port 0 of the set. Lane 2 reads that set through port 0,
-       and waits one cycle when both fall in the same cycle. Capture never writes a row that replay still needs; the
-       burst is abandoned instead (`Descriptors`_). The order of the soft symbols is never changed.
+     - Capture writes a whole row of four words through port 0 of the set, and the lane reads through port 1 in
+       both of its passes, so the two never wait for each other. Capture never writes a row that replay still
+       needs; the burst is abandoned instead (`Descriptors`_). The order of the soft symbols is never changed.
    * - descriptor transfer and a reset in progress
      - ``desc_ready`` is low while the core or sample domain is in reset and until the configuration has been
        reloaded, so no descriptor is taken. A reset of the sample domain flushes the queue; each flushed descriptor
@@ -374,10 +374,12 @@ undefined state. The resets may be asserted in any order and at any time, and ma
 Sustained throughput
 --------------------
 
-With ``sym_ready`` held high and two lanes, no burst is dropped for lack of room when every burst holds at least 128
-symbols and bursts follow each other without gaps, in any mix of lengths, for every ``BLOCK`` and ``WINDOW``. The
-condition is met because replay of a burst of ``N`` symbols takes less than ``4N`` core cycles once the burst's
-estimation latency (at most 432 cycles at ``N`` = 128, see the specification) is added, while its capture takes ``4N`` cycles,
-and because the ring buffer releases words as lane 2 passes them. With one lane the shortest sustained burst is 256
-symbols. Backpressure on ``sym_ready`` holds replay, and a burst whose capture then reaches words that replay still
-needs is abandoned.
+The block is built with one lane (``LANES`` = 1), which runs pass 1 and then pass 2 of each burst. With
+``sym_ready`` held high, no burst is dropped for lack of room when bursts follow each other without gaps, each of
+at least 128 symbols, in any mix of lengths, for every ``BLOCK`` and ``WINDOW``. A burst of ``N`` symbols in ``K``
+blocks leaves the lane free for the next one at most ``2N + 2K + 150`` core cycles after its last word (the
+specification, Latency budget), while the next burst's capture takes four core cycles per symbol. At 128 symbols
+this is at most 414 cycles against 512, and a longer burst's lag is made up by the 128-symbol bursts after it,
+within the eight burst slots, the 64 estimate entries and the ring. Shorter bursts are not guaranteed, and bursts of
+32 symbols fall behind. Backpressure on ``sym_ready`` holds pass 2, and a burst whose capture then reaches words
+that replay still needs is abandoned.

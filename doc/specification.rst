@@ -277,24 +277,85 @@ let it issue one symbol per cycle while ``sym_ready`` is high.
 For a burst of ``N`` symbols, lane 1 starts at most ``L1 = 70`` cycles after the burst's last word: the last timing
 request may wait for one VV request (20 cycles), takes one CORDIC pass (20 cycles), is unwrapped, and the smoother
 needs up to 10 cycles for ``Tt[0]``. Lane 2 starts block ``j`` once lane 1 has passed the last symbol of block
-``j + hj`` and that block's VV result has passed the CORDIC and the smoother, which is at most 60 cycles after. Its
-lag behind lane 1 is therefore at most the symbols of blocks ``j`` to ``j + hj`` plus 60, and it also waits one
-cycle for each capture row write into its set, one cycle in eight at most. Lane 2 of a burst of 128 symbols at
-``B`` = 128 ends at most 70 + 128 + 60 + 128 x 9 / 8 + 30 = 432 cycles after the burst's last word, and lane 1 is
-free for the next burst after 198. The next burst of 128 symbols ends its capture 512 cycles after this one, so
-bursts of 128 symbols are sustained with two lanes. With one lane the passes run in turn, and the budget above adds the
-next burst's pass 1 of 128 cycles, which gives 560 cycles against 512 and makes 256 symbols the length that the
-budget guarantees. The budget is pessimistic: the testbench's ``workload`` run sustains 21.25 Msym/s with one lane
-on back-to-back bursts of 128 symbols.
+``j + hj`` and that block's VV result has passed the CORDIC and the smoother, which is at most 60 cycles after. Its lag
+behind lane 1 is therefore at most the symbols of blocks ``j`` to ``j + hj`` plus 60, and it also waits one cycle
+for each capture row write into its set, one cycle in eight at most. Lane 2 of a burst of 128 symbols at ``B`` = 128
+ends at most 70 + 128 + 60 + 128 x 9 / 8 + 30 = 432 cycles after the burst's last word, and lane 1 is free for the
+next burst after 198. The next burst of 128 symbols ends its capture 512 cycles after this one, so bursts of 128
+symbols are sustained with two lanes. With one lane, as built, both passes run on the one lane in turn and read
+through port 1, so capture never delays them. Pass 1 starts at most 70 cycles after the burst's last word and takes
+``N`` cycles and one cycle between blocks. Pass 2 starts block 0 at most 60 cycles after pass 1 has issued its last
+symbol and takes ``N`` cycles and one cycle between blocks, and each change of pass takes at most 10 cycles of the
+lane's sequence. The lane is therefore free for the next burst at most ``2N + 2K + 150`` cycles after the burst's
+last word, 414 cycles at ``N`` = 128 with 32-symbol blocks, against the 512 cycles that the next 128-symbol burst
+takes to capture, so bursts of 128 symbols are sustained with one lane. The testbench's ``workload`` run streams 100
+back-to-back bursts of 128 symbols and delivers 21.25 Msym/s at the symbol port with one lane, with burst-slot and
+ring occupancy flat from the first half of the run to the second.
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
 
 The first synthesis (ORFS with the project's settings, sky130hd) gave 82,758 cells without the SRAMs with two lanes
-and 69,551 with one, of which 3,128 and 3,029 are buffers and ties. The cells take 633,000 and 545,000 um2. One lane
-comes nearer to the estimate of about 38,000 cells in the Azurite-BDM requirements and still sustains the full input
-rate on 128-symbol bursts, so ``LANES`` is 1. The estimate table (64 entries), the output FIFO and the Farrow and
-derotator arithmetic hold most of the cells.
+and 69,551 with one, of which 3,128 and 3,029 are buffers and ties (run r01). One lane comes nearer to the estimate of
+about 38,000 cells in the Azurite-BDM requirements and still sustains the full input rate on 128-symbol bursts, so
+``LANES`` is 1. The specified function does not fit the estimate, and nothing is padded or cut to meet it: the
+planned size is corrected to about 69,000 cells with one lane, which the locked planned size of 76,000 cells covers.
+The synthesis of the frozen RTL gives 69,235 cells (2.82 mm2 with the SRAMs), by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - ``estimate_table``
+     - 13,440
+     - 135,000
+   * - ``farrow_lane``
+     - 11,784
+     - 71,400
+   * - ``vv_estimator``
+     - 11,207
+     - 62,500
+   * - ``derotator``
+     - 8,506
+     - 47,200
+   * - ``om_estimator``
+     - 4,331
+     - 29,200
+   * - ``symbol_output``
+     - 3,939
+     - 51,000
+   * - ``replay_control``
+     - 3,069
+     - 27,900
+   * - ``cordic_vector``
+     - 2,892
+     - 15,800
+   * - ``buffer_control``
+     - 2,835
+     - 29,100
+   * - ``sample_input``
+     - 1,596
+     - 11,800
+   * - ``result_fifo``
+     - 1,564
+     - 20,500
+   * - ``descriptor_queue``
+     - 950
+     - 13,000
+   * - ``event_counters``
+     - 886
+     - 6,600
+   * - ``apb_regs``, ``config_sync`` and ``status_sync``
+     - 1,508
+     - 12,900
+   * - ``capture``
+     - 477
+     - 7,700
+   * - ``fwd_passthrough``, clock muxes, synchronizers, SRAM wrappers and top-level logic
+     - 251
+     - 4,000
 
 Descriptor arming
 ~~~~~~~~~~~~~~~~~

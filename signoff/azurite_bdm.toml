@@ -11,6 +11,19 @@ synth = "build/flow/results/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
+# hand-off views committed for chip integration, against those that make views writes
+[[rebuilt]]
+committed = "handoff/azurite_bdm.lef"
+built = "build/handoff/azurite_bdm.lef"
+
+[[rebuilt]]
+committed = "handoff/azurite_bdm_*.lib"
+built = "build/handoff/azurite_bdm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/azurite_bdm_*.sdc"
+built = "build/handoff/azurite_bdm_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]

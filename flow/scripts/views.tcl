@@ -49,6 +49,63 @@ if {[info exists ::env(VIEWS_MODE)]} {
 if {$corner eq $main_corner} {
     write_abstract_lef -bloat_occupied_layers $output/$design.lef
     write_verilog $output/$design.v
+
+    # met5 obstruction
+    # write_abstract_lef covers the whole of met5, over the grid's pins as well. met5 holds only the
+    # straps and their metal fill, so the obstruction is rewritten as the gaps between the straps, which
+    # leaves every strap open as a pin and keeps chip wiring off the fill.
+    set die [$block getDieArea]
+    set bands {}
+    set full_bands {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "met5"} continue
+                lappend bands [list [$box yMin] [$box yMax]]
+                if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+                    lappend full_bands [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set merged {}
+    foreach band [lsort -integer -index 0 $bands] {
+        lassign $band low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $low $high]
+        }
+    }
+    foreach band $merged {
+        if {[lsearch -exact $full_bands $band] < 0} {
+            error "met5 supply pin band [lmap y $band {ord::dbu_to_microns $y}] um does not cross the block"
+        }
+    }
+    set x0 [ord::dbu_to_microns [$die xMin]]
+    set x1 [ord::dbu_to_microns [$die xMax]]
+    set rects {}
+    set bottom [$die yMin]
+    foreach band [concat $merged [list [list [$die yMax] [$die yMax]]]] {
+        lassign $band low high
+        if {$low > $bottom} {
+            lappend rects "     RECT  $x0 [ord::dbu_to_microns $bottom] $x1 [ord::dbu_to_microns $low] ;"
+        }
+        set bottom $high
+    }
+    set handle [open $output/$design.lef]
+    set lef [read $handle]
+    close $handle
+    set replaced [regsub {(\n  OBS\n(?:    LAYER [^\n]*\n(?:     RECT [^\n]*\n)+)*    LAYER met5 ;\n)(?:     RECT [^\n]*\n)+} \
+        $lef "\\1[join $rects \n]\n" lef]
+    if {$replaced != 1} {
+        error "$output/$design.lef has no met5 obstruction to rewrite"
+    }
+    set handle [open $output/$design.lef w]
+    puts -nonewline $handle $lef
+    close $handle
+    puts "met5 obstruction of $output/$design.lef in [llength $rects] pieces between [llength $merged] straps"
 }
 
 # timing view
@@ -65,6 +122,36 @@ close $handle
 read_sdc $view_sdc
 set liberty $output/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+# liberty repairs
+# the writer ends the cell's area attribute without a semicolon, which strict Liberty readers reject,
+# and gives the supplies as signal inputs, so they are rewritten as pg_pin groups with a voltage map at
+# the corner's supply, as in the kit's cell libraries
+set handle [open $liberty]
+set text [read $handle]
+close $handle
+regsub -line {^(\s*area : [0-9.]+) *$} $text {\1;} text
+regexp {_(\d)v(\d+)$} $corner -> volts hundredths
+set voltage_map {}
+foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set supply [$bterm getName]
+    set level [expr {$type eq "POWER" ? "$volts.$hundredths" : "0.00"}]
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    append voltage_map "  voltage_map ($supply, $level);\n"
+    set pg_pin "    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $pg_type;\n    }\n"
+    if {[regsub "\n    pin\\(\"$supply\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}\n" \
+            $text "\n$pg_pin" text] != 1} {
+        error "$liberty has no signal pin $supply to rewrite as a supply"
+    }
+}
+if {[regsub -line {^(\s*nom_voltage\s*:[^\n]*;)$} $text "\\1\n$voltage_map" text] != 1} {
+    error "$liberty has no nom_voltage to place the voltage map after"
+}
+set handle [open $liberty w]
+puts -nonewline $handle $text
+close $handle
 
 # read back
 # the session already holds the library that write_timing_model built, so the cell read from the file
