@@ -152,7 +152,7 @@ in the specification, and the test or run that covers it. A run named here is a 
      - The latency budget left out the long last block, the smoother and the capture-write stalls.
      - low
      - The budget is derived again; 128-symbol bursts keep 80 cycles of margin.
-     - ``workload``, ``long_short``
+     - ``short_bursts``, ``long_short``
    * - R-13
      - A 16-bit unwrapped timing could wrap on a burst of noise and send lane 2 back into released rows.
      - low
@@ -169,3 +169,75 @@ in the specification, and the test or run that covers it. A run named here is a 
      - low
      - The interface manual says the third or fourth edge.
      - ``reset_core``
+
+Review of the routed design
+---------------------------
+
+A reading of the routed design of run r07 (its records, the constraints, the flow and parts of the bench and the
+RTL) raised the cases C-1 to C-14. Each row gives the failing case, the fix or the reason for none, and the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The throughput figure divided the symbols delivered by the time that their words took at the input, so a
+       passing run printed 21.25 Msym/s by construction while the burst slots absorbed a growing backlog.
+     - high
+     - ``workload`` streams 100 back-to-back bursts of 128 symbols, the shortest length that the one-lane budget
+       sustains (the specification, Latency budget, corrected), times the symbols at the symbol port after the
+       first ten bursts, and fails when the bursts or words held at a burst's first word grow from the first half
+       of the run to the second. ``short_bursts`` streams 64-symbol bursts, each delivered or dropped and counted.
+     - ``workload``: 21.251 Msym/s, at most 1 burst and 256 words held in both halves. A case of 32-symbol bursts
+       run as ``workload`` gave 20.206 Msym/s and failed on growing occupancy (4 then 7 bursts)
+   * - C-2
+     - The ``rtl`` check failed on 1,697 of 9,894 registers and on ``csb0`` of six SRAMs.
+     - high
+     - Two causes. Synthesis widened register arrays into memories and folded their address and read registers
+       into them, so flops lost their array names; a synthesis step now maps every array to flops first, which
+       takes the failures to 1,404. Synthesis also merges registers whose next states are equal (the top bits of
+       a Gray pointer and its binary count, sign-extension bits, copies and constant bits in the estimate table,
+       the VV estimator and the row-write bank enables). The check cannot pair the merged-away registers, and
+       every register that they feed fails with them. Listing them as moved registers changes nothing. The
+       netlist itself was proved equal to the RTL for the result FIFO, where the failures concentrate, by a
+       separate miter (ABC ``pdr``, two clocks), and the ``equiv`` check passes. The remaining fix is an RTL
+       change that removes the redundant registers, which waits for the next RTL release.
+     - ``rtl`` check of ``signoff run`` on the synthesized netlist: 1,404 registers and 6 ``csb0`` inputs. Open
+       in ``signoff/pending``
+   * - C-6
+     - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
+       clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
+       assertion is asynchronous for resets that assert through their synchronizers.
+     - medium
+     - Each hop exception starts at the lockup latches. clk_fwd has no exception against clk_core or clk_smp, so
+       a stray path between them is timed on edges at most 0.6 ns apart and fails. The reset comments state what
+       each synchronizer does.
+     - ``exceptions``, ``sdc``, ``constrained`` and ``crossings`` checks pass with the scoped exceptions, each
+       covering a path
+   * - C-12
+     - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
+     - medium
+     - Every hold repair records the cells that it inserts. ``scripts/hold_buffers.tcl`` classes each recorded
+       cell by the start and end of the path that it sits on, and fails on an empty or unparsed record, a cell
+       that it cannot class, a share over 8% and negative hold slack in any mode or corner.
+     - ``make hold-buffers``; seen failing on an empty record, an unparsed line and negative hold slack
+   * - C-13
+     - Two mutants survived: ring rows and estimate entries full at once, and reuse of an abandoned burst slot.
+     - medium
+     - ``long_blocks`` fills all 64 entries while rows stay free, so the next burst must be dropped, and fills
+       the ring from empty twice at different rows. ``reset_smp`` abandons bursts in all eight slots and reuses
+       each. The clock-gate enable held at 1 only loads registers in idle cycles that are replaced before use, so
+       no run at the ports can catch it.
+     - ``mutants``: 29 of 30 caught, the survivor being the clock-gate enable held at 1
+   * - C-14
+     - The locked planned size was listed as a sign-off miss, although the size check passes against it.
+     - low
+     - The row is taken out. The specification (Size and lane count) states the size, about 69,000 cells with one
+       lane against the requirements' estimate of about 38,000, with the cells of each unit.
+     - ``size`` check

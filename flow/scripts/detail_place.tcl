@@ -8,20 +8,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# read-capture registers
-# each stays where it was set beside its dout pin through repair, the trees and the eco
-set fixed 0
-foreach sram [[ord::get_db_block] getInsts] {
-    if {[[$sram getMaster] getName] ne $sram_master} continue
-    foreach iterm [$sram getITerms] {
-        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] eq $sram} continue
-            [$load getInst] setPlacementStatus FIRM
-            incr fixed
-        }
-    }
-}
-puts "$fixed read-capture registers fixed in place"
-
 save_stage $results/3_3_detail_place.odb

@@ -228,8 +228,9 @@ foreach inst [concat $members(rank1) $members(rank2)] {
 # read-capture registers
 # the column fence lets a register that takes sram read data drift along the whole column, where its
 # dout net grew to 110 fF against the pin's 27.6 fF limit. Each one is set in the channel across from its
-# own dout pin instead, in one of two rows so that neighbours on a 12.5 um pin pitch do not collide,
-# and the detail placement stage fixes it there.
+# own dout pin instead, in one of two rows so that neighbours on a 12.5 um pin pitch do not collide.
+# They are left unfixed, since repair upsizes some of them in place and legalization must then move them
+# aside, and the floorplan check holds them within reach of their pins.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set read_count 0
