@@ -1,5 +1,6 @@
 set insertion_limit 3.5
 set skew_limit 0.6
+set segment_budget {mux 0.5 trunk 2.3 leaves 0.6}
 set modes {func shift}
 set corners {ss tt ff}
 set database [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "build/backend/6_final.odb"}]
@@ -9,6 +10,7 @@ set spef_dir [expr {[info exists ::env(CLOCK_REPORT_SPEF_DIR)] ? $::env(CLOCK_RE
 if {[info commands read_db] eq ""} {
     set failures 0
     set rows {}
+    set segment_rows {}
     foreach mode $modes {
         foreach corner $corners {
             set ::env(CLOCK_REPORT_MODE) $mode
@@ -26,6 +28,14 @@ if {[info commands read_db] eq ""} {
             foreach line $found {
                 lappend rows [lrange $line 1 end]
             }
+            set split [regexp -all -inline -line {^SEGMENTS .*$} $output]
+            if {$mode eq "func" && [llength $split] != [llength $found] - 1} {
+                puts "clock_report: the $mode session at $corner split [llength $split] of [expr {[llength $found] - 1}] clocks into segments"
+                incr failures
+            }
+            foreach line $split {
+                lappend segment_rows [lrange $line 1 end]
+            }
         }
     }
     puts [format "%-6s %-6s %-26s %9s %9s  %s" mode corner item "insertion" skew result]
@@ -39,6 +49,25 @@ if {[info commands read_db] eq ""} {
         puts [format "%-6s %-6s %-26s %9s %9.3f  %s" $mode $corner $item $insertion $skew $result]
     }
     puts "limits: insertion $insertion_limit ns, skew $skew_limit ns"
+
+    # insertion by segment on each clock's latest path, against the trunk's budget at ss
+    puts ""
+    puts [format "%-6s %-10s %7s %7s %7s  %-10s %s" corner clock mux trunk leaves "" "latest register"]
+    foreach row $segment_rows {
+        lassign $row mode corner clock mux trunk leaves pin
+        set over {}
+        if {$corner eq "ss" && $clock eq "clk_core"} {
+            foreach name {mux trunk leaves} {
+                if {[set $name] > [dict get $segment_budget $name]} {
+                    lappend over $name
+                }
+            }
+        }
+        set note [expr {[llength $over] ? "over [join $over {, }]" : ""}]
+        puts [format "%-6s %-10s %7.3f %7.3f %7.3f  %-10s %s" $corner $clock $mux $trunk $leaves $note $pin]
+    }
+    puts "budget of clk_core at ss: mux [dict get $segment_budget mux], trunk [dict get $segment_budget trunk],\
+        leaves [dict get $segment_budget leaves] ns"
     if {[info exists ::env(CLOCK_REPORT_ESTIMATE)]} {
         puts "parasitics estimated from placement, so these figures are early estimates"
     }
@@ -147,6 +176,42 @@ dict for {tree values} $times {
     set insertion [expr {$mode eq "func" ? [format %.3f $longest] : "-"}]
     puts [format "FIGURE %s %s %s %s %.3f" $mode $corner $tree $insertion [expr {$longest - $shortest}]]
     puts [format "%s: %d sinks, latency %.3f to %.3f ns" $tree [llength $values] $shortest $longest]
+}
+
+# insertion by segment on the latest path of each clock
+# the mux segment ends at the clock mux's output, and the leaves start at the output of the last cell that is
+# neither the tree builder's (clkbuf_) nor a leaf buffer of the trunk (clock_leaf_), so that delay buffers
+# and copies of clock gates count as trunk
+if {$mode eq "func"} {
+    foreach clock [all_clocks] {
+        set latest ""
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set time [arrival $pin]
+            if {$time ne "" && ($latest eq "" || $time > [arrival $latest])} {
+                set latest $pin
+            }
+        }
+        if {$latest eq ""} continue
+        set mux_end ""
+        set leaf_start 0.0
+        foreach path_pin [[sta::vertex_worst_arrival_path_rf [lindex [$latest vertices] 0] rise max] pins] {
+            if {[get_property $path_pin direction] ne "output"} continue
+            set cell [sta::sta_to_db_inst [$path_pin instance]]
+            set time [arrival $path_pin]
+            if {[$cell findITerm A0] ne "NULL"} {
+                set mux_end $time
+            }
+            if {![string match clkbuf_* [$cell getName]] && ![string match clock_leaf_* [$cell getName]]} {
+                set leaf_start [expr {max($leaf_start, $time)}]
+            }
+        }
+        if {$mux_end eq ""} {
+            error "the latest path of [get_name $clock] passes no clock mux"
+        }
+        set end [arrival $latest]
+        puts [format "SEGMENTS %s %s %s %.3f %.3f %.3f %s" $mode $corner [get_name $clock] $mux_end \
+            [expr {$leaf_start - $mux_end}] [expr {$end - $leaf_start}] [get_full_name $latest]]
+    }
 }
 
 # skew between clk_smp and clk_core at the flops on either side of each crossing

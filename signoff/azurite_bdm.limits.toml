@@ -126,3 +126,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sustained_msym_s"
 min = 21.25
+
+# outline, from 45% starting utilization of the frozen RTL's synthesized cells and the eight SRAMs
+# (2,987.7 x 2,135.2 um, 1.40:1), with 1% for row, track and grid snapping
+[[goal]]
+figure = "die_area_um2"
+max = 6450000

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
 source flow/scripts/slack_report.tcl
+source flow/scripts/hold_record.tcl
 load_stage $::env(CTS_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -83,7 +84,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 estimate_parasitics -placement
 report_corners "after setup repair"
-repair_timing -hold -hold_margin $cts_hold_margin
+record_hold_repair 4_cts $::env(CTS_OUTPUT) -hold_margin $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
