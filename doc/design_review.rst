@@ -210,6 +210,36 @@ test that covers it.
        change that removes the redundant registers, which waits for the next RTL release.
      - ``rtl`` check of ``signoff run`` on the synthesized netlist: 1,404 registers and 6 ``csb0`` inputs. Open
        in ``signoff/pending``
+   * - C-3
+     - The column fence let read-capture registers drift along the whole column and was dropped after global
+       placement, so ``dout1`` nets reached 110.5 fF against 27.56 fF, and the worst setup paths at ss ran from
+       ``dout1`` to those registers.
+     - high
+     - After global placement each register that takes SRAM read data is set in the channel across from its own
+       ``dout`` pin, found by query from the pin shapes. The registers are left unfixed, because repair upsizes
+       some of them in place and the legalizer must then move them aside. The floorplan check fails when one
+       stands more than 120 um from its pin.
+     - floorplan check: passes on the stitched and the repaired placement of run r08, fails on the r07 database
+       (7 loads at 124 to 131 um). The electrical and setup figures on a routed database are not yet measured
+   * - C-4
+     - clk_core insertion 3.951 ns at ss, skew 0.941 ns at ss and 0.642 ns at tt, and 3,042 of 10,091 clock pins
+       over 150 ps at tt.
+     - high
+     - A fourth tree design (one root buffer, a copy of each lane clock gate per branch, a clkbuf_16 at least
+       every 550 um, leaves of at most 12 registers within 120 um) met the slew and skew on estimates but gave
+       4.95 ns of insertion and needed 3,076 delay buffers, because 150 ps at tt costs about 0.72 ns a millimetre
+       of repeaters at ss over the 3.3 to 3.5 mm to the far read-capture registers. It is not taken. Four tree
+       designs have missed 3.5 ns, so the next step is the floorplan (clock entry nearer the centre of the lane's
+       registers, or SRAM orientation), never the target.
+     - run r08 record (tree table). Open in ``signoff/pending``
+   * - C-5
+     - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
+       (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
+     - medium
+     - The flow's constraints give every port its shift budget on scan_clk beside its functional budget, so each
+       hold repair also fixes the shift paths at the ports and the chain hops. The locked shift budgets stand.
+     - a prototype on the r07 tree took shift output hold from -0.071 to +0.092 ns at ff (132 buffers); the
+       routed figure waits for the next sign-off run. Open in ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -220,6 +250,41 @@ test that covers it.
        each synchronizer does.
      - ``exceptions``, ``sdc``, ``constrained`` and ``crossings`` checks pass with the scoped exceptions, each
        covering a path
+   * - C-7
+     - The flow repaired hold at ss and ff only, and sign-off missed hold at tt.
+     - medium
+     - Every stage defines ss, tt and ff, and each hold repair works on all three.
+     - run r08: hold after the tree stage +0.070 ns at ff, +0.149 ns at tt, +0.364 ns at ss (placement
+       parasitics)
+   * - C-8
+     - The power grid was built before the rows were cut around the SRAMs, so met1 rails crossed the SRAMs until
+       finish, and global routing left 508 overflow at the SRAM edges, with 4 met2 shorts and 2 LVS faults there.
+     - high
+     - The tapcell stage now runs before the grid. The overflow remains, and probes place all of it in the row of
+       routing cells that straddles the top edge of an SRAM, where no vertical capacity into the channel is
+       counted. Channels of 100 um did not remove it; a top edge 1.27 um above the grid instead of 0.8 um took
+       it from 143 to 111 before repair. The fix at the pin edges is still to be found.
+     - run r08 record (global route probes). Open in ``signoff/pending``
+   * - C-9
+     - 1,149 pins over 0.5 ns at ss after routing, worst 2.652 ns on a repair buffer chain, and 26 over their
+       capacitance limit.
+     - high
+     - Electrical repair runs after placement, and again on global-route parasitics before detailed routing.
+     - run r08: the repair on global routes found 1,906 slew and 46 capacitance violations that placement
+       estimates had hidden. The routed figure waits for the next sign-off run
+   * - C-10
+     - 717 nets broke an antenna rule.
+     - high
+     - Diodes are placed on the global routes, ahead of detailed routing.
+     - not yet measured on a routed database. Open in ``signoff/pending``
+   * - C-11
+     - The routed ECO left 135 clock nets open and 342 minimum-area violations.
+     - high
+     - Cause found: the ECO's detailed routing tore up and rerouted clock nets that no edit touched, and the
+       incremental global route re-legalized every cell and stripped the wires of 942 of 1,056 clock nets.
+       The stage now keeps clock nets and unchanged cells fixed and checks for open nets, changed clock wires,
+       routing and antenna violations. It has not yet run end to end, so it stays out of the chain.
+     - open in ``signoff/pending``
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
      - medium

@@ -23,6 +23,8 @@ set cts_hold_margin 0.08
 # global route
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_iterations 30
+set route_setup_margin 0.05
+set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 # a round of repair on the routed block put in some 3,500 diodes and left the router tens of thousands

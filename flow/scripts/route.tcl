@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
 source flow/scripts/slack_report.tcl
+source flow/scripts/hold_record.tcl
 set ::clock_tree_built 1
 load_stage $::env(ROUTE_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -43,23 +44,45 @@ puts "$trunk_nets clock trunk nets on $trunk_rule"
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+pin_access
 # the router's own slack estimate reruns extraction in every congestion pass, which took 20 s a pass here
-set congestion_report [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]_congestion.rpt
+set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
+# the router writes a congestion report only where it leaves overflow, so reports of an earlier run go first
+file delete ${stem}_congestion_first.rpt ${stem}_congestion_design.rpt ${stem}_congestion.rpt
 global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
-    -congestion_report_file $congestion_report -verbose
+    -congestion_report_file ${stem}_congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# repair on global-route parasitics
+# routed long nets come out longer than their placement estimate, which left slew misses of up to 2.6 ns
+# on repair buffer chains, so slew, capacitance and timing are repaired again on the global routes
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stem}_congestion_design.rpt
+estimate_parasitics -global_routing
+report_corners "after repair_design"
+repair_timing -setup -setup_margin $route_setup_margin
+record_hold_repair 5_1_global_route $::env(ROUTE_GLOBAL_OUTPUT) -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "after repair_timing"
+
+# antennas
+# diodes go in on the global routes, ahead of detailed routing, so that no routed net has to be cut open
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+puts "antenna violations on the global routes: [check_antennas] nets"
+
 set overflow 0
-if {[file exists $congestion_report]} {
-    set handle [open $congestion_report]
+if {[file exists ${stem}_congestion.rpt]} {
+    set handle [open ${stem}_congestion.rpt]
     set overflow [tcl::mathop::+ 0 {*}[lmap {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {set count}]]
     close $handle
 }
 puts "global route overflow: $overflow"
-estimate_parasitics -global_routing
-report_corners "global route"
-
-# antennas
-# repair waits for the detailed routes, since each incremental reroute here spent about 40 s a pass
-# on the overflow at the sram edges that no pass removes
-check_antennas
 report_design_area
 save_stage $::env(ROUTE_GLOBAL_OUTPUT)
