@@ -79,3 +79,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 4 (717 antenna nets)
      - 3,133,502
      - ``r07_second_trunk_route_and_signoff.rst``
+   * - r08
+     - synthesis to the global route stage (stopped in the incremental route after repair)
+     - +0.057 ns after the tree; -0.474 ns on the first global routes
+     - -10.066 ns on the first global routes
+     - +0.070 ns (ff) after the tree
+     - 524 on the first global routes
+     - not routed
+     - 3,131,404 after the tree
+     - ``r08_rows_before_grid_and_read_registers.rst``

@@ -57,17 +57,19 @@ report_corners "global route"
 # repair on global-route parasitics
 # routed long nets come out longer than their placement estimate, which left slew misses of up to 2.6 ns
 # on repair buffer chains, so slew, capacitance and timing are repaired again on the global routes
+# the incremental passes carry the overflow at the sram edges, and without -allow_congestion the first one
+# stopped with GRT-0232 after 30 minutes (run r08)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file ${stem}_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion_design.rpt
 estimate_parasitics -global_routing
 report_corners "after repair_design"
 repair_timing -setup -setup_margin $route_setup_margin
 record_hold_repair 5_1_global_route $::env(ROUTE_GLOBAL_OUTPUT) -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "after repair_timing"
 
