@@ -126,12 +126,14 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_rout
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
 # setup and hold repair on the routed database, with parasitics extracted from it. It is not yet part of
-# the chain to the final database: its reroutes left clock nets open (run r07).
-$(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
+# the chain to the final database: its reroutes left clock nets open (run r07), and the version that holds
+# the clock wires has not yet routed clean (run r08).
+$(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
 	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \
 		2>&1 | tee $(BACKEND)/5_route_extract.log
 
-$(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef \
+		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)

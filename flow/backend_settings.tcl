@@ -74,6 +74,7 @@ set sram_match_tolerance 0.1
 set sram_match_limit 8
 
 # eco
+set eco_route_iterations 64
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
 set eco_antenna_rounds 0
