@@ -283,7 +283,9 @@ test that covers it.
      - Cause found: the ECO's detailed routing tore up and rerouted clock nets that no edit touched, and the
        incremental global route re-legalized every cell and stripped the wires of 942 of 1,056 clock nets.
        The stage now keeps clock nets and unchanged cells fixed and checks for open nets, changed clock wires,
-       routing and antenna violations. It has not yet run end to end, so it stays out of the chain.
+       routing and antenna violations. On the r07 database it repairs to +0.064 ns setup and +0.080 ns hold
+       before routing, but its detailed routing left 81 spacing violations against held clock wires and the router
+       then crashed while writing its result, so the stage stays out of the chain.
      - open in ``signoff/pending``
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
