@@ -431,7 +431,8 @@ cross a column only through its channels.
    * - core height
      - 2,113.44 um
      - 10 um margin, 80 um south channel, four SRAMs of 416.54 um with three 80 um channels (rounded up so that each
-       SRAM top edge lies 0.8 um above a multiple of 6.9 um, which the router clears), and the 120 um north channel
+       SRAM top edge lies 0.62 um above a multiple of 6.9 um, where the SRAM's obstructions end on a global-route
+       cell boundary), and the 120 um north channel
        for the pass-through bus, rounded to rows of 2.72 um
    * - core width
      - 2,967.46 um

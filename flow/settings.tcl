@@ -7,9 +7,13 @@ set sram_channel 80.0
 set north_channel 120.0
 set sram_halo 2.0
 
-# the router cleared the sram edges when each top edge lay this far above a multiple of the grid
+# sram edges against the global-route grid
+# the sram's met1, met2 and met4 obstructions stop 0.62 um inside its outline. Where they reach into a
+# routing cell by even a fraction of a micron, the global router counts no vertical capacity in it, and
+# every pin along that edge overflows. With the top edge 0.62 um above a multiple of the 6.9 um cell
+# height, the obstructions end on a cell boundary (run r09).
 set sram_top_grid 6.9
-set sram_top_offset 0.8
+set sram_top_offset 0.62
 
 # pins
 set pin_layer_horizontal met3
