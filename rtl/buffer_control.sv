@@ -204,7 +204,6 @@ module buffer_control (
     pass2_psk8 <= slot_psk8_q[pass2_slot];
     pass2_block_code <= slot_block_code_q[pass2_slot];
     pass2_window_code <= slot_window_code_q[pass2_slot];
-    pass2_base_row <= slot_base_q[pass2_slot][9:0];
     pass2_first_entry <= slot_first_entry_q[pass2_slot];
     pass2_blocks <= slot_blocks_q[pass2_slot];
   end
@@ -246,6 +245,9 @@ module buffer_control (
     row_valid_q <= pass2_row_valid;
     row_q <= pass2_row;
   end
+
+  // pass 2 reads the oldest burst, so its base row is the snapshot's
+  assign pass2_base_row = oldest_base_q[9:0];
 
   logic [9:0]  row_offset;
   logic        row_in_burst;

@@ -172,10 +172,15 @@ module capture (
     end
   end
 
+  // banks 0 and 1 are written with every row, so only the upper pair's enable is stored
+  logic row_write_upper_q;
+
+  assign row_write_bank_enable = {row_write_upper_q, row_write_upper_q, 2'b11};
+
   always_ff @(posedge clk) begin
     if (row_written) begin
       row_write_row <= row_q;
-      row_write_bank_enable <= bank_q == 2'd1 ? 4'b0011 : 4'b1111;
+      row_write_upper_q <= bank_q != 2'd1;
     end
   end
 

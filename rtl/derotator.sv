@@ -90,7 +90,8 @@ module derotator (
   logic signed [15:0] y_in;
   logic signed [15:0] x_q [ROTATION_STAGES+1];
   logic signed [15:0] y_q [ROTATION_STAGES+1];
-  logic signed [15:0] z_q [ROTATION_STAGES];
+  logic signed [15:0] z_q [ROTATION_STAGES-1];
+  logic        [15:1] z_last_q;
 
   assign angle = 16'sd0 - signed'(in_phase);
   assign x_in = 16'(signed'(in_i));
@@ -116,12 +117,21 @@ module derotator (
   for (genvar stage = 0; stage < ROTATION_STAGES; stage++) begin : g_rotate
     localparam int SHIFT = PER_STAGE * stage;
 
+    logic signed [15:0] stage_angle;
     logic [31:0]        first_step;
     logic signed [15:0] first_angle;
     logic [31:0]        second_step;
 
-    assign first_step = rotate(x_q[stage], y_q[stage], z_q[stage][15], SHIFT);
-    assign first_angle = turn(z_q[stage], SHIFT);
+    // the last stage looks only at the signs of z and of z plus or minus 10, which bit 0 of z cannot change,
+    // so that bit is not kept
+    if (stage < ROTATION_STAGES - 1) begin : g_angle_in
+      assign stage_angle = z_q[stage];
+    end else begin : g_last_angle_in
+      assign stage_angle = signed'({z_last_q, 1'b0});
+    end
+
+    assign first_step = rotate(x_q[stage], y_q[stage], stage_angle[15], SHIFT);
+    assign first_angle = turn(stage_angle, SHIFT);
     assign second_step = rotate(first_step[31:16], first_step[15:0], first_angle < 0, SHIFT + 1);
 
     always_ff @(posedge clk) begin
@@ -129,9 +139,17 @@ module derotator (
       y_q[stage+1] <= second_step[15:0];
     end
 
-    if (stage < ROTATION_STAGES - 1) begin : g_angle
+    if (stage < ROTATION_STAGES - 2) begin : g_angle
       always_ff @(posedge clk) begin
         z_q[stage+1] <= turn(first_angle, SHIFT + 1);
+      end
+    end else if (stage == ROTATION_STAGES - 2) begin : g_last_angle
+      logic signed [15:0] last_angle;
+
+      assign last_angle = turn(first_angle, SHIFT + 1);
+
+      always_ff @(posedge clk) begin
+        z_last_q <= last_angle[15:1];
       end
     end
   end

@@ -20,7 +20,7 @@ module estimate_table (
   input  logic [11:0] smooth_request_blocks,
   input  logic [3:0]  smooth_request_window_code,
   output logic [1:0]  smooth_done,
-  output logic [17:0] smooth_timing,
+  output logic [15:0] smooth_timing,
   output logic [15:0] smooth_phase
 );
 
@@ -37,7 +37,7 @@ module estimate_table (
   logic [5:0]         raw_entry_q;
   logic               raw_first_q;
   logic               raw_psk8_q;
-  logic signed [19:0] raw_value_q;
+  logic signed [13:0] raw_value_q;
   logic [11:0]        tau;
 
   assign tau = 12'((16'd0 - result_angle) >> 4);
@@ -57,11 +57,11 @@ module estimate_table (
       raw_first_q <= result_first;
       raw_psk8_q <= result_psk8;
       if (!result_phase) begin
-        raw_value_q <= 20'(tau);
+        raw_value_q <= 14'(tau);
       end else if (result_psk8) begin
-        raw_value_q <= 20'(signed'(result_angle) >>> 3);
+        raw_value_q <= 14'(signed'(result_angle) >>> 3);
       end else begin
-        raw_value_q <= 20'(signed'(result_angle) >>> 2);
+        raw_value_q <= 14'(signed'(result_angle) >>> 2);
       end
     end
   end
@@ -77,12 +77,12 @@ module estimate_table (
   logic               step_phase_q;
   logic [5:0]         step_entry_q;
   logic               step_first_q;
-  logic [19:0]        step_q;
+  logic signed [13:0] step_q;
   logic signed [17:0] timing_unwrapped;
   logic [19:0]        phase_unwrapped;
 
   assign timing_step = 12'(raw_value_q) - 12'(last_timing_q);
-  assign phase_step = 14'(raw_value_q) - last_phase_q[13:0];
+  assign phase_step = raw_value_q - last_phase_q[13:0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -100,17 +100,17 @@ module estimate_table (
       if (raw_first_q) begin
         step_q <= raw_value_q;
       end else if (!raw_phase_q) begin
-        step_q <= 20'(signed'(timing_step));
+        step_q <= 14'(signed'(timing_step));
       end else if (raw_psk8_q) begin
-        step_q <= 20'(signed'(phase_step[12:0]));
+        step_q <= 14'(signed'(phase_step[12:0]));
       end else begin
-        step_q <= 20'(signed'(phase_step));
+        step_q <= phase_step;
       end
     end
   end
 
   assign timing_unwrapped = step_first_q ? 18'(step_q) : last_timing_q + 18'(step_q);
-  assign phase_unwrapped = step_first_q ? step_q : last_phase_q + step_q;
+  assign phase_unwrapped = step_first_q ? 20'(step_q) : last_phase_q + 20'(step_q);
 
   always_ff @(posedge clk) begin
     if (step_valid_q && !step_phase_q) begin
@@ -251,7 +251,6 @@ module estimate_table (
   logic [1:0]    half_q;
   logic [5:0]    center_q;
   logic [5:0]    window_first_q;
-  logic [2:0]    read_count_q;
   logic [2:0]    read_step_q;
   logic          take;
   logic          take_port;
@@ -324,9 +323,9 @@ module estimate_table (
   // multiply by R = (65536, 21845, 13107, 9362), split into a high and a low byte
   logic [16:0]        factor;
   logic signed [22:0] multiplicand;
-  logic signed [31:0] product_low_q;
-  logic signed [31:0] product_high_q;
-  logic [17:0]        rounded;
+  logic signed [23:0] product_low_q;
+  logic signed [23:0] product_high_q;
+  logic [15:0]        rounded;
 
   always_comb begin
     case (half_q)
@@ -340,11 +339,11 @@ module estimate_table (
   assign multiplicand = (state_q == SMOOTH_MULTIPLY_TIMING) ? 23'(timing_sum_q) : phase_sum_q;
 
   always_ff @(posedge clk) begin
-    product_low_q <= 32'(multiplicand) * 32'(signed'({1'b0, factor[7:0]}));
-    product_high_q <= 32'(multiplicand) * 32'(signed'({1'b0, factor[16:8]}));
+    product_low_q <= 24'((32'(multiplicand) * 32'(signed'({1'b0, factor[7:0]}))) >>> 8);
+    product_high_q <= 24'(32'(multiplicand) * 32'(signed'({1'b0, factor[16:8]})));
   end
 
-  assign rounded = 18'((32'(product_high_q <<< 8) + product_low_q + 32'sd32768) >>> 16);
+  assign rounded = 16'(((32'(product_high_q) <<< 8) + (32'(product_low_q) <<< 8) + 32'sd32768) >>> 16);
 
   logic [15:0] phase_offset_q;
 
@@ -367,7 +366,7 @@ module estimate_table (
           end
         end
         SMOOTH_READ: begin
-          if (read_step_q == read_count_q) begin
+          if (read_step_q == {half_q, 1'b1}) begin
             state_q <= SMOOTH_ACCUMULATE;
           end
         end
@@ -398,7 +397,6 @@ module estimate_table (
       half_q <= request_half_q[take_port];
       center_q <= request_center_q[take_port];
       window_first_q <= request_center_q[take_port] - {4'd0, request_half_q[take_port]};
-      read_count_q <= {request_half_q[take_port], 1'b1};
       read_step_q <= '0;
     end else if (state_q == SMOOTH_READ) begin
       read_step_q <= read_step_q + 3'd1;
@@ -411,7 +409,7 @@ module estimate_table (
       smooth_timing <= rounded;
     end
     if (state_q == SMOOTH_SUM_PHASE) begin
-      phase_offset_q <= rounded[15:0];
+      phase_offset_q <= rounded;
     end
     if (state_q == SMOOTH_FINISH) begin
       smooth_phase <= center_phase_q[15:0] + phase_offset_q;

@@ -80,8 +80,9 @@ module farrow_lane #(
   // stage 2: farrow coefficients
   logic signed [11:0] x0_i, x1_i, x2_i, x3_i;
   logic signed [11:0] x0_q, x1_q, x2_q, x3_q;
-  logic signed [11:0] a_i_q, b_i_q, c_i_q, d_i_q;
-  logic signed [11:0] a_q_q, b_q_q, c_q_q, d_q_q;
+  logic signed [11:0] a_i_q, b_i_q, c_i_q;
+  logic signed [11:0] a_q_q, b_q_q, c_q_q;
+  logic signed [10:0] d_i_q, d_q_q;
 
   assign x0_i = 12'(tap_i_q[0]);
   assign x1_i = 12'(tap_i_q[1]);
@@ -92,15 +93,16 @@ module farrow_lane #(
   assign x2_q = 12'(tap_q_q[2]);
   assign x3_q = 12'(tap_q_q[3]);
 
+  // D = 6 x1 is always even, so the stages up to the last sum hold D / 2
   always_ff @(posedge lane_clk) begin
     a_i_q <= x3_i - x0_i + 12'sd3 * (x1_i - x2_i);
     b_i_q <= 12'sd3 * (x0_i + x2_i) - 12'sd6 * x1_i;
     c_i_q <= 12'sd6 * x2_i - 12'sd2 * x0_i - 12'sd3 * x1_i - x3_i;
-    d_i_q <= 12'sd6 * x1_i;
+    d_i_q <= 11'(12'sd3 * x1_i);
     a_q_q <= x3_q - x0_q + 12'sd3 * (x1_q - x2_q);
     b_q_q <= 12'sd3 * (x0_q + x2_q) - 12'sd6 * x1_q;
     c_q_q <= 12'sd6 * x2_q - 12'sd2 * x0_q - 12'sd3 * x1_q - x3_q;
-    d_q_q <= 12'sd6 * x1_q;
+    d_q_q <= 11'(12'sd3 * x1_q);
   end
 
   // horner steps
@@ -118,14 +120,16 @@ module farrow_lane #(
   assign mu_high_stage7 = signed'({1'b0, mu_q[5][9:5]});
 
   // stage 3: A mu
-  logic signed [17:0] a_low_i_q, a_high_i_q, a_low_q_q, a_high_q_q;
-  logic signed [11:0] b3_i_q, c3_i_q, d3_i_q;
-  logic signed [11:0] b3_q_q, c3_q_q, d3_q_q;
+  logic signed [17:0] a_high_i_q, a_high_q_q;
+  logic signed [12:0] a_low_i_q, a_low_q_q;
+  logic signed [11:0] b3_i_q, c3_i_q;
+  logic signed [11:0] b3_q_q, c3_q_q;
+  logic signed [10:0] d3_i_q, d3_q_q;
 
   always_ff @(posedge lane_clk) begin
-    a_low_i_q <= a_i_q * mu_low_stage3;
+    a_low_i_q <= 13'((18'(a_i_q) * 18'(mu_low_stage3)) >>> 5);
     a_high_i_q <= a_i_q * mu_high_stage3;
-    a_low_q_q <= a_q_q * mu_low_stage3;
+    a_low_q_q <= 13'((18'(a_q_q) * 18'(mu_low_stage3)) >>> 5);
     a_high_q_q <= a_q_q * mu_high_stage3;
     b3_i_q <= b_i_q;
     c3_i_q <= c_i_q;
@@ -138,11 +142,11 @@ module farrow_lane #(
   // stage 4: t1 = ((A mu) >>> 10) + Bc
   logic signed [23:0] sum1_i, sum1_q;
   logic signed [12:0] t1_i_q, t1_q_q;
-  logic signed [11:0] c4_i_q, d4_i_q;
-  logic signed [11:0] c4_q_q, d4_q_q;
+  logic signed [11:0] c4_i_q, c4_q_q;
+  logic signed [10:0] d4_i_q, d4_q_q;
 
-  assign sum1_i = (24'(a_high_i_q) <<< 5) + 24'(a_low_i_q) + (24'(b3_i_q) <<< 10);
-  assign sum1_q = (24'(a_high_q_q) <<< 5) + 24'(a_low_q_q) + (24'(b3_q_q) <<< 10);
+  assign sum1_i = (24'(a_high_i_q) <<< 5) + (24'(a_low_i_q) <<< 5) + (24'(b3_i_q) <<< 10);
+  assign sum1_q = (24'(a_high_q_q) <<< 5) + (24'(a_low_q_q) <<< 5) + (24'(b3_q_q) <<< 10);
 
   always_ff @(posedge lane_clk) begin
     t1_i_q <= 13'(sum1_i >>> 10);
@@ -154,14 +158,15 @@ module farrow_lane #(
   end
 
   // stage 5: t1 mu
-  logic signed [18:0] t1_low_i_q, t1_high_i_q, t1_low_q_q, t1_high_q_q;
-  logic signed [11:0] c5_i_q, d5_i_q;
-  logic signed [11:0] c5_q_q, d5_q_q;
+  logic signed [18:0] t1_high_i_q, t1_high_q_q;
+  logic signed [13:0] t1_low_i_q, t1_low_q_q;
+  logic signed [11:0] c5_i_q, c5_q_q;
+  logic signed [10:0] d5_i_q, d5_q_q;
 
   always_ff @(posedge lane_clk) begin
-    t1_low_i_q <= t1_i_q * mu_low_stage5;
+    t1_low_i_q <= 14'((19'(t1_i_q) * 19'(mu_low_stage5)) >>> 5);
     t1_high_i_q <= t1_i_q * mu_high_stage5;
-    t1_low_q_q <= t1_q_q * mu_low_stage5;
+    t1_low_q_q <= 14'((19'(t1_q_q) * 19'(mu_low_stage5)) >>> 5);
     t1_high_q_q <= t1_q_q * mu_high_stage5;
     c5_i_q <= c4_i_q;
     d5_i_q <= d4_i_q;
@@ -172,10 +177,10 @@ module farrow_lane #(
   // stage 6: t2 = ((t1 mu) >>> 10) + C
   logic signed [24:0] sum2_i, sum2_q;
   logic signed [13:0] t2_i_q, t2_q_q;
-  logic signed [11:0] d6_i_q, d6_q_q;
+  logic signed [10:0] d6_i_q, d6_q_q;
 
-  assign sum2_i = (25'(t1_high_i_q) <<< 5) + 25'(t1_low_i_q) + (25'(c5_i_q) <<< 10);
-  assign sum2_q = (25'(t1_high_q_q) <<< 5) + 25'(t1_low_q_q) + (25'(c5_q_q) <<< 10);
+  assign sum2_i = (25'(t1_high_i_q) <<< 5) + (25'(t1_low_i_q) <<< 5) + (25'(c5_i_q) <<< 10);
+  assign sum2_q = (25'(t1_high_q_q) <<< 5) + (25'(t1_low_q_q) <<< 5) + (25'(c5_q_q) <<< 10);
 
   always_ff @(posedge lane_clk) begin
     t2_i_q <= 14'(sum2_i >>> 10);
@@ -185,14 +190,15 @@ module farrow_lane #(
   end
 
   // stage 7: t2 mu
-  logic signed [19:0] t2_low_i_q, t2_high_i_q, t2_low_q_q, t2_high_q_q;
-  logic signed [11:0] d7_i_q, d7_q_q;
+  logic signed [18:0] t2_high_i_q, t2_high_q_q;
+  logic signed [14:0] t2_low_i_q, t2_low_q_q;
+  logic signed [10:0] d7_i_q, d7_q_q;
 
   always_ff @(posedge lane_clk) begin
-    t2_low_i_q <= t2_i_q * mu_low_stage7;
-    t2_high_i_q <= t2_i_q * mu_high_stage7;
-    t2_low_q_q <= t2_q_q * mu_low_stage7;
-    t2_high_q_q <= t2_q_q * mu_high_stage7;
+    t2_low_i_q <= 15'((20'(t2_i_q) * 20'(mu_low_stage7)) >>> 5);
+    t2_high_i_q <= 19'(20'(t2_i_q) * 20'(mu_high_stage7));
+    t2_low_q_q <= 15'((20'(t2_q_q) * 20'(mu_low_stage7)) >>> 5);
+    t2_high_q_q <= 19'(20'(t2_q_q) * 20'(mu_high_stage7));
     d7_i_q <= d6_i_q;
     d7_q_q <= d6_q_q;
   end
@@ -201,8 +207,8 @@ module farrow_lane #(
   logic signed [25:0] sum3_i, sum3_q;
   logic signed [13:0] y6_i_q, y6_q_q;
 
-  assign sum3_i = (26'(t2_high_i_q) <<< 5) + 26'(t2_low_i_q) + (26'(d7_i_q) <<< 10);
-  assign sum3_q = (26'(t2_high_q_q) <<< 5) + 26'(t2_low_q_q) + (26'(d7_q_q) <<< 10);
+  assign sum3_i = (26'(t2_high_i_q) <<< 5) + (26'(t2_low_i_q) <<< 5) + (26'(d7_i_q) <<< 11);
+  assign sum3_q = (26'(t2_high_q_q) <<< 5) + (26'(t2_low_q_q) <<< 5) + (26'(d7_q_q) <<< 11);
 
   always_ff @(posedge lane_clk) begin
     y6_i_q <= 14'(sum3_i >>> 10);

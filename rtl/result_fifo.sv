@@ -24,7 +24,8 @@ module result_fifo (
   logic       write_enable;
   logic [3:0] write_read_gray;
   logic [3:0] write_read_binary;
-  logic [3:0] write_binary_q;
+  logic [2:0] write_binary_q;
+  logic [3:0] write_count;
   logic [3:0] write_binary_next;
   logic [3:0] write_difference;
   logic       write_accept;
@@ -51,27 +52,29 @@ module result_fifo (
     assign write_read_binary[bit_index] = ^write_read_gray[3:bit_index];
   end
 
-  assign write_difference = write_binary_q - write_read_binary;
+  // the top bit of a Gray count equals that of its binary count, so only the Gray register keeps it
+  assign write_count = {write_gray_q[3], write_binary_q};
+  assign write_difference = write_count - write_read_binary;
 
   // full while either half is in reset, so that a result pushed then is counted as lost
   assign write_full = !write_enable || write_difference[3];
   assign write_level = write_enable ? write_difference : 4'd0;
   assign write_accept = write_valid && !write_full;
-  assign write_binary_next = write_binary_q + 4'd1;
+  assign write_binary_next = write_count + 4'd1;
 
   always_ff @(posedge write_clk) begin
     if (!write_enable) begin
       write_binary_q <= '0;
       write_gray_q <= '0;
     end else if (write_accept) begin
-      write_binary_q <= write_binary_next;
+      write_binary_q <= write_binary_next[2:0];
       write_gray_q <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
   always_ff @(posedge write_clk) begin
     if (write_accept) begin
-      storage_q[write_binary_q[2:0]] <= write_data;
+      storage_q[write_binary_q] <= write_data;
     end
   end
 
@@ -80,7 +83,8 @@ module result_fifo (
   logic       read_enable;
   logic [3:0] read_write_gray;
   logic [3:0] read_write_binary;
-  logic [3:0] read_binary_q;
+  logic [2:0] read_binary_q;
+  logic [3:0] read_count;
   logic [3:0] read_binary_next;
   logic [3:0] read_difference;
   logic       read_take;
@@ -107,13 +111,14 @@ module result_fifo (
     assign read_write_binary[bit_index] = ^read_write_gray[3:bit_index];
   end
 
-  assign read_difference = read_write_binary - read_binary_q;
+  assign read_count = {read_gray_q[3], read_binary_q};
+  assign read_difference = read_write_binary - read_count;
 
   assign read_valid = read_enable && (read_difference != 4'd0);
   assign read_full = read_enable && read_difference[3];
   assign read_level = read_enable ? read_difference : 4'd0;
   assign read_take = read_pop && read_valid;
-  assign read_binary_next = read_binary_q + 4'd1;
+  assign read_binary_next = read_count + 4'd1;
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
@@ -123,12 +128,12 @@ module result_fifo (
       read_binary_q <= '0;
       read_gray_q <= '0;
     end else if (read_take) begin
-      read_binary_q <= read_binary_next;
+      read_binary_q <= read_binary_next[2:0];
       read_gray_q <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
 
   // the entry at the read pointer is written only while the FIFO is empty, and read_valid is low then
-  assign read_data = storage_q[read_binary_q[2:0]];
+  assign read_data = storage_q[read_binary_q];
 
 endmodule

@@ -111,9 +111,9 @@ module vv_estimator (
   logic signed [9:0]  p1_re2_q;
   logic signed [10:0] p1_im2_q;
   logic signed [17:0] p1_re_high_q;
-  logic signed [18:0] p1_re_low_q;
+  logic signed [12:0] p1_re_low_q;
   logic signed [14:0] p1_im_high_q;
-  logic signed [16:0] p1_im_low_q;
+  logic signed [10:0] p1_im_low_q;
   logic signed [11:0] p2_re_q;
   logic signed [11:0] p2_im_q;
 
@@ -126,14 +126,14 @@ module vv_estimator (
 
   always_ff @(posedge clk) begin
     p1_re_high_q <= p1_plus_q * signed'(p1_minus_q[11:6]);
-    p1_re_low_q <= p1_plus_q * signed'({1'b0, p1_minus_q[5:0]});
+    p1_re_low_q <= 13'((19'(p1_plus_q) * 19'(signed'({1'b0, p1_minus_q[5:0]}))) >>> 6);
     p1_im_high_q <= p1_re2_q * signed'(p1_im2_q[10:6]);
-    p1_im_low_q <= p1_re2_q * signed'({1'b0, p1_im2_q[5:0]});
+    p1_im_low_q <= 11'((17'(p1_re2_q) * 17'(signed'({1'b0, p1_im2_q[5:0]}))) >>> 6);
   end
 
   always_ff @(posedge clk) begin
-    p2_re_q <= limit(((26'(p1_re_high_q) <<< 6) + 26'(p1_re_low_q)) >>> 7);
-    p2_im_q <= limit(((26'(p1_im_high_q) <<< 7) + (26'(p1_im_low_q) <<< 1)) >>> 7);
+    p2_re_q <= limit(((26'(p1_re_high_q) <<< 6) + (26'(p1_re_low_q) <<< 6)) >>> 7);
+    p2_im_q <= limit(((26'(p1_im_high_q) <<< 7) + (26'(p1_im_low_q) <<< 7)) >>> 7);
   end
 
   // stages 7 to 9: p3 = sat(sq(p2) >>> 7, 2047), with p2 kept alongside for QPSK
@@ -142,11 +142,11 @@ module vv_estimator (
   logic signed [11:0] p2_re2_q;
   logic signed [11:0] p2_im2_q;
   logic signed [19:0] p2_re_high_q;
-  logic signed [19:0] p2_re_low_q;
+  logic signed [13:0] p2_re_low_q;
   logic signed [17:0] p2_im_high_q;
-  logic signed [18:0] p2_im_low_q;
-  logic signed [11:0] p2_re_delay_q [2];
-  logic signed [11:0] p2_im_delay_q [2];
+  logic signed [12:0] p2_im_low_q;
+  logic signed [11:0] p2_re_delay_q;
+  logic signed [11:0] p2_im_delay_q;
   logic signed [11:0] term_re_q;
   logic signed [11:0] term_im_q;
 
@@ -155,27 +155,25 @@ module vv_estimator (
     p2_minus_q <= 13'(p2_re_q) - 13'(p2_im_q);
     p2_re2_q <= p2_re_q;
     p2_im2_q <= p2_im_q;
-    p2_re_delay_q[0] <= p2_re_q;
-    p2_im_delay_q[0] <= p2_im_q;
   end
 
   always_ff @(posedge clk) begin
     p2_re_high_q <= p2_plus_q * signed'(p2_minus_q[12:6]);
-    p2_re_low_q <= p2_plus_q * signed'({1'b0, p2_minus_q[5:0]});
+    p2_re_low_q <= 14'((20'(p2_plus_q) * 20'(signed'({1'b0, p2_minus_q[5:0]}))) >>> 6);
     p2_im_high_q <= p2_re2_q * signed'(p2_im2_q[11:6]);
-    p2_im_low_q <= p2_re2_q * signed'({1'b0, p2_im2_q[5:0]});
-    p2_re_delay_q[1] <= p2_re_delay_q[0];
-    p2_im_delay_q[1] <= p2_im_delay_q[0];
+    p2_im_low_q <= 13'((19'(p2_re2_q) * 19'(signed'({1'b0, p2_im2_q[5:0]}))) >>> 6);
+    p2_re_delay_q <= p2_re2_q;
+    p2_im_delay_q <= p2_im2_q;
   end
 
   // Z = -(sum of p2) for QPSK and the sum of p3 for 8PSK, so QPSK terms are negated here
   always_ff @(posedge clk) begin
     if (psk8_q[7]) begin
-      term_re_q <= limit(((26'(p2_re_high_q) <<< 6) + 26'(p2_re_low_q)) >>> 7);
-      term_im_q <= limit(((26'(p2_im_high_q) <<< 7) + (26'(p2_im_low_q) <<< 1)) >>> 7);
+      term_re_q <= limit(((26'(p2_re_high_q) <<< 6) + (26'(p2_re_low_q) <<< 6)) >>> 7);
+      term_im_q <= limit(((26'(p2_im_high_q) <<< 7) + (26'(p2_im_low_q) <<< 7)) >>> 7);
     end else begin
-      term_re_q <= -p2_re_delay_q[1];
-      term_im_q <= -p2_im_delay_q[1];
+      term_re_q <= -p2_re_delay_q;
+      term_im_q <= -p2_im_delay_q;
     end
   end
 
