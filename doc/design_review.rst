@@ -201,15 +201,15 @@ test that covers it.
      - high
      - Two causes. Synthesis widened register arrays into memories and folded their address and read registers
        into them, so flops lost their array names; a synthesis step now maps every array to flops first, which
-       takes the failures to 1,404. Synthesis also merges registers whose next states are equal (the top bits of
-       a Gray pointer and its binary count, sign-extension bits, copies and constant bits in the estimate table,
-       the VV estimator and the row-write bank enables). The check cannot pair the merged-away registers, and
-       every register that they feed fails with them. Listing them as moved registers changes nothing. The
-       netlist itself was proved equal to the RTL for the result FIFO, where the failures concentrate, by a
-       separate miter (ABC ``pdr``, two clocks), and the ``equiv`` check passes. The remaining fix is an RTL
-       change that removes the redundant registers, which waits for the next RTL release.
-     - ``rtl`` check of ``signoff run`` on the synthesized netlist: 1,404 registers and 6 ``csb0`` inputs. Open
-       in ``signoff/pending``
+       took the failures to 1,404. The rest came from registers that the RTL held twice or held constant: the
+       top bits of the result FIFO's binary counts beside their Gray registers, sign-extension bits in the
+       estimate table, the replay timing, the Farrow and VV products, constant low bits, a second copy of the
+       second-pass base row, and two constant and two equal bits of the row-write bank enable (which drives
+       ``csb0``). Synthesis merged them, and the check could not pair the merged-away registers. The RTL now
+       keeps each of these values once and sign-extends where it is used.
+     - ``rtl`` check of ``signoff run`` on the synthesized netlist: 10,040 of 10,040 registers and 472 of 472
+       macro inputs proved; bench, coverage and mutants pass unchanged. The routed runs up to r09 predate the
+       change
    * - C-3
      - The column fence let read-capture registers drift along the whole column and was dropped after global
        placement, so ``dout1`` nets reached 110.5 fF against 27.56 fF, and the worst setup paths at ss ran from
