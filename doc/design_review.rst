@@ -260,11 +260,13 @@ test that covers it.
      - The power grid was built before the rows were cut around the SRAMs, so met1 rails crossed the SRAMs until
        finish, and global routing left 508 overflow at the SRAM edges, with 4 met2 shorts and 2 LVS faults there.
      - high
-     - The tapcell stage now runs before the grid. The overflow remains, and probes place all of it in the row of
-       routing cells that straddles the top edge of an SRAM, where no vertical capacity into the channel is
-       counted. Channels of 100 um did not remove it; a top edge 1.27 um above the grid instead of 0.8 um took
-       it from 143 to 111 before repair. The fix at the pin edges is still to be found.
-     - run r08 record (global route probes). Open in ``signoff/pending``
+     - The tapcell stage now runs before the grid. The overflow that remained lay in the row of routing cells
+       that straddles each SRAM top edge. The SRAM's met1, met2 and met4 obstructions stop 0.62 um inside its
+       outline, and with the top edge 0.8 um above the 6.9 um routing grid they reached 0.18 um into that row, so
+       the router counted no vertical capacity there. The top edges now lie 0.62 um above the grid, where the
+       obstructions end on a cell boundary.
+     - probes on the r08 tree database: 380 overflow as placed, 0 with the SRAMs 0.18 um lower, 351 and 726 with
+       them 0.47 and 2.65 um higher. Run r09: 0 overflow at the first global route
    * - C-9
      - 1,149 pins over 0.5 ns at ss after routing, worst 2.652 ns on a repair buffer chain, and 26 over their
        capacitance limit.
