@@ -74,7 +74,11 @@ set sram_match_tolerance 0.1
 set sram_match_limit 8
 
 # eco
-set eco_route_iterations 64
+set eco_route_iterations 10
+set eco_route_passes 2
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
-set eco_antenna_rounds 0
+set eco_antenna_rounds 2
+# a held clock wire this close, in dbu, to a changed cell or to a pin of a changed net is routed again
+set eco_cell_margin 300
+set eco_pin_margin 400
