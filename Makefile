@@ -111,7 +111,7 @@ BACKEND := build/backend
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts global-route route eco final gds clock-report hold-buffers
+.PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
 
 $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
@@ -136,13 +136,18 @@ $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BA
 		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 
-$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
+$(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna_route.tcl $(BACKEND_INPUTS)
+	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/antenna_route.tcl 2>&1 | tee $(BACKEND)/5_3_antenna.log
+
+$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_3_antenna.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BACKEND)/6_final.log
 
 cts: $(BACKEND)/4_cts.odb
 global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
+antenna: $(BACKEND)/5_3_antenna.odb
 eco: $(BACKEND)/5_2_eco.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds
@@ -205,7 +210,7 @@ handoff: check-views
 # target fails at the end if any of them failed
 SIGNOFF_OUT := build/signoff/azurite_bdm
 .PHONY: signoff power-sources
-signoff: $(BACKEND)/6_final.gds
+signoff: $(BACKEND)/6_final.gds power-sources
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND)/signoff.log || failed="$$failed signoff"; \
 	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb --netlist $(BACKEND)/6_final.v 2>&1 | tee $(BACKEND)/scan_shift.log || failed="$$failed scan-shift"; \
@@ -215,7 +220,8 @@ signoff: $(BACKEND)/6_final.gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: sign-off run and own checks finished"
 
-# feed points of the grid for the ir check, written into signoff/power_sources.toml
+# feed points of the grid for the ir check, written into signoff/power_sources.toml. The die width follows the
+# synthesized area, so the east feed points move with each synthesis and are written again before sign-off.
 power-sources: $(RESULTS)/2_3_pdn.odb
 	POWER_SOURCES_DB=$< $(OPENROAD) scripts/power_sources.tcl
 

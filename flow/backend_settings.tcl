@@ -27,15 +27,14 @@ set route_setup_margin 0.05
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-# a round of repair on the routed block put in some 3,500 diodes and left the router tens of thousands
-# of violations to clear again, so the rounds are off until the repair moves ahead of detailed routing
-set antenna_route_rounds 0
+# rounds of diodes and rerouting on the routed wires, after the repair on the global routes. With 3,539
+# diodes on the routed wires (run r07) the router had more than 33,000 violations to clear again; after
+# the diodes on global routes 45 nets were left (run r09).
+set antenna_route_rounds 2
 set antenna_ratio_margin 30
 
-# detailed routing starts only with this much global-route overflow at most. The residue sits in tiles
-# just inside the sram outlines along their pin edges, where the global router counts no capacity, and
-# the detailed router has to find those connections in the channels; its violation count is the judge.
-set route_overflow_limit 600
+# detailed routing starts only with no global-route overflow
+set route_overflow_limit 0
 
 # detailed routing starts only when setup at the slow corner is no worse than this
 # the remaining setup misses are repaired by the eco stage on the routed database

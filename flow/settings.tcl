@@ -56,6 +56,7 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
 # repair
+set port_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
 set hold_margin 0.1
 set slew_margin 10

@@ -32,26 +32,4 @@ if {$setup < $route_setup_floor} {
 set_thread_count $route_threads
 detailed_route \
     -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
-save_stage [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_unrepaired.odb
-
-# antennas on the routed wires
-# diodes go in beside the failing gates, and the nets that changed are routed again. The global
-# router's incremental pass stopped with GRT-0183 on the clock nets' double-width rule, so the rule
-# is taken off first. Only the nets that are routed again lose it.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-for {set round 0} {$round < $antenna_route_rounds} {incr round} {
-    set violations [check_antennas]
-    puts "antenna round $round: $violations nets in violation"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    detailed_route \
-        -output_drc [file rootname $::env(DETAIL_ROUTE_OUTPUT)]_drc.rpt -verbose 1
-}
-check_antennas
 save_stage $::env(DETAIL_ROUTE_OUTPUT)

@@ -6,6 +6,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/scripts/slack_report.tcl
 source flow/scripts/hold_record.tcl
 
+# port buffers
+# left to itself the command picks a delay cell (clkdlybuf4s15_1) for every port
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
 estimate_parasitics -placement
 report_corners "placed"
 
