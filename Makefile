@@ -136,11 +136,13 @@ $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BA
 		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 
+# antenna rounds on the routed wires. Not yet part of the chain: on run r09 they took the antenna nets from 45 to 2,
+# but the rerouting left two clock nets open.
 $(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna_route.tcl $(BACKEND_INPUTS)
 	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/antenna_route.tcl 2>&1 | tee $(BACKEND)/5_3_antenna.log
 
-$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_3_antenna.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
+$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BACKEND)/6_final.log
 

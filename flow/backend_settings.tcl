@@ -29,7 +29,8 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 # rounds of diodes and rerouting on the routed wires, after the repair on the global routes. With 3,539
 # diodes on the routed wires (run r07) the router had more than 33,000 violations to clear again; after
-# the diodes on global routes 45 nets were left (run r09).
+# the diodes on global routes 45 nets were left, and two rounds took them to 2 but left two clock nets open
+# (run r09), so the stage is kept out of the chain.
 set antenna_route_rounds 2
 set antenna_ratio_margin 30
 
