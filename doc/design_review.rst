@@ -219,8 +219,9 @@ test that covers it.
        ``dout`` pin, found by query from the pin shapes. The registers are left unfixed, because repair upsizes
        some of them in place and the legalizer must then move them aside. The floorplan check fails when one
        stands more than 120 um from its pin.
-     - floorplan check: passes on the stitched and the repaired placement of run r08, fails on the r07 database
-       (7 loads at 124 to 131 um). The electrical and setup figures on a routed database are not yet measured
+     - floorplan check: passes on the stitched and repaired placements of runs r08 to r10, fails on the r07
+       database (7 loads at 124 to 131 um). Run r09 sign-off: no capacitance miss, and no setup miss on an SRAM
+       read path. The lane's clock leaves now have to reach these registers at the columns (C-4)
    * - C-4
      - clk_core insertion 3.951 ns at ss, skew 0.941 ns at ss and 0.642 ns at tt, and 3,042 of 10,091 clock pins
        over 150 ps at tt.
@@ -230,16 +231,20 @@ test that covers it.
        4.95 ns of insertion and needed 3,076 delay buffers, because 150 ps at tt costs about 0.72 ns a millimetre
        of repeaters at ss over the 3.3 to 3.5 mm to the far read-capture registers. It is not taken. Four tree
        designs have missed 3.5 ns, so the next step is the floorplan (clock entry nearer the centre of the lane's
-       registers, or SRAM orientation), never the target.
-     - run r08 record (tree table). Open in ``signoff/pending``
+       registers, or SRAM orientation), never the target. With the read-capture registers at their SRAM pins
+       (C-3), the lane's leaf clusters now span the column edges, which moves the worst leaf delay and slew there.
+     - run r08 record (tree table); run r09 sign-off and clock report: insertion 4.083 ns at ss (leaves 1.462 ns),
+       skew 0.812 ns at ss, 4,391 of 10,061 clock pins over 150 ps at tt (worst 729 ps). Open in
+       ``signoff/pending``
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
      - medium
      - The flow's constraints give every port its shift budget on scan_clk beside its functional budget, so each
        hold repair also fixes the shift paths at the ports and the chain hops. The locked shift budgets stand.
-     - a prototype on the r07 tree took shift output hold from -0.071 to +0.092 ns at ff (132 buffers); the
-       routed figure waits for the next sign-off run. Open in ``signoff/pending``
+     - run r09 sign-off: hold and output hold pass in shift at every corner. The port skew of scan_clk at ss is
+       1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes. Open in
+       ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -254,8 +259,7 @@ test that covers it.
      - The flow repaired hold at ss and ff only, and sign-off missed hold at tt.
      - medium
      - Every stage defines ss, tt and ff, and each hold repair works on all three.
-     - run r08: hold after the tree stage +0.070 ns at ff, +0.149 ns at tt, +0.364 ns at ss (placement
-       parasitics)
+     - run r09 sign-off: hold passes at ss, tt and ff in both modes (worst +0.027 ns at ff)
    * - C-8
      - The power grid was built before the rows were cut around the SRAMs, so met1 rails crossed the SRAMs until
        finish, and global routing left 508 overflow at the SRAM edges, with 4 met2 shorts and 2 LVS faults there.
@@ -272,22 +276,27 @@ test that covers it.
        capacitance limit.
      - high
      - Electrical repair runs after placement, and again on global-route parasitics before detailed routing.
-     - run r08: the repair on global routes found 1,906 slew and 46 capacitance violations that placement
-       estimates had hidden. The routed figure waits for the next sign-off run
+       The rest is for repair on the routed database, which the ECO stage does not yet do (C-11).
+     - run r09 sign-off: no capacitance miss; 714 pins over 0.5 ns at ss, worst 2.254 ns. A rerun of the global
+       route stage's repair on its own database left 204 of 488 slew misses, among them the inverters of the
+       constant bank enables, which ``repair_design`` does not repair. Open in ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
-     - Diodes are placed on the global routes, ahead of detailed routing.
-     - not yet measured on a routed database. Open in ``signoff/pending``
+     - Diodes are placed on the global routes, ahead of detailed routing (3,138 in run r09). Rounds of diodes and
+       rerouting on the routed wires are a stage of their own, out of the chain.
+     - run r09: 45 nets on the routed database. The routed rounds took them to 2 but left two clock nets open,
+       so the final database is built without them. Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high
      - Cause found: the ECO's detailed routing tore up and rerouted clock nets that no edit touched, and the
        incremental global route re-legalized every cell and stripped the wires of 942 of 1,056 clock nets.
-       The stage now keeps clock nets and unchanged cells fixed and checks for open nets, changed clock wires,
-       routing and antenna violations. On the r07 database it repairs to +0.064 ns setup and +0.080 ns hold
-       before routing, but its detailed routing left 81 spacing violations against held clock wires and the router
-       then crashed while writing its result, so the stage stays out of the chain.
+       The stage now keeps unchanged cells fixed, routes in a session of its own from DEF with the held clock
+       nets as special wires, copies changed nets back, and checks for open nets, changed clock wires, routing
+       and antenna violations. On the r07 database it repairs to +0.064 ns setup and +0.080 ns hold before
+       routing, and its router came down to 26 violations after 11 passes; the whole stage has not yet run end
+       to end, so it stays out of the chain.
      - open in ``signoff/pending``
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
@@ -295,7 +304,8 @@ test that covers it.
      - Every hold repair records the cells that it inserts. ``scripts/hold_buffers.tcl`` classes each recorded
        cell by the start and end of the path that it sits on, and fails on an empty or unparsed record, a cell
        that it cannot class, a share over 8% and negative hold slack in any mode or corner.
-     - ``make hold-buffers``; seen failing on an empty record, an unparsed line and negative hold slack
+     - ``make hold-buffers`` on run r09: 516 buffers, 4,772 um2, 0.59% of the standard-cell area, pass; seen
+       failing on an empty record, an unparsed line and negative hold slack
    * - C-13
      - Two mutants survived: ring rows and estimate entries full at once, and reuse of an abandoned burst slot.
      - medium

@@ -10,7 +10,7 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r07 (``build/backend/6_final.odb``), which is not signed off.
+from run r09 (``build/backend/6_final.odb``), which is not signed off.
 
 Views
 -----
@@ -48,15 +48,15 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r07 the input arcs agree to within 1 ps and the
-output arcs to within 0.19 ns at ss, 0.12 ns at tt and 0.09 ns at ff, the difference that lumping the output net
+the same way on the final database and that corner's SPEF. In run r09 the input arcs agree to within 1 ps and the
+output arcs to within 0.24 ns at ss, 0.15 ns at tt and 0.11 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 
 Outline and orientation
 -----------------------
 
-The block is 2,988.62 um wide (east-west) and 2,135.20 um high, 6.381 mm2, of class BLOCK with its origin at the
+The block is 2,985.86 um wide (east-west) and 2,135.20 um high, 6.375 mm2, of class BLOCK with its origin at the
 lower-left corner. The LEF declares no symmetry, so the block is placed in R0 only. Each copy then takes its
 samples and the forward-link bus on its west edge and delivers symbols and the bus on its east edge, so the four
 copies fit a floor where the channelizer lies west and the turbo decoders and modulator lie east.
@@ -98,20 +98,20 @@ centres, from the lower-left corner.
    * - north
      - met2
      - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
-     - x = 1,373.79 to 1,433.59 um
+     - x = 1,372.87 to 1,432.67 um
    * - north
      - met2
      - ``clk_core``, ``clk_smp``, ``clk_fwd``, ``clk_apb``, ``scan_clk``, ``rst_core_n``, ``rst_smp_n``,
        ``rst_fwd_n``, ``apb_presetn``
-     - x = 1,485.11 to 1,492.47 um
+     - x = 1,483.27 to 1,490.63 um
    * - north
      - met2
      - APB4 ports (``apb_psel`` to ``apb_pslverr``)
-     - x = 1,648.87 to 1,728.91 um
+     - x = 1,647.03 to 1,727.07 um
    * - south
      - met2
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x = 1,500.75 to 1,516.39 um
+     - x = 1,499.83 to 1,515.47 um
 
 ``make check-views`` holds the LEF to these sides and layers, to the order along the west and east edges, and to
 the clock and scan pins at the centres of the north and south edges.
@@ -126,10 +126,10 @@ but the grid is designed to be fed at the met5 strap ends on the west and east e
 on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/power_sources.toml`` and
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
-The block's static drop, with every strap end held at the supply, is 0.40% of 1.8 V on each rail (7.3 mV on VDD,
-7.1 mV on VSS), at tt on the testbench's workload run at 190.4 mW, with each SRAM taken at 8 mW (run r07
-sign-off). The block thus uses 0.40% of the 3% limit, and the chip grid may drop at most 2.6% (46.8 mV) on each
-rail between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
+The block's static drop, with every strap end held at the supply, is 0.43% of 1.8 V on VDD (7.7 mV) and 0.40% on
+VSS (7.2 mV), at tt on the testbench's workload run at 193.2 mW, with each SRAM taken at 8 mW (run r09 sign-off).
+The block thus uses 0.43% of the 3% limit, and the chip grid may drop at most 2.57% (46.3 mV) on each rail
+between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
 
 Clocks
@@ -169,11 +169,11 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.247 ns at ss, 0.144 ns at tt and 0.096 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.353 ns
-at ss, 0.456 ns at tt and 0.504 ns at ff.
+between the two trees at the crossing flops is at most 0.426 ns at ss, 0.250 ns at tt and 0.168 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.174 ns
+at ss, 0.350 ns at tt and 0.432 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r07. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r09. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -186,27 +186,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 3.951, 3.689, 2.792
-     - 2.282, 2.135, 1.523
-     - 1.528, 1.432, 0.993
+     - 4.083, 3.812, 3.037
+     - 2.313, 2.163, 1.664
+     - 1.540, 1.443, 1.080
    * - ``clk_smp``
-     - 3.253, 3.043, 2.875
-     - 1.791, 1.678, 1.584
-     - 1.201, 1.127, 1.064
+     - 3.491, 3.228, 3.088
+     - 1.910, 1.770, 1.693
+     - 1.280, 1.188, 1.139
    * - ``clk_fwd``
-     - 2.525, 2.336, 2.063
-     - 1.413, 1.311, 1.143
-     - 0.943, 0.877, 0.760
+     - 2.755, 2.555, 2.075
+     - 1.564, 1.455, 1.153
+     - 1.044, 0.973, 0.765
    * - ``clk_apb``
-     - 2.226, 2.061, 1.817
-     - 1.206, 1.118, 0.976
-     - 0.800, 0.743, 0.644
+     - 2.178, 2.027, 1.875
+     - 1.180, 1.098, 1.011
+     - 0.780, 0.728, 0.666
 
-clk_core's insertion at ss misses the specification's 3.5 ns by 0.451 ns, and its skew (0.941 ns at ss,
-0.642 ns at tt) misses 0.6 ns. Both stand in ``signoff/pending``.
+clk_core's insertion at ss misses the specification's 3.5 ns by 0.583 ns, and its skew at ss (0.812 ns) misses
+0.6 ns. Both stand in ``signoff/pending``.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.941 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.812 ns at most on clk_core at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 
@@ -303,8 +303,7 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r07, with the routed database not yet repaired, the block misses hold on
-``apb_prdata`` in shift mode by up to 0.149 ns (pending).
+``clk_fwd`` edges later. In run r09 every port meets its hold budget in both modes.
 
 Scan
 ----
@@ -318,17 +317,21 @@ Scan
      - lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,259: 137 on ``clk_fwd``, 198 on ``clk_apb``, 242 on ``clk_smp``, 682 on ``clk_core``, in that order
+     - 1,255: 137 on ``clk_fwd``, 198 on ``clk_apb``, 242 on ``clk_smp``, 678 on ``clk_core``, in that order
      - 3, one at each change of domain (``scan_chain0_lockup0`` to ``scan_chain0_lockup2``)
-   * - 1 to 7
+   * - 1 and 2
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,258 each, all on ``clk_core``
+     - 1,255 each, all on ``clk_core``
+     - none
+   * - 3 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 1,254 each, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r07 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r09 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
-edges as the chain has flip-flops, so one load takes 1,259 cycles, 50.4 us at 25 MHz. Each lockup latch
+edges as the chain has flip-flops, so one load takes 1,255 cycles, 50.2 us at 25 MHz. Each lockup latch
 (sky130_fd_sc_hd__dlxtn_1) is clocked by the launching domain's tree and adds no cycle. The chip can shift the
 four copies' chains in parallel, from its own scan ports, or join them in series.
 
@@ -350,24 +353,22 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r07
+     - status in run r09
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
-     - timed in both directions, and none of the setup and hold misses of r07 lies on the crossing
+     - timed in both directions, with no setup or hold miss on the crossing
    * - the light clk_smp tree sets ss setup against ff hold at the crossing
      - clk_smp's root is delayed with clock buffers until its mean arrival at the crossing flops is within 0.15 ns
        of clk_core's at ss
-     - 0.247, 0.144 and 0.096 ns of skew at ss, tt and ff, within 0.6 ns
+     - 0.426, 0.250 and 0.168 ns of skew at ss, tt and ff, within 0.6 ns
    * - SRAM read data after the falling edge leaves 5.9 ns to the capture register at ss
      - every read lands in a register with no logic in front of it, placed within about 120 um of the SRAM pins
-     - setup misses by 0.365 ns at ss on SRAM ``dout1`` to read-capture paths, 25 endpoints, on the unrepaired
-       routed database (pending)
+     - no setup miss on an SRAM read path at ss, and no capacitance miss on ``dout``
    * - SRAM input pins need hold at ff against a late SRAM clock
      - the SRAM clock pins are fed from their own branch buffers, matched to the registers within 0.1 ns at ss,
        and hold is repaired at all three corners
-     - no hold miss at the SRAM pins; 5 hold misses remain on the read-capture registers' scan inputs, -0.174 ns
-       at ff (pending)
+     - no hold miss at any corner
    * - chain hops between domains carry the full insertion difference in shift
      - domains are contiguous within a chain, so only chain 0 changes domain, three times, each through a lockup
        latch
@@ -377,37 +378,48 @@ Known risks
        north channel above the SRAM columns
      - no setup or hold miss on ``clk_fwd``
 
+Hold-fix buffers
+----------------
+
+Hold repair inserted 516 buffers (4,772 um2, 0.59% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r09. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 125 on scan paths, 154 on the pass-through bus, 56 on domain crossings, 117 behind
+input ports, 47 ahead of output ports, 17 between registers of one clock and none at the SRAM pins.
+
 Open items
 ----------
 
-The block is not signed off. The misses of run r07 stand in ``signoff/pending``, and the ones that reach
+The block is not signed off. The misses of run r09 stand in ``signoff/pending``, and the ones that reach
 integration are these.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r07
+     - figure in run r09
      - effect on integration
    * - clk_core insertion delay and skew
-     - 3.951 ns at ss (limit 3.5), skew 0.941 ns at ss and 0.642 ns at tt (limit 0.6)
+     - 4.083 ns at ss (limit 3.5), skew 0.812 ns at ss (limit 0.6)
      - the chip's clock balancing must use the measured figures
    * - clock pin slew
-     - up to 1,129 ps at tt against 150 ps, on 3,042 of 10,091 clock pins
+     - up to 729 ps at tt against 150 ps, on 4,391 of 10,061 clock pins
      - none at the ports
-   * - setup and hold on the routed database
-     - setup -0.365 ns at ss, hold -0.290 ns at ss and -0.174 ns at ff, and -0.149 ns output hold on
-       ``apb_prdata`` in shift
-     - the Liberty arcs of the affected ports may change when the repair rejoins the flow
+   * - setup at ss
+     - -0.071 ns from ``sym_ready`` to the symbol FIFO's store enables, 8 endpoints
+     - the ``sym_ready`` setup arc of the Liberty models may change when the repair is made
+   * - port skew of scan_clk in shift
+     - 1.477 ns at ss against 1.2 ns
+     - the chip's scan timing must be taken from the netlist and SPEF with the shift SDC
    * - antenna rule breaks
-     - 717 nets
+     - 45 nets
      - the GDS is not yet clean for tape-out
-   * - routing shorts and LVS faults at the port-0 edges of the two south SRAMs
-     - 4 met2 shorts, 2 LVS faults
-     - the GDS is not yet clean for tape-out
-   * - slew and capacitance limits
-     - 1,149 pins over 0.5 ns, 26 pins over their capacitance limit
+   * - slew limits
+     - 714 pins over 0.5 ns at ss
      - none at the ports
+   * - ports without a buffer
+     - 33 ports reach logic directly
+     - the Liberty pin capacitances of those ports are gate loads inside the block
    * - RTL proof of the final netlist
-     - 1,697 registers and 6 SRAM inputs not proved equal to the RTL, though the netlist passes every bench run
+     - 1,404 registers and 6 SRAM inputs not proved equal to the RTL, though the netlist passes every bench run;
+       the RTL since keeps each register once, and the proof passes on its synthesized netlist
      - none at the ports until resolved

@@ -88,3 +88,21 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - 3,131,404 after the tree
      - ``r08_rows_before_grid_and_read_registers.rst``
+   * - r09
+     - SRAM top edges on the routing grid; routed, GDS, full sign-off run
+     - -0.071 ns
+     - -0.335 ns
+     - +0.027 ns (ff)
+     - 0
+     - 0 (45 antenna nets)
+     - 3,150,549
+     - ``r09_sram_edges_on_the_routing_grid.rst``
+   * - r10
+     - RTL with registers kept once; routed, GDS, sign-off of the routed checks only
+     - -0.280 ns
+     - -0.598 ns
+     - +0.014 ns (ff)
+     - 0
+     - 0 (62 antenna nets)
+     - 3,151,659
+     - ``r10_registers_kept_once.rst``

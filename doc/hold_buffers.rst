@@ -1,0 +1,42 @@
+Hold-fix buffers by cause
+=========================
+
+This table is written by scripts/hold_buffers.tcl (``make hold-buffers``) from 6_final.odb and
+the hold repair records of its stages (3_4_repair_hold.txt, 4_cts_hold.txt, 5_1_global_route_hold.txt).
+It is rewritten on every run, so it is not edited by hand.
+
+Each buffer that hold repair inserted and that is still in the database is classed by the paths
+that it sits on. Its input is followed back through buffers and inverters to the start point, and its
+output forward to the end points. Where logic stands in the way, the start and end points of the
+timed hold paths through the buffer are taken instead. The first cause that applies, in the order
+of the table, is chosen. Scan comes first, so a chain hop between domains counts as scan.
+
+================================= ======= ========== ========
+cause                             buffers   area um2  % cells
+================================= ======= ========== ========
+scan                                  125     1246.2    0.154
+SRAM pins                               0        0.0    0.000
+pass-through                          154     1456.4    0.180
+domain crossing                        56      560.5    0.069
+reset release                           0        0.0    0.000
+input ports                           117      935.9    0.116
+output ports                           47      402.9    0.050
+register to register in one clock      17      170.2    0.021
+================================= ======= ========== ========
+total                                 516     4772.1    0.591
+================================= ======= ========== ========
+
+The standard-cell area is 807728.4 um2, and the limit is 8.0% of it.
+
+The worst hold slack is read from the sign-off run's hold reports.
+
+====== ============== ==========
+mode   corner         slack ns
+====== ============== ==========
+func   ss_100C_1v60       0.3136
+func   tt_025C_1v80       0.1154
+func   ff_n40C_1v95       0.0269
+shift  ss_100C_1v60       0.3257
+shift  tt_025C_1v80       0.1154
+shift  ff_n40C_1v95       0.0269
+====== ============== ==========

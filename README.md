@@ -6,43 +6,61 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r07)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r09)](runs/layout.png)
 
-The design is not signed off. It is routed to GDS, and one whole sign-off run (r07) has been made on it, with
-every miss listed in `signoff/pending`. The RTL is frozen at commit `e4c910c` (the specification, RTL freeze).
-Run r08 rebuilt the block from synthesis with the power grid after the row cuts, the read-capture registers at
-their SRAM pins, hold repair at all three corners, the shift budgets in the flow's constraints and electrical
-repair on global routes, and reached the global route stage; it has not been routed in detail or signed off, so
-the sign-off figures below are still those of r07. The main open items are clk_core's insertion delay (four tree
-designs have missed 3.5 ns, so the floorplan is the next change), the global-route overflow at the SRAMs' top
-edges, antenna repair, the routed ECO stage, and the `rtl` check, whose remaining failures come from registers
-that synthesis merges.
+The design is not signed off. It is routed to GDS without routing violations, and the sign-off run on the routed
+database of run r09 (scripts of commit `45ee523`, RTL of commit `e4c910c`) passes hold at every corner in both
+modes, routing, IR drop and gate simulation, with every miss listed in `signoff/pending`. The main open items are
+clk_core's insertion delay and the clock-pin slew (four tree designs have missed 3.5 ns, so the floorplan is the
+next change), a setup miss of 0.071 ns on `sym_ready`, data slew on nets that repair leaves, 45 antenna nets, and
+the routed ECO stage, which has not yet run end to end. Since r09 the RTL keeps each register once (commit
+`17e774f`). Run r10 routed that RTL to GDS. On it the `rtl` and `crossings` checks pass, which fail on r09,
+but setup misses by 0.280 ns in the estimate table's read path, and DRC, LVS and the views were not run on it.
+The pending list is written for the current RTL, so it no longer lists the `rtl` and `crossings` misses of r09.
 
 ## Targets and results
 
-Figures are from run r07 on `build/backend/6_final.odb` (built by the scripts of commit `194bc1a`) unless another run is named. Those
+Figures are from run r09 on `build/backend/6_final.odb` and its sign-off run unless another run is named. Those
 that involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, commit of this README |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.365 ns at ss, 25 endpoints (TNS -3.743 ns), on SRAM read paths, routed database unrepaired; r08: +0.057 ns after the tree, -0.474 ns on the first global routes before repair | r07 sign-off, slack; r08 flow |
-| hold at ss, tt and ff in both modes | no negative slack | -0.290 ns at ss, -0.275 ns at tt, -0.174 ns at ff, 5 endpoints on scan inputs; -0.149 ns on apb_prdata outputs in shift mode; r08 after the tree: +0.364, +0.149 and +0.070 ns | r07 sign-off, slack; r08 flow |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 3.951 ns at ss (miss), 2.282 at tt, 1.528 at ff; clk_smp 3.253, clk_fwd 2.525, clk_apb 2.226 ns at ss | r07, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.941 ns at ss and 0.642 ns at tt (miss), 0.460 ns at ff; clk_smp to clk_core 0.247 ns at ss; other clocks at most 0.29 ns | r07, `make clock-report` |
-| clock-pin slew at tt | at most 150 ps | 1,129 ps, 3,042 of 10,091 pins over (miss) | r07 sign-off, clocks |
-| hold-fix buffers | under 8% of cell area | not yet measured by cause: the table needs a routed database whose stages recorded their hold cells; r08 recorded 68 at placement and 363 at the tree | r08 flow |
-| static IR drop per rail | at most 3% | 0.40% on VDD (7.3 mV) and VSS (7.1 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r07 sign-off, ir |
-| die area (locked goal) | at most 6,450,000 um2 | 6,381,300 um2 (2,988.62 x 2,135.20 um) | r07, r08 floorplan |
-| cells | about 38,000 (estimate) | 68,881 synthesized with one lane | r08 synthesis |
-| starting utilization | 45% | 46.0% at placement (cells and SRAMs over the core), 50% after the clock tree | r08 |
-| coverage and mutants | sign-off bars | pass; 29 of 30 mutants caught, the survivor listed in the verification plan | `signoff run --only ...,mutants`, commit of this README |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r07 sign-off, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r09 sign-off |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.071 ns, 8 endpoints (TNS -0.335 ns), `sym_ready` to the symbol FIFO's store enables (miss); the flow's own extraction gave +0.019 ns | r09 sign-off, slack |
+| hold at ss, tt and ff in both modes | no negative slack | pass; worst +0.027 ns at ff | r09 sign-off, slack |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 4.083 ns at ss (miss), 2.313 at tt, 1.540 at ff; clk_smp 3.491, clk_fwd 2.755, clk_apb 2.178 ns at ss | r09, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.812 ns at ss (miss), 0.524 ns at tt; clk_smp to clk_core 0.426 ns at ss; other clocks at most 0.503 ns | r09, `make clock-report` |
+| clock-pin slew at tt | at most 150 ps | 729 ps, 4,391 of 10,061 pins over (miss) | r09 sign-off, clocks |
+| hold-fix buffers | under 8% of cell area | 516 buffers, 4,772 um2, 0.59% of the standard-cell area (807,728 um2) | r09, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.43% on VDD (7.7 mV) and 0.40% on VSS (7.2 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r09 sign-off, ir |
+| die area (locked goal) | at most 6,450,000 um2 | 6,375,409 um2 (2,985.86 x 2,135.20 um) | r09 floorplan |
+| cells | about 38,000 (estimate) | 68,881 synthesized with one lane (r09); 68,577 with the RTL of commit `17e774f` (r10) | synthesis |
+| starting utilization | 45% | 46.0% at placement (cells and SRAMs over the core), 50% after the clock tree | r09 |
+| global-route overflow | none | 0 | r09, r10 |
+| coverage and mutants | sign-off bars | pass; 29 of 30 mutants caught, the survivor listed in the verification plan | r09 sign-off |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r09 sign-off, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
 Latency budget, and Size and lane count, which gives the cells of each unit). The planned size is corrected to
 about 69,000 cells, which the locked planned size covers.
+
+## Hold-fix buffers by cause
+
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r09 and the hold
+repair records of its placement, clock tree and global route stages (all corners and both modes together).
+
+| cause | buffers | area (um2) | share of cell area |
+|---|---|---|---|
+| scan | 125 | 1,246.2 | 0.154% |
+| SRAM pins | 0 | 0.0 | 0.000% |
+| pass-through | 154 | 1,456.4 | 0.180% |
+| domain crossing | 56 | 560.5 | 0.069% |
+| reset release | 0 | 0.0 | 0.000% |
+| input ports | 117 | 935.9 | 0.116% |
+| output ports | 47 | 402.9 | 0.050% |
+| register to register in one clock | 17 | 170.2 | 0.021% |
+| total | 516 | 4,772.1 | 0.591% (limit 8%) |
 
 ## Layout of the repository
 
@@ -85,7 +103,8 @@ if any of them failed. It takes about four hours on 8 threads. `make views` writ
 ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
 the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
 copies the text views into `handoff/` once that passes. `make eco` builds the repair stage on the routed
-database, which is not yet part of the chain (runs r07 and r08). Other targets: `make sim`,
+database and `make antenna` the antenna rounds on the routed wires, neither of which is yet part of the chain
+(runs r07 to r09). Other targets: `make sim`,
 `make cases`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make picture` (placed
 instances by unit) and `make routed-picture` (`runs/layout.png` from the final GDS).
 
