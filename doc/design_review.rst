@@ -270,7 +270,8 @@ test that covers it.
        the router counted no vertical capacity there. The top edges now lie 0.62 um above the grid, where the
        obstructions end on a cell boundary.
      - probes on the r08 tree database: 380 overflow as placed, 0 with the SRAMs 0.18 um lower, 351 and 726 with
-       them 0.47 and 2.65 um higher. Run r09: 0 overflow at the first global route
+       them 0.47 and 2.65 um higher. Run r09: 0 overflow at the first global route, and the routing and LVS
+       checks pass at sign-off
    * - C-9
      - 1,149 pins over 0.5 ns at ss after routing, worst 2.652 ns on a repair buffer chain, and 26 over their
        capacitance limit.

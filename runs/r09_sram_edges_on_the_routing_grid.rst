@@ -49,9 +49,16 @@ trunk nets open, which the rerouting had left (``clock_trunk_7_net``, ``clknet_1
 database was set aside and the final database was rebuilt from the detailed route without the stage. The stage stays
 out of the chain.
 
-Sign-off. Hold now passes at every corner in both modes, output hold in shift mode passes, routing has no short and
-the IR check passes with the feed points written from this floorplan. What fails, from the sign-off run on the final
-database (``build/signoff/azurite_bdm``):
+Sign-off. The run with ``--record`` on the final database (excerpt in ``r09_signoff_excerpt.txt``) ended::
+
+    SIGNOFF FAIL azurite_bdm (not signed off): 21 passed; failed: crossings, routing, lvs, slack, clocks, electrical; open: rtl, antenna
+
+Routing and LVS failed only on pending rows that no longer had a miss under them, which are now removed. Hold passes
+at every corner in both modes, output hold in shift mode passes, routing has no short, LVS and DRC pass (DRC took
+33 minutes), and the IR check passes with the feed points written from this floorplan (0.43% on VDD, 0.40% on VSS,
+193.2 mW). The project's own checks on the same database: the scan shift simulation passes on all eight chains of the
+final netlist, the four-state reset simulation passes, ``make hold-buffers`` passes (516 buffers, 0.59%), and the
+clock report fails on clk_core's insertion and skew at ss. What fails at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -108,5 +115,5 @@ lane's leaf clusters were built for registers near the centre band: one leaf (``
 spans 500 um of the east column's edge with a single clkbuf_16, and the SRAM clock feed (``clock_sram_feed``) drives
 ten clkbuf_16 across the die with 1.39 ns of slew at ss.
 
-Not run or not reached: the ECO stage (out of the chain), DRC and LVS on the database with the antenna rounds (the run
-was stopped after the opens were found).
+Not run or not reached: the ECO stage (out of the chain), DRC and LVS on the database with the antenna rounds (that
+run was stopped after the opens were found).

@@ -10,7 +10,7 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
 The design is not signed off. It is routed to GDS without routing violations, and the sign-off run on the routed
 database of run r09 (scripts of commit `45ee523`, RTL of commit `e4c910c`) passes hold at every corner in both
-modes, routing, IR drop and gate simulation, with every miss listed in `signoff/pending`. The main open items are
+modes, routing, DRC, LVS, IR drop and gate simulation, with every miss listed in `signoff/pending`. The main open items are
 clk_core's insertion delay and the clock-pin slew (four tree designs have missed 3.5 ns, so the floorplan is the
 next change), a setup miss of 0.071 ns on `sym_ready`, data slew on nets that repair leaves, 45 antenna nets, and
 the routed ECO stage, which has not yet run end to end. Since r09 the RTL keeps each register once (commit
