@@ -35,7 +35,7 @@ that involve the SRAM rest on its typical-only view and are estimates.
 | static IR drop per rail | at most 3% | 0.43% on VDD (7.7 mV) and 0.40% on VSS (7.2 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r09 sign-off, ir |
 | die area (locked goal) | at most 6,450,000 um2 | 6,375,409 um2 (2,985.86 x 2,135.20 um) | r09 floorplan |
 | cells | about 38,000 (estimate) | 68,881 synthesized with one lane (r09); 68,577 with the RTL of commit `17e774f` (r10) | synthesis |
-| starting utilization | 45% | 46.0% at placement (cells and SRAMs over the core), 50% after the clock tree | r09 |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 49% after placement repair, 50% after the clock tree | r09 |
 | global-route overflow | none | 0 | r09, r10 |
 | coverage and mutants | sign-off bars | pass; 29 of 30 mutants caught, the survivor listed in the verification plan | r09 sign-off |
 | gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r09 sign-off, gatesim |
@@ -61,6 +61,13 @@ repair records of its placement, clock tree and global route stages (all corners
 | output ports | 47 | 402.9 | 0.050% |
 | register to register in one clock | 17 | 170.2 | 0.021% |
 | total | 516 | 4,772.1 | 0.591% (limit 8%) |
+
+## Release
+
+Release 1.0 has not been made. It needs a sign-off run with `--release` on a database that the release commit
+rebuilds from a clean checkout. The best routed database, r09, was built by commit `45ee523` with the RTL of
+`e4c910c`, its feed points and hand-off views were committed later, and the RTL has changed since, so the release
+waits for a full rebuild of the current commit.
 
 ## Layout of the repository
 
