@@ -113,7 +113,7 @@ SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 .PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
 
-$(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl $(BACKEND_INPUTS)
+$(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 

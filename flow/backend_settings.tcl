@@ -1,9 +1,10 @@
 # clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# larger leaf clusters and longer runs between buffers take a level or two out of the stock tree
-set cts_cluster_size 40
-set cts_cluster_diameter 200
+# leaf clusters of 40 registers over 200 um gave 150 to 170 ps of clock slew at tt, just over the
+# 150 ps limit, at 4,164 clock pins (run r10); 28 over 150 um stay under it in placement estimates
+set cts_cluster_size 28
+set cts_cluster_diameter 150
 set cts_buffer_distance 800
 set cts_delay_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -23,7 +24,8 @@ set cts_hold_margin 0.08
 # global route
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_iterations 30
-set route_setup_margin 0.05
+# the worst path lost 0.34 ns from the global-route estimate to sign-off's extraction (run r10)
+set route_setup_margin 0.25
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -64,6 +66,10 @@ set trunk_levels 2
 # least the tap minimum of registers on each side
 set tap_reach 600
 set tap_minimum 60
+# a lane's read-capture registers stand in small groups at their sram pins along both columns
+set lane_tap_minimum 16
+# the clock muxes drive the roots of the trees, and mux2_4 took 0.66 ns at ss into the trunk's first level
+set clock_mux_cell sky130_fd_sc_hd__mux2_8
 # a tap gets delay buffers until its registers' mean arrival is this close, in ns, to the latest tap's
 set tap_match_tolerance 0.2
 set tap_match_limit 8

@@ -8,6 +8,7 @@ set clock_muxes {}
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     set mux [$iterm getInst]
     lappend clock_muxes $mux
+    $mux swapMaster [$db findMaster $clock_mux_cell]
     set port [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     $mux setLocation [$pin_box xMin] [expr {$top - 4 * [[$mux getMaster] getHeight]}]
@@ -70,18 +71,17 @@ proc split_parts {sinks count} {
 
 # a part wider than the tap reach, width plus height, is split again at its median, so that no leaf
 # tree spans a sparse stretch of the core, and a part is never split below the tap minimum
-proc compact_parts {sinks reach} {
-    global tap_minimum
+proc compact_parts {sinks reach minimum} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $reach * 1000 || [llength $sinks] < 2 * $tap_minimum} {
+    if {$span <= $reach * 1000 || [llength $sinks] < 2 * $minimum} {
         return [list $sinks]
     }
     set parts {}
     foreach half [split_half $sinks] {
-        lappend parts {*}[compact_parts $half $reach]
+        lappend parts {*}[compact_parts $half $reach $minimum]
     }
     return $parts
 }
@@ -110,7 +110,7 @@ proc place_buffer {name x y input} {
 # Parts come from splits at the median across the longer side, so every tap sits at the same depth.
 # The runs of the last level are the tap nets, and the tree builder starts each leaf tree at the far
 # end of its run.
-proc trunk_node {input sinks depth name x y count reach} {
+proc trunk_node {input sinks depth name x y count reach minimum} {
     global taps tap_parents
     if {$depth == 0} {
         foreach sink $sinks {
@@ -125,13 +125,13 @@ proc trunk_node {input sinks depth name x y count reach} {
     }
     set parts [split_parts $sinks $count]
     if {$depth == 1} {
-        set parts [concat {*}[lmap part $parts {compact_parts $part $reach}]]
+        set parts [concat {*}[lmap part $parts {compact_parts $part $reach $minimum}]]
     }
     set index 0
     foreach part $parts {
         lassign [centroid $part] part_x part_y
         set output [place_buffer ${name}_$index $x $y $input]
-        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach
+        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach $minimum
         incr index
     }
 }
@@ -156,7 +156,7 @@ set taps {}
 set tap_parents {}
 set trunk_buffers {}
 lassign [$core_mux getLocation] mux_x mux_y
-trunk_node $core_root $sinks $trunk_levels clock_trunk $mux_x $mux_y 8 $tap_reach
+trunk_node $core_root $sinks $trunk_levels clock_trunk $mux_x $mux_y 8 $tap_reach $tap_minimum
 
 # lane clock gates
 # a gate stands beside the mux and drives one buffer beside it for each part of its registers, so
@@ -176,10 +176,32 @@ foreach gate $gates {
         lappend lane_sinks [list $iterm $x $y]
     }
     # one part for each tap's worth of registers, to the nearest power of two
+    # a lane's read-capture registers stand in small groups at both columns, so a lane of more than one
+    # part gets a level of two runs first, one to each half, and its parts are split down to small groups
     set parts [expr {2 ** max(0, round(log(double([llength $lane_sinks]) / $registers_per_tap) / log(2)))}]
-    trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y $parts $tap_reach
+    if {$parts > 1} {
+        trunk_node $lane_net $lane_sinks 2 clock_lane_$index $mux_x $mux_y 2 $tap_reach $lane_tap_minimum
+    } else {
+        trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y 1 $tap_reach $lane_tap_minimum
+    }
     incr index
 }
+set tap_parents $trunk_parents
+
+# forward-link branches
+# the two ranks stand at the north-west and north-east corners, so clk_fwd gets a run from beside its
+# mux to each half of its registers and a leaf tree at the end of each. Built by the tree builder from
+# the mux, one leaf net took registers of both corners.
+set fwd_mux [[lindex [[[$block findBTerm clk_fwd] getNet] getITerms] 0] getInst]
+set fwd_root [[$fwd_mux findITerm X] getNet]
+set fwd_sinks {}
+foreach iterm [$fwd_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] -> x y
+    lappend fwd_sinks [list $iterm $x $y]
+}
+lassign [$fwd_mux getLocation] fwd_x fwd_y
+trunk_node $fwd_root $fwd_sinks 1 clock_fwd $fwd_x $fwd_y 2 $tap_reach $tap_minimum
 set tap_parents $trunk_parents
 set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
 
@@ -248,7 +270,7 @@ detailed_placement
 set clock_nets $tap_nets
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     set net [[[$iterm getInst] findITerm X] getNet]
-    if {$net ne $core_root} {
+    if {$net ne $core_root && $net ne $fwd_root} {
         lappend clock_nets [$net getName]
     }
 }
