@@ -212,7 +212,7 @@ handoff: check-views
 # target fails at the end if any of them failed
 SIGNOFF_OUT := build/signoff/azurite_bdm
 .PHONY: signoff power-sources
-signoff: $(BACKEND)/6_final.gds power-sources
+signoff: $(BACKEND)/6_final.gds $(HANDOFF_VIEWS) power-sources
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND)/signoff.log || failed="$$failed signoff"; \
 	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb --netlist $(BACKEND)/6_final.v 2>&1 | tee $(BACKEND)/scan_shift.log || failed="$$failed scan-shift"; \
