@@ -187,22 +187,6 @@ foreach gate $gates {
     incr index
 }
 set tap_parents $trunk_parents
-
-# forward-link branches
-# the two ranks stand at the north-west and north-east corners, so clk_fwd gets a run from beside its
-# mux to each half of its registers and a leaf tree at the end of each. Built by the tree builder from
-# the mux, one leaf net took registers of both corners.
-set fwd_mux [[lindex [[[$block findBTerm clk_fwd] getNet] getITerms] 0] getInst]
-set fwd_root [[$fwd_mux findITerm X] getNet]
-set fwd_sinks {}
-foreach iterm [$fwd_root getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] -> x y
-    lappend fwd_sinks [list $iterm $x $y]
-}
-lassign [$fwd_mux getLocation] fwd_x fwd_y
-trunk_node $fwd_root $fwd_sinks 1 clock_fwd $fwd_x $fwd_y 2 $tap_reach $tap_minimum
-set tap_parents $trunk_parents
 set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
 
 # sram feed
@@ -270,7 +254,7 @@ detailed_placement
 set clock_nets $tap_nets
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     set net [[[$iterm getInst] findITerm X] getNet]
-    if {$net ne $core_root && $net ne $fwd_root} {
+    if {$net ne $core_root} {
         lappend clock_nets [$net getName]
     }
 }
