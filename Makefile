@@ -25,6 +25,7 @@ check-model:
 # flow
 FLOW := build/flow
 RESULTS := $(FLOW)/results
+BACKEND := build/backend
 LOGS := $(FLOW)/logs
 VIEWS := $(FLOW)/views
 ORFS_HOME := $(FLOW)/orfs
@@ -107,7 +108,6 @@ clean-flow:
 
 # clock trees, routing and the final database
 # clock tree, routing and finish
-BACKEND := build/backend
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 

@@ -233,9 +233,14 @@ test that covers it.
        designs have missed 3.5 ns, so the next step is the floorplan (clock entry nearer the centre of the lane's
        registers, or SRAM orientation), never the target. With the read-capture registers at their SRAM pins
        (C-3), the lane's leaf clusters now span the column edges, which moves the worst leaf delay and slew there.
+       A fifth design, taken since run r11, gives each lane clock gate a level of two runs, one to each half of
+       its registers, and splits each half down to groups of at least 16 registers, so that the read-capture
+       registers of one SRAM share a tap. Leaf clusters are at most 28 registers within 150 um, and the clock
+       muxes are mux2_8.
      - run r08 record (tree table); run r09 sign-off and clock report: insertion 4.083 ns at ss (leaves 1.462 ns),
-       skew 0.812 ns at ss, 4,391 of 10,061 clock pins over 150 ps at tt (worst 729 ps). Open in
-       ``signoff/pending``
+       skew 0.812 ns at ss, 4,391 of 10,061 clock pins over 150 ps at tt (worst 729 ps). Run r11 record (tree
+       table) and clock report: insertion 3.582 ns at ss (mux 0.501, trunk 1.679, leaves 1.403 ns), skew 0.688 ns
+       at ss, 212 of 10,057 clock pins over 150 ps at tt (worst 724 ps). Open in ``signoff/pending``
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
@@ -243,8 +248,8 @@ test that covers it.
      - The flow's constraints give every port its shift budget on scan_clk beside its functional budget, so each
        hold repair also fixes the shift paths at the ports and the chain hops. The locked shift budgets stand.
      - run r09 sign-off: hold and output hold pass in shift at every corner. The port skew of scan_clk at ss is
-       1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes. Open in
-       ``signoff/pending``
+       1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes; 1.384 ns
+       (193 port registers) in run r11. Open in ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -280,14 +285,15 @@ test that covers it.
        The rest is for repair on the routed database, which the ECO stage does not yet do (C-11).
      - run r09 sign-off: no capacitance miss; 714 pins over 0.5 ns at ss, worst 2.254 ns. A rerun of the global
        route stage's repair on its own database left 204 of 488 slew misses, among them the inverters of the
-       constant bank enables, which ``repair_design`` does not repair. Open in ``signoff/pending``
+       constant bank enables, which ``repair_design`` does not repair. Run r11: 703 pins, worst 2.151 ns; on a
+       fresh global route of its database ``repair_design`` leaves 149 of 349. Open in ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
      - Diodes are placed on the global routes, ahead of detailed routing (3,138 in run r09). Rounds of diodes and
        rerouting on the routed wires are a stage of their own, out of the chain.
      - run r09: 45 nets on the routed database. The routed rounds took them to 2 but left two clock nets open,
-       so the final database is built without them. Open in ``signoff/pending``
+       so the final database is built without them. Run r11: 3,479 diodes, 51 nets. Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high

@@ -10,7 +10,7 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r09 (``build/backend/6_final.odb``), which is not signed off.
+from run r11 (``build/backend/6_final.odb``), the database of release 1.0, which is not signed off.
 
 Views
 -----
@@ -48,15 +48,15 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r09 the input arcs agree to within 1 ps and the
-output arcs to within 0.24 ns at ss, 0.15 ns at tt and 0.11 ns at ff, the difference that lumping the output net
+the same way on the final database and that corner's SPEF. In run r11 the input arcs agree to within 1 ps and the
+output arcs to within 0.075 ns at ss, 0.044 ns at tt and 0.032 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 
 Outline and orientation
 -----------------------
 
-The block is 2,985.86 um wide (east-west) and 2,135.20 um high, 6.375 mm2, of class BLOCK with its origin at the
+The block is 2,984.48 um wide (east-west) and 2,135.20 um high, 6.372 mm2, of class BLOCK with its origin at the
 lower-left corner. The LEF declares no symmetry, so the block is placed in R0 only. Each copy then takes its
 samples and the forward-link bus on its west edge and delivers symbols and the bus on its east edge, so the four
 copies fit a floor where the channelizer lies west and the turbo decoders and modulator lie east.
@@ -98,7 +98,7 @@ centres, from the lower-left corner.
    * - north
      - met2
      - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
-     - x = 1,372.87 to 1,432.67 um
+     - x = 1,371.95 to 1,431.75 um
    * - north
      - met2
      - ``clk_core``, ``clk_smp``, ``clk_fwd``, ``clk_apb``, ``scan_clk``, ``rst_core_n``, ``rst_smp_n``,
@@ -111,7 +111,7 @@ centres, from the lower-left corner.
    * - south
      - met2
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x = 1,499.83 to 1,515.47 um
+     - x = 1,498.91 to 1,514.55 um
 
 ``make check-views`` holds the LEF to these sides and layers, to the order along the west and east edges, and to
 the clock and scan pins at the centres of the north and south edges.
@@ -163,17 +163,18 @@ Clocks
      - tester
      - all four trees in scan shift
 
-Each functional clock enters a ``clock_mux`` (sky130_fd_sc_hd__mux2_4) under its pin, which selects ``scan_clk``
+Each functional clock enters a ``clock_mux`` (sky130_fd_sc_hd__mux2_4 in the netlist, taken to mux2_8 by the
+clock tree stage) under its pin, which selects ``scan_clk``
 while ``scan_mode`` is high. The mux is a plain multiplexer, so ``scan_mode`` must only change while both of its
 clocks are stopped or the block is in reset, to avoid a short pulse on the trees.
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.426 ns at ss, 0.250 ns at tt and 0.168 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.174 ns
-at ss, 0.350 ns at tt and 0.432 ns at ff.
+between the two trees at the crossing flops is at most 0.307 ns at ss, 0.169 ns at tt and 0.112 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.293 ns
+at ss, 0.431 ns at tt and 0.488 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r09. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r11. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -186,27 +187,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 4.083, 3.812, 3.037
-     - 2.313, 2.163, 1.664
-     - 1.540, 1.443, 1.080
+     - 3.582, 3.351, 2.694
+     - 2.067, 1.937, 1.503
+     - 1.390, 1.303, 1.006
    * - ``clk_smp``
-     - 3.491, 3.228, 3.088
-     - 1.910, 1.770, 1.693
-     - 1.280, 1.188, 1.139
+     - 3.312, 3.080, 2.944
+     - 1.844, 1.717, 1.641
+     - 1.227, 1.143, 1.096
    * - ``clk_fwd``
-     - 2.755, 2.555, 2.075
-     - 1.564, 1.455, 1.153
-     - 1.044, 0.973, 0.765
+     - 2.535, 2.338, 1.910
+     - 1.471, 1.360, 1.089
+     - 0.990, 0.917, 0.730
    * - ``clk_apb``
-     - 2.178, 2.027, 1.875
-     - 1.180, 1.098, 1.011
-     - 0.780, 0.728, 0.666
+     - 1.928, 1.769, 1.601
+     - 1.080, 0.993, 0.896
+     - 0.725, 0.667, 0.604
 
-clk_core's insertion at ss misses the specification's 3.5 ns by 0.583 ns, and its skew at ss (0.812 ns) misses
+clk_core's insertion at ss misses the specification's 3.5 ns by 0.082 ns, and its skew at ss (0.688 ns) misses
 0.6 ns. Both stand in ``signoff/pending``.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.812 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.688 ns at most on clk_core at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 

@@ -106,3 +106,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (62 antenna nets)
      - 3,151,659
      - ``r10_registers_kept_once.rst``
+   * - r11
+     - clean checkout, lane halves in the tree, port buffers; routed, GDS, views, record and release runs
+     - -0.015 ns
+     - -0.028 ns
+     - +0.008 ns (ff)
+     - 0
+     - 0 (51 antenna nets)
+     - 3,152,139
+     - ``r11_lane_halves_and_smaller_leaves.rst``
