@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                  125     1246.2    0.154
+scan                                   54      540.5    0.067
 SRAM pins                               0        0.0    0.000
-pass-through                          154     1456.4    0.180
-domain crossing                        56      560.5    0.069
-reset release                           0        0.0    0.000
-input ports                           117      935.9    0.116
-output ports                           47      402.9    0.050
+pass-through                          129     1291.2    0.160
+domain crossing                        46      460.4    0.057
+reset release                           1       10.0    0.001
+input ports                            30      304.0    0.038
+output ports                           32      320.3    0.040
 register to register in one clock      17      170.2    0.021
 ================================= ======= ========== ========
-total                                 516     4772.1    0.591
+total                                 309     3096.7    0.383
 ================================= ======= ========== ========
 
-The standard-cell area is 807728.4 um2, and the limit is 8.0% of it.
+The standard-cell area is 809318.7 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.3136
-func   tt_025C_1v80       0.1154
-func   ff_n40C_1v95       0.0269
-shift  ss_100C_1v60       0.3257
-shift  tt_025C_1v80       0.1154
-shift  ff_n40C_1v95       0.0269
+func   ss_100C_1v60       0.2759
+func   tt_025C_1v80       0.0859
+func   ff_n40C_1v95       0.0120
+shift  ss_100C_1v60       0.2759
+shift  tt_025C_1v80       0.0859
+shift  ff_n40C_1v95       0.0080
 ====== ============== ==========

@@ -126,9 +126,9 @@ but the grid is designed to be fed at the met5 strap ends on the west and east e
 on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/power_sources.toml`` and
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
-The block's static drop, with every strap end held at the supply, is 0.43% of 1.8 V on VDD (7.7 mV) and 0.40% on
-VSS (7.2 mV), at tt on the testbench's workload run at 193.2 mW, with each SRAM taken at 8 mW (run r09 sign-off).
-The block thus uses 0.43% of the 3% limit, and the chip grid may drop at most 2.57% (46.3 mV) on each rail
+The block's static drop, with every strap end held at the supply, is 0.41% of 1.8 V on VDD (7.3 mV) and 0.41% on
+VSS (7.3 mV), at tt on the testbench's workload run at 193.2 mW, with each SRAM taken at 8 mW (run r11 release run).
+The block thus uses 0.41% of the 3% limit, and the chip grid may drop at most 2.59% (46.6 mV) on each rail
 between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
 
@@ -304,7 +304,7 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r09 every port meets its hold budget in both modes.
+``clk_fwd`` edges later. In run r11 every port meets its hold budget in both modes.
 
 Scan
 ----
@@ -318,21 +318,21 @@ Scan
      - lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,255: 137 on ``clk_fwd``, 198 on ``clk_apb``, 242 on ``clk_smp``, 678 on ``clk_core``, in that order
+     - 1,254: 137 on ``clk_fwd``, 198 on ``clk_apb``, 242 on ``clk_smp``, 677 on ``clk_core``, in that order
      - 3, one at each change of domain (``scan_chain0_lockup0`` to ``scan_chain0_lockup2``)
-   * - 1 and 2
-     - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,255 each, all on ``clk_core``
-     - none
-   * - 3 to 7
+   * - 1 to 6
      - ``scan_in[i]`` to ``scan_out[i]``
      - 1,254 each, all on ``clk_core``
      - none
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 1,253, all on ``clk_core``
+     - none
 
-The chains are stitched after global placement (run r09 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r11 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
-edges as the chain has flip-flops, so one load takes 1,255 cycles, 50.2 us at 25 MHz. Each lockup latch
+edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
 (sky130_fd_sc_hd__dlxtn_1) is clocked by the launching domain's tree and adds no cycle. The chip can shift the
 four copies' chains in parallel, from its own scan ports, or join them in series.
 
@@ -354,7 +354,7 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r09
+     - status in run r11
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
@@ -362,7 +362,7 @@ Known risks
    * - the light clk_smp tree sets ss setup against ff hold at the crossing
      - clk_smp's root is delayed with clock buffers until its mean arrival at the crossing flops is within 0.15 ns
        of clk_core's at ss
-     - 0.426, 0.250 and 0.168 ns of skew at ss, tt and ff, within 0.6 ns
+     - 0.307, 0.169 and 0.112 ns of skew at ss, tt and ff, within 0.6 ns
    * - SRAM read data after the falling edge leaves 5.9 ns to the capture register at ss
      - every read lands in a register with no logic in front of it, placed within about 120 um of the SRAM pins
      - no setup miss on an SRAM read path at ss, and no capacitance miss on ``dout``
@@ -382,45 +382,42 @@ Known risks
 Hold-fix buffers
 ----------------
 
-Hold repair inserted 516 buffers (4,772 um2, 0.59% of the standard-cell area against the 8% limit) over all
-corners and both modes in run r09. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
-the path that each sits on: 125 on scan paths, 154 on the pass-through bus, 56 on domain crossings, 117 behind
-input ports, 47 ahead of output ports, 17 between registers of one clock and none at the SRAM pins.
+Hold repair inserted 309 buffers (3,097 um2, 0.38% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r11. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 54 on scan paths, 129 on the pass-through bus, 46 on domain crossings, 1 on a reset
+release, 30 behind input ports, 32 ahead of output ports, 17 between registers of one clock and none at the SRAM
+pins.
 
 Open items
 ----------
 
-The block is not signed off. The misses of run r09 stand in ``signoff/pending``, and the ones that reach
-integration are these.
+The block is not signed off. The release run of release 1.0 on run r11 ends in ``SIGNOFF FAIL`` on the release bars,
+with every miss listed in ``signoff/pending``. The ones that reach integration are these.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r09
+     - figure in run r11
      - effect on integration
    * - clk_core insertion delay and skew
-     - 4.083 ns at ss (limit 3.5), skew 0.812 ns at ss (limit 0.6)
+     - 3.582 ns at ss (limit 3.5), skew 0.688 ns at ss (limit 0.6)
      - the chip's clock balancing must use the measured figures
    * - clock pin slew
-     - up to 729 ps at tt against 150 ps, on 4,391 of 10,061 clock pins
+     - up to 724 ps at tt against 150 ps, on 212 of 10,057 clock pins (136 of them on the pass-through ranks)
      - none at the ports
    * - setup at ss
-     - -0.071 ns from ``sym_ready`` to the symbol FIFO's store enables, 8 endpoints
-     - the ``sym_ready`` setup arc of the Liberty models may change when the repair is made
+     - -0.015 ns inside the estimate table, 2 endpoints
+     - none at the ports; the Liberty arcs do not pass the failing path
    * - port skew of scan_clk in shift
-     - 1.477 ns at ss against 1.2 ns
+     - 1.384 ns at ss against 1.2 ns
      - the chip's scan timing must be taken from the netlist and SPEF with the shift SDC
    * - antenna rule breaks
-     - 45 nets
+     - 51 nets
      - the GDS is not yet clean for tape-out
    * - slew limits
-     - 714 pins over 0.5 ns at ss
+     - 703 pins over 0.5 ns at ss
      - none at the ports
-   * - ports without a buffer
-     - 33 ports reach logic directly
-     - the Liberty pin capacitances of those ports are gate loads inside the block
-   * - RTL proof of the final netlist
-     - 1,404 registers and 6 SRAM inputs not proved equal to the RTL, though the netlist passes every bench run;
-       the RTL since keeps each register once, and the proof passes on its synthesized netlist
-     - none at the ports until resolved
+   * - port without a buffer
+     - ``scan_clk`` reaches the four clock muxes directly
+     - the Liberty capacitance of ``scan_clk`` is the four mux inputs and their wire

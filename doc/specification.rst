@@ -475,7 +475,8 @@ Clocking
 
 Each functional clock enters through a ``clock_mux`` that selects ``scan_clk`` in scan mode. The muxes are set in
 the top rows under their own clock pins, because the placer pulls them toward their loads and the port then drives a
-run of a millimetre or more. The budget for clk_core's insertion delay is 0.5 ns for the port and mux, 2.3 ns for a
+run of a millimetre or more, and they are taken to mux2_8, since mux2_4 took 0.66 ns at ss into the first trunk
+level. The budget for clk_core's insertion delay is 0.5 ns for the port and mux, 2.3 ns for a
 placed trunk and 0.6 ns for the leaves, 3.4 ns against the limit of 3.5 ns.
 
 The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder runs.
@@ -484,13 +485,16 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   side. Each trunk level below splits its part in four, with one buffer for each quarter driving a single run to
   the quarter's centroid, so every tap sits at the same depth. A part wider than 600 um (width plus height) is
   split again, down to 60 registers.
-* The two lane clock gates stand beside the mux and drive one buffer for each part of their registers, so a gate
-  takes the place of a trunk level.
+* The two lane clock gates stand beside the mux. A gate with more than one tap's worth of registers drives two
+  buffers beside it, one run to each half of its registers, and each half is split in four and then down to groups
+  of at least 16 registers, so that the read-capture registers of one SRAM share a tap. A smaller gate drives one
+  buffer for its registers.
 * The 16 SRAM clock pins are taken off the tree builder, grouped within 250 um, and fed by branch buffers from a
   feed buffer of their own beside the mux. Delay buffers beside the pins bring them within 0.1 ns of the
   registers' median arrival at ss.
-* The tree builder builds the leaf trees under the tap nets, the gates and the other three roots, with the trunk
-  buffers and muxes held in place. A tap whose registers see the clock more than 0.2 ns before the latest tap's
+* The tree builder builds the leaf trees under the tap nets and the other three roots, in clusters of at most 28
+  registers within 150 um, with the trunk buffers and muxes held in place. Clusters of 40 within 200 um gave 150 to
+  170 ps of slew at tt. A tap whose registers see the clock more than 0.2 ns before the latest tap's
   gets a delay buffer at the far end of its run.
 * Clock nets that feed only other clock buffers are routed on met3 and met4 with a rule of double width and
   double spacing.

@@ -156,4 +156,13 @@ A fresh global route of the r11 database shows 349 pins over the slew limit on g
 enable ``row_write_bank_enable[0]`` that drives about 1 mm of wire. The tool does not say why it leaves these nets,
 and the cause is not yet found.
 
-The release run's verdict and its other checks are in ``r11_release_excerpt.txt``.
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--release -j 14"`` ran at commit ``3f58f3e`` on this database, after a run of the
+checks that give the record's figures had renewed ``runs/signoff.csv`` with ``--record``. The verdict is
+``SIGNOFF FAIL`` on the release bars: 27 checks passed, among them DRC (33 minutes, 0 violations), LVS, routing,
+rtl, equiv, crossings, gatesim (24 of 24), rebuilt, ir (0.41% on each rail) and record, and antenna, slack,
+clocks and electrical failed on the items above, each listed in ``signoff/pending``
+(``r11_release_excerpt.txt``). The project's own checks in the same run: scan shift PASS through all eight chains
+on the final netlist, four-state reset PASS, clock report FAIL on clk_core at ss, hold-buffer table PASS (309 buffers, 3,096.7 um2, 0.38% of the standard-cell area).
