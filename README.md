@@ -108,11 +108,12 @@ placed database, the floorplan check and the scan shift simulation. From a clean
 10 minutes.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis, floorplan, power grid, taps, scan,
-placement and stitching, repair, clock trees, global and detailed routing, fill and GDS), then runs
+placement and stitching, repair, clock trees, global and detailed routing, fill and GDS) and the hand-off views, then runs
 `signoff run signoff/azurite_bdm.toml` and the project's own checks: the scan shift simulation on the final
 netlist, the four-state reset simulation, the insertion and skew report (`scripts/clock_report.tcl`) and the
 hold-buffer table by cause (`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). It fails at the end
-if any of them failed. It takes about three and a half hours on 8 threads (run r11). `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at
+if any of them failed. It takes about three and a half hours on 8 threads (run r11). Its recipe calls make, so
+`make -n signoff` runs the sign-off as well. `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at
 ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
 the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
 copies the text views into `handoff/` once that passes. `make eco` builds the repair stage on the routed
