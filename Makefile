@@ -111,7 +111,7 @@ clean-flow:
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
+.PHONY: cts global-route route eco final gds clock-report hold-buffers
 
 $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
@@ -125,22 +125,21 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_rout
 	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
-# setup and hold repair on the routed database, with parasitics extracted from it. It is not yet part of
-# the chain to the final database: its reroutes left clock nets open (run r07), and the version that holds
-# the clock wires has not yet routed clean (run r08).
+# repair on the routed database with its extracted parasitics, then routing and antenna repair, each in a
+# session of its own. Not yet part of the chain to the final database: its routing broke 132 clock nets with
+# the trunk and root rules into two pieces (run r12).
 $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
 	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \
 		2>&1 | tee $(BACKEND)/5_route_extract.log
 
 $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef \
-		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl $(BACKEND_INPUTS)
+		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+		flow/scripts/eco_antenna.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
-
-# antenna rounds on the routed wires. Not yet part of the chain: on run r09 they took the antenna nets from 45 to 2,
-# but the rerouting left two clock nets open.
-$(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna_route.tcl $(BACKEND_INPUTS)
-	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
-		$(OPENROAD) flow/scripts/antenna_route.tcl 2>&1 | tee $(BACKEND)/5_3_antenna.log
+	ECO_ROUTE_INPUT=$(BACKEND)/5_2_eco_repaired ECO_OUTPUT=$(BACKEND)/5_2_eco_routed.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BACKEND)/5_2_eco_route.log
+	ECO_ANTENNA_INPUT=$(BACKEND)/5_2_eco_routed.odb ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/eco_antenna.tcl 2>&1 | tee $(BACKEND)/5_2_eco_antenna.log
 
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
@@ -149,7 +148,6 @@ $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)
 cts: $(BACKEND)/4_cts.odb
 global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
-antenna: $(BACKEND)/5_3_antenna.odb
 eco: $(BACKEND)/5_2_eco.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds

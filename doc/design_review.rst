@@ -240,7 +240,9 @@ test that covers it.
      - run r08 record (tree table); run r09 sign-off and clock report: insertion 4.083 ns at ss (leaves 1.462 ns),
        skew 0.812 ns at ss, 4,391 of 10,061 clock pins over 150 ps at tt (worst 729 ps). Run r11 record (tree
        table) and clock report: insertion 3.582 ns at ss (mux 0.501, trunk 1.679, leaves 1.403 ns), skew 0.688 ns
-       at ss, 212 of 10,057 clock pins over 150 ps at tt (worst 724 ps). Open in ``signoff/pending``
+       at ss, 212 of 10,057 clock pins over 150 ps at tt (worst 724 ps). Run r12: a buffer beside each group of
+       far leaf registers took the clock pins over 150 ps to 10 (worst 238.5 ps), on a database with clock opens
+       (C-11). Open in ``signoff/pending``
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
@@ -249,7 +251,8 @@ test that covers it.
        hold repair also fixes the shift paths at the ports and the chain hops. The locked shift budgets stand.
      - run r09 sign-off: hold and output hold pass in shift at every corner. The port skew of scan_clk at ss is
        1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes; 1.384 ns
-       (193 port registers) in run r11. Open in ``signoff/pending``
+       (193 port registers) in run r11. A delay cell at the clk_apb root made it pass in run r12, on a database
+       with clock opens (C-11). Open in ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -286,25 +289,29 @@ test that covers it.
      - run r09 sign-off: no capacitance miss; 714 pins over 0.5 ns at ss, worst 2.254 ns. A rerun of the global
        route stage's repair on its own database left 204 of 488 slew misses, among them the inverters of the
        constant bank enables, which ``repair_design`` does not repair. Run r11: 703 pins, worst 2.151 ns; on a
-       fresh global route of its database ``repair_design`` leaves 149 of 349. Open in ``signoff/pending``
+       fresh global route of its database ``repair_design`` leaves 149 of 349. Run r12: the routed repair stage
+       folds the tied buffers into tie cells and resizes drivers, but it is out of the chain (C-11). Open in
+       ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
      - Diodes are placed on the global routes, ahead of detailed routing (3,138 in run r09). Rounds of diodes and
        rerouting on the routed wires are a stage of their own, out of the chain.
      - run r09: 45 nets on the routed database. The routed rounds took them to 2 but left two clock nets open,
-       so the final database is built without them. Run r11: 3,479 diodes, 51 nets. Open in ``signoff/pending``
+       so the final database is built without them. Run r11: 3,479 diodes, 51 nets. Run r12: the routed repair
+       stage's rounds took them to 0, on a database with clock opens (C-11). Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high
      - Cause found: the ECO's detailed routing tore up and rerouted clock nets that no edit touched, and the
        incremental global route re-legalized every cell and stripped the wires of 942 of 1,056 clock nets.
-       The stage now keeps unchanged cells fixed, routes in a session of its own from DEF with the held clock
-       nets as special wires, copies changed nets back, and checks for open nets, changed clock wires, routing
-       and antenna violations. On the r07 database it repairs to +0.064 ns setup and +0.080 ns hold before
-       routing, and its router came down to 26 violations after 11 passes; the whole stage has not yet run end
-       to end, so it stays out of the chain.
-     - open in ``signoff/pending``
+       The stage now keeps unchanged cells fixed through legalization and the incremental global route, and
+       routes and repairs antennas in sessions of their own from the repaired database, which fail on a routing
+       violation, an unwired net or an open in the extracted parasitics. Held clock wires (run r08) left 26
+       router violations, and a DEF session lost the module hierarchy (run r12).
+     - run r12: 0 router violations and 0 antenna nets, but the router breaks 132 clock nets that carry the
+       trunk or root rule into two pieces (sign-off routing and LVS), so the stage stays out of the chain.
+       Open in ``signoff/pending``
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
      - medium

@@ -29,11 +29,6 @@ set route_setup_margin 0.25
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-# rounds of diodes and rerouting on the routed wires, after the repair on the global routes. With 3,539
-# diodes on the routed wires (run r07) the router had more than 33,000 violations to clear again; after
-# the diodes on global routes 45 nets were left, and two rounds took them to 2 but left two clock nets open
-# (run r09), so the stage is kept out of the chain.
-set antenna_route_rounds 2
 set antenna_ratio_margin 30
 
 # detailed routing starts only with no global-route overflow
@@ -79,12 +74,21 @@ set sram_pin_reach 250
 set sram_match_tolerance 0.1
 set sram_match_limit 8
 
-# eco
-set eco_route_iterations 10
-set eco_route_passes 2
+# routed repair
+# tie cells, each within this many um of its load
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_separation 2
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
+# a clock leaf register farther than this, in um, from its driver gets a buffer nearby
+set eco_leaf_reach 450
+set eco_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+# the clk_apb root is delayed until its latest register is this close, in ns, to clk_core's median
+set eco_apb_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set eco_apb_match_tolerance 0.5
+set eco_apb_delay_limit 8
+# sizes that a driver left over the slew limit may take
+set eco_driver_sizes {2 4 8}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
+set eco_route_iterations 40
 set eco_antenna_rounds 2
-# a held clock wire this close, in dbu, to a changed cell or to a pin of a changed net is routed again
-set eco_cell_margin 300
-set eco_pin_margin 400

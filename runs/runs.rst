@@ -115,3 +115,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (51 antenna nets)
      - 3,152,139
      - ``r11_lane_halves_and_smaller_leaves.rst``
+   * - r12
+     - repair on the routed r11 database, routed and antenna-repaired in attempts; sign-off of attempt 3 only
+     - -1.741 ns
+     - -2.7 ns
+     - -0.348 ns (ss)
+     - 0
+     - 0 router violations; 132 clock opens and 392 DRC violations at sign-off (0 antenna nets)
+     - not measured
+     - ``r12_routed_repair.rst``

@@ -127,11 +127,7 @@ exec klayout -zz -rd design_name=$design -rd in_def=$stem.def -rd in_files=[join
 puts "wrote $stem.gds"
 
 # spef at each corner from the kit's extraction rules, and timing on it
-foreach {corner rules} {slow max typical nom fast min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $stem.$corner.spef
-}
+write_corner_spefs $stem
 foreach corner {slow typical fast} {
     read_spef -corner $corner $stem.$corner.spef
 }

@@ -39,3 +39,12 @@ proc save_stage {database} {
     write_db $database
     puts "wrote $database"
 }
+
+# spef at each corner from the kit's extraction rules
+proc write_corner_spefs {stem} {
+    foreach {corner rules} {slow max typical nom fast min} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $stem.$corner.spef
+    }
+}

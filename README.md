@@ -15,8 +15,10 @@ the final netlist, gate simulation and the hand-off views, and four checks faile
 `signoff/pending`: setup misses by 0.015 ns on two endpoints in the estimate table, clk_core's insertion delay is
 3.582 ns and its skew 0.688 ns at ss, 212 clock pins are over 150 ps of slew at tt, scan_clk's port skew in shift
 is 1.384 ns, 703 pins are over the data slew limit at ss, 51 nets break an antenna rule and `scan_clk` has no
-port buffer. The routed ECO stage, which would repair the setup and slew misses on the routed database, has not
-yet run end to end, and five tree designs have missed 3.5 ns of insertion.
+port buffer. The repair stage on the routed database now runs end to end (run r12). On its result the clock
+pins over 150 ps fell to 10, the shift port skew, the port buffer and antenna checks passed, but its router
+broke 132 clock nets with the trunk and root rules into two pieces and its repair made setup and slew worse, so it
+is not in the chain. Five tree designs have missed 3.5 ns of insertion.
 
 ## Targets and results
 
@@ -117,8 +119,8 @@ if any of them failed. It takes about three and a half hours on 8 threads (run r
 ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
 the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
 copies the text views into `handoff/` once that passes. `make eco` builds the repair stage on the routed
-database and `make antenna` the antenna rounds on the routed wires, neither of which is yet part of the chain
-(runs r07 to r09). Other targets: `make sim`,
+database with its routing and antenna rounds, which is not yet part of the chain, since its routing breaks clock
+nets (run r12). Other targets: `make sim`,
 `make cases`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make picture` (placed
 instances by unit) and `make routed-picture` (`runs/layout.png` from the final GDS).
 
