@@ -69,6 +69,12 @@ Attempts
      - repair: setup +0.024 ns and hold +0.080 ns at ff before routing, 445 slew pins on the parasitics then known;
        routed with 0 violations, and 148 clock drivers only partly extracted (see below), so the antenna rounds
        were not run
+   * - 6
+     - routing of attempt 5's repaired database on the guides kept in the database, without the guide file
+     - 0 routing violations, 148 clock drivers only partly extracted
+   * - 7
+     - routing of attempt 5's repaired database with the 475 nets that carry a rule held as special wires
+     - the router stopped with DRT-0053
 
 The new long-wire buffers of ``repair_design`` in attempt 3 had no extracted parasitics, so the repair timed their
 nets through wire load models (EST-0027) and judged them short. Routed, they reached 3 to 4.7 ns of slew, and the
@@ -129,8 +135,12 @@ only partly extracted, against none on the r11 database, so the detailed router 
 Putting the tree builder's rules back on the final database of attempt 3 before extraction left the 132, and
 routing attempt 5's repaired database on the guides kept in the database, in place of the guide file that the
 repair session writes, left 148 as well. Among the nets broken are the clk_apb and clk_fwd root
-nets and the first trunk net, which no edit touched. The next attempt is to hold only the nets with a rule out of
-the router, as special wires, while the rest is routed; holding every clock net left 26 violations in run r08. Until the stage keeps those nets whole it stays out of
+nets and the first trunk net, which no edit touched. Holding the 475 nets with a rule out of the router as special
+wires, in the session that reads the repaired ``.odb``, stopped the router at once with DRT-0053
+(``updateGCWorker cannot find frNet``); holding every clock net in a DEF session left 26 violations in run r08.
+That version is not kept. The next attempts are to hold only the nets with a rule in a DEF session and copy back
+only the nets that the router changed, or to rebuild the trees' rules on the nets that the router left in two
+pieces. Until the stage keeps those nets whole it stays out of
 the chain. The tree edits, the tie cells and the antenna rounds did what they were meant to on attempt 3.
 
 Not run: the antenna rounds and extraction of attempt 5, sign-off on attempts 1, 2 and 5, and the hand-off views of any attempt.
