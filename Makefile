@@ -108,10 +108,10 @@ clean-flow:
 
 # clock trees, routing and the final database
 # clock tree, routing and finish
-BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
+BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slew_repair.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts global-route route eco final gds clock-report hold-buffers
+.PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
 
 $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl $(BACKEND_INPUTS)
 	mkdir -p $(BACKEND)
@@ -125,21 +125,28 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_rout
 	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
-# repair on the routed database with its extracted parasitics, then routing and antenna repair, each in a
-# session of its own. Not yet part of the chain to the final database: its routing broke 132 clock nets with
-# the trunk and root rules into two pieces (run r12).
+# antenna rounds on the routed wires, with extraction and a check that every net is whole. Not part of the
+# chain to the final database: its routing left 109 clock nets with the trunk and root rules in pieces on the
+# routed database of run r11 (run r13).
+$(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna.tcl $(BACKEND_INPUTS)
+	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/antenna.tcl 2>&1 \
+		| tee $(BACKEND)/5_3_antenna.log
+
+# repair on the routed database with its extracted parasitics, then routing and antenna rounds, each in a
+# session of its own. Not part of the chain to the final database: its routing broke 132 clock nets with the
+# trunk and root rules into two pieces (run r12).
 $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
 	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \
 		2>&1 | tee $(BACKEND)/5_route_extract.log
 
 $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef \
 		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/eco_antenna.tcl $(BACKEND_INPUTS)
+		flow/scripts/antenna.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 	ECO_ROUTE_INPUT=$(BACKEND)/5_2_eco_repaired ECO_OUTPUT=$(BACKEND)/5_2_eco_routed.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BACKEND)/5_2_eco_route.log
-	ECO_ANTENNA_INPUT=$(BACKEND)/5_2_eco_routed.odb ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
-		$(OPENROAD) flow/scripts/eco_antenna.tcl 2>&1 | tee $(BACKEND)/5_2_eco_antenna.log
+	ANTENNA_INPUT=$(BACKEND)/5_2_eco_routed.odb ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(BACKEND)/5_2_eco_antenna.log
 
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
@@ -148,6 +155,7 @@ $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)
 cts: $(BACKEND)/4_cts.odb
 global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
+antenna: $(BACKEND)/5_3_antenna.odb
 eco: $(BACKEND)/5_2_eco.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds

@@ -25,7 +25,7 @@ set_thread_count $route_threads
 
 # nets that kept their wires are taken as routed, and only the rest and the violations are worked on
 set drc_report ${stem}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_iterations
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $reroute_iterations
 elapsed "detailed routing"
 save_stage $output
 

@@ -2,14 +2,14 @@ source flow/scripts/load.tcl
 source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
 source flow/scripts/slack_report.tcl
 set ::clock_tree_built 1
-set output $::env(ECO_OUTPUT)
+set output $::env(ANTENNA_OUTPUT)
 set stem [file rootname $output]
 set started [clock seconds]
-load_stage $::env(ECO_ANTENNA_INPUT)
+load_stage $::env(ANTENNA_INPUT)
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $route_threads
-set drc_report [file rootname $::env(ECO_ANTENNA_INPUT)]_drc.rpt
+set drc_report [file rootname $::env(ANTENNA_INPUT)]_drc.rpt
 
 proc elapsed {step} {
     global started
@@ -17,31 +17,75 @@ proc elapsed {step} {
 }
 
 # antennas on the routed wires
-# diodes go in beside the failing gates, and the router connects them and reroutes what they block. The
-# global router's incremental pass inside the repair stopped with GRT-0183 while nets kept the trunk's
-# double-width rule (run r12), so the rules are taken off every net for the rounds. Wires keep their width.
-set rules {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend rules $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
+# repair_antennas also puts diodes on clock nets with the trunk's and the tree builder's rules, and the
+# router, laying those nets again, left 109 of them in pieces on run r11's routed database. A diode goes
+# only beside each gate that check_antennas reports, every other cell stays where it is, and only the
+# nets that take a diode lose their wires for the router.
+proc antenna_gates {report} {
+    set handle [open $report]
+    set gates {}
+    set net ""
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst pin]} {
+            lappend gates [list $net $inst $pin]
+        }
     }
+    close $handle
+    return $gates
 }
-set antenna_nets [check_antennas]
-for {set round 0} {$round < $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
+for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    set repaired {}
+    set diodes 0
+    foreach gate [antenna_gates ${stem}_antenna.rpt] {
+        lassign $gate net_name inst_name pin_name
+        # the report escapes brackets in names, which the database may keep or not
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $net_name]]
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "antenna report names $net_name and $inst_name, which the block does not have"
+        }
+        set diode [odb::dbInst_create $block $diode_master antenna_${round}_$diodes]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        dict set repaired $net 1
+        incr diodes
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [dict keys $repaired] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "round $round: $diodes diodes on [dict size $repaired] nets"
     set drc_report ${stem}_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_iterations
-    set antenna_nets [check_antennas]
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $reroute_iterations
+    set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
     elapsed "antenna round $round"
 }
 puts "antenna violations after $round rounds of repair: $antenna_nets nets"
 
-# the rules go back on, since extraction read the wide trunk and root wires of a net without its rule as
-# open (132 clock nets in run r12)
-foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-}
 global_connect
 
 # checks on the routed result
@@ -79,7 +123,7 @@ write_corner_spefs $stem
 foreach corner {slow typical fast} {
     read_spef -corner $corner $stem.$corner.spef
 }
-report_corners "eco end, extracted"
+report_corners "antenna stage end, extracted"
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -99,5 +143,5 @@ elapsed "extracted"
 # a failed stage keeps its database under another name, so that make does not take it as built
 if {[llength $failures]} {
     file rename -force $output ${stem}_failed.odb
-    error "eco stage failed: [join $failures {, }]; database kept as ${stem}_failed.odb"
+    error "antenna stage failed: [join $failures {, }]; database kept as ${stem}_failed.odb"
 }
