@@ -108,7 +108,7 @@ clean-flow:
 
 # clock trees, routing and the final database
 # clock tree, routing and finish
-BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slew_repair.tcl
+BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 .PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
@@ -126,8 +126,8 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_rout
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
 # antenna rounds on the routed wires, with extraction and a check that every net is whole. Not part of the
-# chain to the final database: its routing left 109 clock nets with the trunk and root rules in pieces on the
-# routed database of run r11 (run r13).
+# chain to the final database: its routing left 189 clock drivers with the trunk and root rules partly extracted
+# on the routed database of run r11 (run r13).
 $(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna.tcl $(BACKEND_INPUTS)
 	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/antenna.tcl 2>&1 \
 		| tee $(BACKEND)/5_3_antenna.log

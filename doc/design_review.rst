@@ -242,7 +242,10 @@ test that covers it.
        table) and clock report: insertion 3.582 ns at ss (mux 0.501, trunk 1.679, leaves 1.403 ns), skew 0.688 ns
        at ss, 212 of 10,057 clock pins over 150 ps at tt (worst 724 ps). Run r12: a buffer beside each group of
        far leaf registers took the clock pins over 150 ps to 10 (worst 238.5 ps), on a database with clock opens
-       (C-11). Open in ``signoff/pending``
+       (C-11). Run r13: the same buffers, placed by the tree stage after the taps are matched, with one feed
+       buffer for each SRAM run, gave 10 pins (worst 231.3 ps) on a routed database without opens, but clk_core's
+       insertion rose to 3.971 ns (mux 0.604, leaves 1.698 ns) and its skew to 0.909 ns, so they are not taken.
+       Open in ``signoff/pending``
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
@@ -252,7 +255,8 @@ test that covers it.
      - run r09 sign-off: hold and output hold pass in shift at every corner. The port skew of scan_clk at ss is
        1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes; 1.384 ns
        (193 port registers) in run r11. A delay cell at the clk_apb root made it pass in run r12, on a database
-       with clock opens (C-11). Open in ``signoff/pending``
+       with clock opens (C-11), and again in run r13, placed by the tree stage beside the tree's first buffer, on
+       a database that is not taken (C-4). Open in ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -290,8 +294,9 @@ test that covers it.
        route stage's repair on its own database left 204 of 488 slew misses, among them the inverters of the
        constant bank enables, which ``repair_design`` does not repair. Run r11: 703 pins, worst 2.151 ns; on a
        fresh global route of its database ``repair_design`` leaves 149 of 349. Run r12: the routed repair stage
-       folds the tied buffers into tie cells and resizes drivers, but it is out of the chain (C-11). Open in
-       ``signoff/pending``
+       folds the tied buffers into tie cells and resizes drivers, but it is out of the chain (C-11). Run r13, with
+       those edits in the tree stage and upsizing on the global routes: 424 pins, worst 1.578 ns, and one pin over
+       its capacitance limit, on a database that is not taken (C-4). Open in ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
@@ -299,7 +304,9 @@ test that covers it.
        rerouting on the routed wires are a stage of their own, out of the chain.
      - run r09: 45 nets on the routed database. The routed rounds took them to 2 but left two clock nets open,
        so the final database is built without them. Run r11: 3,479 diodes, 51 nets. Run r12: the routed repair
-       stage's rounds took them to 0, on a database with clock opens (C-11). Open in ``signoff/pending``
+       stage's rounds took them to 0, on a database with clock opens (C-11). Run r13: three versions of the
+       antenna stage on run r11's routed database left 109, 317 and 189 clock drivers partly extracted, even the
+       one that puts diodes only beside the reported gates. Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high
@@ -311,7 +318,9 @@ test that covers it.
        router violations, and a DEF session lost the module hierarchy (run r12).
      - run r12: 0 router violations and 0 antenna nets, but the router breaks 132 clock nets that carry the
        trunk or root rule into two pieces (sign-off routing and LVS), so the stage stays out of the chain.
-       Open in ``signoff/pending``
+       Run r13: any routing of the routed block, even for diodes beside data nets alone, breaks nets with a
+       rule, whose wires come back drawn to the default rule (``TAPER``); with the tree edits made before the
+       one routing instead, routing, LVS and DRC pass. Open in ``signoff/pending``
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
      - medium

@@ -489,27 +489,19 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   buffers beside it, one run to each half of its registers, and each half is split in four and then down to groups
   of at least 16 registers, so that the read-capture registers of one SRAM share a tap. A smaller gate drives one
   buffer for its registers.
-* The 16 SRAM clock pins are taken off the tree builder, grouped within 250 um, and fed by branch buffers. Branch
-  buffers within 250 um of each other share a feed buffer beside the mux, so that each long run has a driver of its
-  own (one feed for all ten runs gave 1.5 ns of slew at their ends). Delay buffers beside the pins bring them
-  within 0.1 ns of the registers' median arrival at ss.
+* The 16 SRAM clock pins are taken off the tree builder, grouped within 250 um, and fed by branch buffers from a
+  feed buffer of their own beside the mux. Delay buffers beside the pins bring them within 0.1 ns of the
+  registers' median arrival at ss.
 * The tree builder builds the leaf trees under the tap nets and the other three roots, in clusters of at most 28
   registers within 150 um, with the trunk buffers and muxes held in place. Clusters of 40 within 200 um gave 150 to
   170 ps of slew at tt. A tap whose registers see the clock more than 0.2 ns before the latest tap's
   gets a delay buffer at the far end of its run.
-* After the taps are matched, every group of leaf registers more than 450 um from its leaf buffer gets a clkbuf_8
-  beside the group, since such leaves broke the 150 ps clock slew at tt (pass-through registers at both rank
-  corners on one leaf, and lane read-capture registers spread along a column).
 * Clock nets that feed only other clock buffers are routed on met3 and met4 with a rule of double width and
   double spacing.
 
 clk_smp's tree is delayed at its root, one clkbuf_8 at a time, until the mean difference between the clk_core and
 clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. clk_fwd and
-clk_apb get plain trees from the tree builder. In shift every tree runs from ``scan_clk``, and the short clk_apb
-tree put its port registers 1.384 ns ahead of the others at ss, against the shift port skew limit of 1.2 ns. The
-clk_apb root therefore gets clkdlybuf4s50_2 cells beside the tree's first buffer until its latest register is
-within 0.5 ns of clk_core's median register at ss, which stays under the 3.5 ns insertion limit. ``scan_clk`` has
-a clkbuf_8 below its pin, which drives the four muxes. ``scripts/clock_report.tcl`` measures insertion delay and skew per
+clk_apb get plain trees from the tree builder. ``scripts/clock_report.tcl`` measures insertion delay and skew per
 clock and the clk_smp to clk_core skew at the crossing flops, in both modes at the three corners.
 
 Power grid

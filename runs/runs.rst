@@ -124,3 +124,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 router violations; 132 clock opens and 392 DRC violations at sign-off (0 antenna nets)
      - not measured
      - ``r12_routed_repair.rst``
+   * - r13
+     - tree edits and tie cells in the tree stage, upsizing at global route; routed, GDS, views, sign-off run;
+       not taken (clk_core insertion 3.971 ns)
+     - -0.239 ns
+     - -0.366 ns
+     - +0.017 ns (ff)
+     - 0
+     - 0 (53 antenna nets)
+     - 3,152,372
+     - ``r13_tree_edits_before_routing.rst``

@@ -20,7 +20,8 @@ proc elapsed {step} {
 # repair_antennas also puts diodes on clock nets with the trunk's and the tree builder's rules, and the
 # router, laying those nets again, left 109 of them in pieces on run r11's routed database. A diode goes
 # only beside each gate that check_antennas reports, every other cell stays where it is, and only the
-# nets that take a diode lose their wires for the router.
+# nets that take a diode lose their wires for the router. The router still left 189 drivers of nets with a
+# rule partly extracted there (run r13), so the stage is out of the chain.
 proc antenna_gates {report} {
     set handle [open $report]
     set gates {}

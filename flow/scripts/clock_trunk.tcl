@@ -226,27 +226,13 @@ foreach iterm $sram_pins {
         lappend sram_groups [list [list $x $y $iterm]]
     }
 }
-# branches whose buffers stand within the pin reach share one run and its feed, since one feed for
-# every branch drove ten runs up to 1.8 mm long and their ends saw 1.5 ns of slew at ss (run r11)
-set sram_feeds {}
+set sram_feed [feed_buffer clock_sram_feed]
 set sram_nets {}
 set index 0
 foreach group $sram_groups {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     lassign [nearest $tap_parents $x $y] parent tap_x tap_y
-    set sram_feed ""
-    foreach feed $sram_feeds {
-        lassign $feed feed_x feed_y feed_net
-        if {abs($feed_x - $tap_x) + abs($feed_y - $tap_y) <= $sram_pin_reach * 1000} {
-            set sram_feed $feed_net
-            break
-        }
-    }
-    if {$sram_feed eq ""} {
-        set sram_feed [feed_buffer clock_sram_feed_[llength $sram_feeds]]
-        lappend sram_feeds [list $tap_x $tap_y $sram_feed]
-    }
     set name clock_sram_$index
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
     lappend trunk_buffers $buffer
@@ -262,7 +248,6 @@ foreach group $sram_groups {
     lappend sram_nets [list [lindex $group 0 2] $x $y]
     incr index
 }
-puts "[llength $sram_groups] sram branches on [llength $sram_feeds] feeds"
 detailed_placement
 
 # leaf trees under the taps and the other clock roots
@@ -291,7 +276,6 @@ foreach inst [concat $trunk_buffers $clock_muxes] {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
-
 
 # early taps
 # a tap whose registers see the clock earlier than the latest tap's by more than the tolerance at the
@@ -390,106 +374,3 @@ for {set round 0} {$round < $sram_match_limit} {incr round} {
     }
     detailed_placement
 }
-
-# far leaves
-# a leaf net whose registers stood far from its buffer broke the 150 ps clock slew at tt, up to 724 ps
-# in run r11. Pass-through registers of both rank corners shared leaves, and lane read-capture registers
-# spread along a column, and every failing leaf had a register at least 535 um from its driver. Each group
-# of registers beyond the reach gets a buffer of its own, beside the register nearest the group's centre.
-# The buffers go in after the taps are matched, since ahead of it they made the latest tap 0.54 ns later
-# at ss in placement estimates and every other tap was delayed to it.
-proc manhattan {x0 y0 x1 y1} {
-    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
-                set leaf 0
-            }
-        }
-        if {[$master isBlock]} {
-            set leaf 0
-        }
-        if {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend loads $iterm
-        }
-    }
-    if {$leaf && [llength $loads]} {
-        lappend leaf_nets [list $net $driver $loads]
-    }
-}
-
-set leaf_buffers 0
-set split_nets 0
-foreach leaf $leaf_nets {
-    lassign $leaf net driver loads
-    lassign [$driver getAvgXY] -> driver_x driver_y
-    set far {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] -> x y
-        if {[manhattan $x $y $driver_x $driver_y] > $leaf_reach * 1000} {
-            lappend far [list $iterm $x $y]
-        }
-    }
-    if {![llength $far]} continue
-    incr split_nets
-    while {[llength $far]} {
-        set seed_load [lindex $far 0]
-        set seed_distance -1
-        foreach load $far {
-            lassign $load iterm x y
-            set distance [manhattan $x $y $driver_x $driver_y]
-            if {$distance > $seed_distance} {
-                set seed_distance $distance
-                set seed_load $load
-            }
-        }
-        lassign $seed_load -> seed_x seed_y
-        set group {}
-        set rest {}
-        foreach load $far {
-            lassign $load iterm x y
-            if {[manhattan $x $y $seed_x $seed_y] <= $cts_cluster_diameter * 1000} {
-                lappend group $load
-            } else {
-                lappend rest $load
-            }
-        }
-        set far $rest
-        set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-        set nearest_load [lindex $group 0]
-        foreach load $group {
-            if {[manhattan {*}[lrange $load 1 2] $centre_x $centre_y] < [manhattan {*}[lrange $nearest_load 1 2] $centre_x $centre_y]} {
-                set nearest_load $load
-            }
-        }
-        set name clock_leaf_$leaf_buffers
-        set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] $name]
-        $buffer setLocation {*}[[[lindex $nearest_load 0] getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        set leaf_net [odb::dbNet_create $block ${name}_net]
-        $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf_net
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $leaf_net
-        }
-        incr leaf_buffers
-    }
-}
-puts "$leaf_buffers leaf buffers on $split_nets of [llength $leaf_nets] leaf nets"
-detailed_placement

@@ -14,11 +14,14 @@ with 27 checks passed, among them DRC, LVS, routing, IR drop, hold at every corn
 the final netlist, gate simulation and the hand-off views, and four checks failed on items that all stand in
 `signoff/pending`: setup misses by 0.015 ns on two endpoints in the estimate table, clk_core's insertion delay is
 3.582 ns and its skew 0.688 ns at ss, 212 clock pins are over 150 ps of slew at tt, scan_clk's port skew in shift
-is 1.384 ns, 703 pins are over the data slew limit at ss, 51 nets break an antenna rule and `scan_clk` has no
-port buffer. The repair stage on the routed database now runs end to end (run r12). On its result the clock
-pins over 150 ps fell to 10, the shift port skew, the port buffer and antenna checks passed, but its router
-broke 132 clock nets with the trunk and root rules into two pieces and its repair made setup and slew worse, so it
-is not in the chain. Five tree designs have missed 3.5 ns of insertion.
+is 1.384 ns, 703 pins are over the data slew limit at ss, 51 nets break an antenna rule and `scan_clk` has no port
+buffer. The repair stage on the routed database now runs end to end (run r12). On its result the clock pins over
+150 ps fell to 10, the shift port skew, the port buffer and antenna checks passed, but its router broke 132 clock
+nets with the trunk and root rules into two pieces and its repair made setup and slew worse, so it is not in the
+chain. Run r13 made the same tree edits in the tree stage, before the one routing of the block: the shift port skew
+and port buffer checks passed and the clock pins over 150 ps fell from 212 to 10, with routing, LVS and DRC clean,
+but clk_core's insertion rose to 3.971 ns and setup fell to -0.239 ns, so the chain keeps run r11's tree. Every
+antenna stage on routed wires also broke clock nets with a rule. Five tree designs have missed 3.5 ns of insertion.
 
 ## Targets and results
 
@@ -119,8 +122,9 @@ if any of them failed. It takes about three and a half hours on 8 threads (run r
 ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
 the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
 copies the text views into `handoff/` once that passes. `make eco` builds the repair stage on the routed
-database with its routing and antenna rounds, which is not yet part of the chain, since its routing breaks clock
-nets (run r12). Other targets: `make sim`,
+database with its routing and antenna rounds, and `make antenna` the antenna rounds alone on the routed
+database. Neither is part of the chain, since their routing breaks clock nets with the trunk and root rules
+(runs r12 and r13). Other targets: `make sim`,
 `make cases`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make picture` (placed
 instances by unit) and `make routed-picture` (`runs/layout.png` from the final GDS).
 
