@@ -134,3 +134,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (53 antenna nets)
      - 3,152,372
      - ``r13_tree_edits_before_routing.rst``
+   * - r14
+     - as r13 without the SRAM feed and far-leaf buffers; routed, GDS, clock report and five sign-off checks;
+       not taken
+     - -0.124 ns
+     - -0.228 ns
+     - +0.011 ns (ff); -0.0075 ns output hold in shift at ff at sign-off
+     - 0
+     - 0 (60 antenna nets)
+     - 3,149,629
+     - ``r14_tree_stage_without_feeds_and_leaf_buffers.rst``
