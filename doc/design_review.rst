@@ -245,7 +245,9 @@ test that covers it.
        (C-11). Run r13: the same buffers, placed by the tree stage after the taps are matched, with one feed
        buffer for each SRAM run, gave 10 pins (worst 231.3 ps) on a routed database without opens, but clk_core's
        insertion rose to 3.971 ns (mux 0.604, leaves 1.698 ns) and its skew to 0.909 ns, so they are not taken.
-       Open in ``signoff/pending``
+       Run r14, with run r11's tree and the other edits of run r13: clock report passes (3.471 ns, skew 0.575 ns
+       at ss), 212 clock pins over 150 ps, but setup and output hold in shift got worse, so it is not taken
+       either. Open in ``signoff/pending``
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
