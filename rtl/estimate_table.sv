@@ -249,7 +249,6 @@ module estimate_table (
   logic          with_phase_q;
   logic          last_port_q;
   logic [1:0]    half_q;
-  logic [5:0]    center_q;
   logic [5:0]    window_first_q;
   logic [2:0]    read_step_q;
   logic          take;
@@ -281,23 +280,23 @@ module estimate_table (
   end
 
   // table read port: the centre entry first, then the window from its first entry
-  logic [5:0]         read_entry;
+  // the entry is registered a cycle ahead, because the add in front of the 64-entry read mux missed setup
+  // at ss by 0.126 ns on the routed layout
+  logic [5:0]         read_entry_q;
   logic               read_center_q;
   logic               read_sum_q;
   logic signed [17:0] read_timing_q;
   logic [19:0]        read_phase_q;
 
-  assign read_entry = (read_step_q == 3'd0) ? center_q : 6'(window_first_q + 6'(read_step_q) - 6'd1);
-
   always_ff @(posedge clk) begin
-    read_timing_q <= timing_q[read_entry];
-    read_phase_q <= phase_q[read_entry];
+    read_timing_q <= timing_q[read_entry_q];
+    read_phase_q <= phase_q[read_entry_q];
   end
 
   // every entry that the smoother reads holds a valid estimate
   always_ff @(posedge clk) begin
     if (reset_n && state_q == SMOOTH_READ) begin
-      assert (timing_valid_q[read_entry] && (!with_phase_q || phase_valid_q[read_entry]));
+      assert (timing_valid_q[read_entry_q] && (!with_phase_q || phase_valid_q[read_entry_q]));
     end
   end
 
@@ -395,11 +394,12 @@ module estimate_table (
       port_q <= take_port;
       with_phase_q <= request_phase_q[take_port];
       half_q <= request_half_q[take_port];
-      center_q <= request_center_q[take_port];
       window_first_q <= request_center_q[take_port] - {4'd0, request_half_q[take_port]};
       read_step_q <= '0;
+      read_entry_q <= request_center_q[take_port];
     end else if (state_q == SMOOTH_READ) begin
       read_step_q <= read_step_q + 3'd1;
+      read_entry_q <= window_first_q + 6'(read_step_q);
     end
   end
 
