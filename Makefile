@@ -108,7 +108,7 @@ clean-flow:
 
 # clock trees, routing and the final database
 # clock tree, routing and finish
-BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
+BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slew_repair.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 .PHONY: cts global-route route antenna eco final gds clock-report hold-buffers

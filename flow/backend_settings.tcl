@@ -1,3 +1,7 @@
+# tie cells, each within this many um of its load
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_separation 2
+
 # clock tree
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -26,6 +30,7 @@ set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_congestion_iterations 30
 # the worst path lost 0.34 ns from the global-route estimate to sign-off's extraction (run r10)
 set route_setup_margin 0.25
+set route_driver_sizes {2 4 8}
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -77,19 +82,16 @@ set sram_pin_reach 250
 # an sram branch gets delay buffers until its pins are this close, in ns, to the registers' median arrival
 set sram_match_tolerance 0.1
 set sram_match_limit 8
+# a leaf of the tree builder whose registers span more than this, in um of width plus height, is split
+set leaf_reach 300
+
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
+# the clk_apb root is delayed until its latest register is this close, in ns, to clk_core's median
+set apb_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set apb_match_tolerance 0.5
+set apb_delay_limit 8
 
 # routed repair
-# tie cells, each within this many um of its load
-set tie_cell sky130_fd_sc_hd__conb_1
-set tie_separation 2
-set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
-# a clock leaf register farther than this, in um, from its driver gets a buffer nearby
-set eco_leaf_reach 450
-set eco_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-# the clk_apb root is delayed until its latest register is this close, in ns, to clk_core's median
-set eco_apb_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set eco_apb_match_tolerance 0.5
-set eco_apb_delay_limit 8
 # sizes that a driver left over the slew limit may take
 set eco_driver_sizes {2 4 8}
 set eco_setup_margin 0.05

@@ -92,9 +92,12 @@ proc centroid {sinks} {
     return [list $x $y]
 }
 
-proc place_buffer {name x y input} {
+proc place_buffer {name x y input {master ""}} {
     global block db trunk_buffer trunk_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    if {$master eq ""} {
+        set master [$db findMaster $trunk_buffer]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     lappend trunk_buffers $buffer
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -210,6 +213,8 @@ proc feed_buffer {name} {
 # pins close together share one buffer, placed beside the nearest tap parent, so that the long run to the
 # pins hangs on that buffer. A buffer among the leaf nets would make the tree builder split that net into
 # a register and a macro tree.
+# Each branch buffer is driven by a run buffer of its own beside the feed, because one feed net to all ten
+# branch buffers had 0.79 ns of slew at their inputs at tt (run r14).
 set sram_groups {}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] -> x y
@@ -233,15 +238,8 @@ foreach group $sram_groups {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     lassign [nearest $tap_parents $x $y] parent tap_x tap_y
-    set name clock_sram_$index
-    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
-    lappend trunk_buffers $buffer
-    $buffer setLocation $tap_x $tap_y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $sram_feed
-    [$buffer findITerm X] connect $output
+    set run [place_buffer clock_sram_run_$index $mux_x $mux_y $sram_feed]
+    set output [place_buffer clock_sram_$index $tap_x $tap_y $run]
     foreach pin $group {
         [lindex $pin 2] connect $output
     }
@@ -275,6 +273,70 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $cts_root_buffer
 foreach inst [concat $trunk_buffers $clock_muxes] {
     $inst setPlacementStatus PLACED
 }
+detailed_placement
+
+# leaf splits
+# a leaf of the tree builder can join register groups that stand far apart, such as read-capture registers
+# at two sram edges 930 um apart (0.42 ns of slew at tt) or pass-through registers along 700 um of the north
+# channel (run r14). Such a leaf is split at its widest gaps until each group is within the reach, and every
+# group but the largest gets a copy of the leaf buffer at its centre, fed from the leaf buffer's own input,
+# so that its registers stay at the depth of the other leaves.
+proc gap_groups {sinks reach} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $reach * 1000 || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$width > $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [gap_groups [lrange $sorted 0 [expr {$cut - 1}]] $reach] \
+        [gap_groups [lrange $sorted $cut end] $reach]]
+}
+
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
+        lassign [$iterm getAvgXY] -> x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set groups [gap_groups $sinks $leaf_reach]
+    if {[llength $groups] < 2} continue
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set leaf [$driver getInst]
+    set leaf_input [[$leaf findITerm A] getNet]
+    lassign [centroid [lindex $groups 0]] x y
+    $leaf setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        lassign [centroid $group] x y
+        set output [place_buffer [$leaf getName]_split_$index $x $y $leaf_input [$leaf getMaster]]
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $output
+        }
+        incr index
+        incr leaf_copies
+    }
+    incr split_leaves
+}
+puts "$split_leaves leaves split over $leaf_reach um, $leaf_copies leaf buffers added"
 detailed_placement
 
 # early taps

@@ -36,8 +36,86 @@ proc crossing_offset {} {
     return [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [llength $offsets]]
 }
 
+# constant nets
+# a tie cell drove 32 sram drivers over the whole die (1.29 ns of slew at their inputs, run r11), and
+# inverters behind tied bank enables ran 730 um at 1.85 ns. repair_design leaves nets that the timer holds
+# constant, so buffers and inverters fed by a tie become tie cells themselves, and every tie output then
+# gets a tie cell of its own beside each load.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+
+proc tie_value {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $::tie_master} {
+        return ""
+    }
+    return [expr {[[$driver getMTerm] getName] eq "HI"}]
+}
+
+set folded 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^sky130_fd_sc_hd__(?:clk)?(buf|inv)_[0-9]+$} [$master getName] -> kind]} continue
+        set cell_input [$inst findITerm A]
+        set cell_output [$inst findITerm Y]
+        if {$cell_output eq "NULL"} {
+            set cell_output [$inst findITerm X]
+        }
+        if {$cell_input eq "NULL" || $cell_output eq "NULL" || [$cell_input getNet] eq "NULL" || [$cell_output getNet] eq "NULL"} continue
+        if {[llength [[$cell_output getNet] getBTerms]]} continue
+        set value [tie_value [$cell_input getNet]]
+        if {$value eq ""} continue
+        if {$kind eq "inv"} {
+            set value [expr {!$value}]
+        }
+        set net [$cell_output getNet]
+        set location [$inst getLocation]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+        $tie setLocation {*}$location
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $net
+        incr folded
+        set changed 1
+    }
+}
+puts "$folded buffers and inverters behind tie cells replaced by tie cells"
+
+set unloaded 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        incr unloaded
+    }
+}
+puts "$unloaded tie cells without a load removed"
+repair_tie_fanout -separation $tie_separation $tie_cell/LO
+repair_tie_fanout -separation $tie_separation $tie_cell/HI
+detailed_placement
+
 # clk_core trunk, sram branches and leaf trees
 source flow/scripts/clock_trunk.tcl
+detailed_placement
+
+# scan_clk port buffer
+# buffer_ports leaves clock inputs alone, so the test clock reached the four clock muxes straight from
+# its pin. The buffer stands inside the core edge below the pin.
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[$block findBTerm scan_clk] getBBox]
+set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set buffer_y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax]) / double($dbu) - 10.0}]
+insert_buffer -net scan_clk -buffer_cell $clock_port_buffer -location [list $buffer_x $buffer_y] \
+    -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
 detailed_placement
 if {[info exists ::env(CTS_TREE_OUTPUT)]} {
     save_stage $::env(CTS_TREE_OUTPUT)
@@ -77,6 +155,46 @@ for {set i 0} {$i < $smp_match_limit} {incr i} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# clk_apb root delay
+# in shift every tree runs from scan_clk, and the clk_apb registers, on the shortest tree, were 1.384 ns
+# early against the mean of the port registers at ss (limit 1.2 ns, run r11). The clk_apb root is
+# delayed until its latest register is within the tolerance of clk_core's median register at the slow
+# corner. The delay cells stand at the far end of the root net, beside the tree's first buffer, since one
+# beside the mux drove the whole run (0.164 pF) and added 1.7 ns at ss.
+proc register_arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path ne "NULL"} {
+            lappend times [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    return [lsort -real $times]
+}
+
+set apb_mux [$block findInst u_clk_apb_mux/u_cell]
+set apb_root [[$apb_mux findITerm X] getNet]
+for {set round 0} {$round < $apb_delay_limit} {incr round} {
+    report_wns -max
+    set core_times [register_arrivals clk_core]
+    set median [lindex $core_times [expr {[llength $core_times] / 2}]]
+    set latest [lindex [register_arrivals clk_apb] end]
+    puts [format "clk_apb latest register %.3f ns, clk_core median %.3f ns at ss" $latest $median]
+    if {$latest >= $median - $apb_match_tolerance} break
+    foreach iterm [$apb_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    insert_buffer -net [$apb_root getName] -buffer_cell $apb_delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_apb_delay -net_name clock_apb_delay
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "$round delay cells at the clk_apb root"
 unset_case_analysis [get_ports scan_mode]
 
 # setup and hold repair at both corners

@@ -2,6 +2,7 @@ source flow/scripts/load.tcl
 source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
 source flow/scripts/slack_report.tcl
 source flow/scripts/hold_record.tcl
+source flow/scripts/slew_repair.tcl
 set ::clock_tree_built 1
 load_stage $::env(ROUTE_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -59,12 +60,19 @@ report_corners "global route"
 # on repair buffer chains, so slew, capacitance and timing are repaired again on the global routes
 # the incremental passes carry the overflow at the sram edges, and without -allow_congestion the first one
 # stopped with GRT-0232 after 30 minutes (run r08)
+# drivers that repair_design passes over are upsized
+puts "pins over the slew limit on the global routes: [expr {[llength [slew_violators]] / 2}]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+upsize_slew_drivers $route_driver_sizes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion_design.rpt
 estimate_parasitics -global_routing
 report_corners "after repair_design"
+puts "pins over the slew limit after repair_design: [expr {[llength [slew_violators]] / 2}]"
+foreach {match name} [lrange [slew_violators] 0 29] {
+    puts "  $match"
+}
 repair_timing -setup -setup_margin $route_setup_margin
 record_hold_repair 5_1_global_route $::env(ROUTE_GLOBAL_OUTPUT) -hold_margin $route_hold_margin
 global_route -start_incremental

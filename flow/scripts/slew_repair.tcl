@@ -1,0 +1,46 @@
+proc slew_violators {} {
+    tee -quiet -variable report {report_check_types -max_slew -violators}
+    return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report]
+}
+
+# each driver of a net over the slew limit takes the largest size of its type up to the stated one
+proc upsize_slew_drivers {sizes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set upsized {}
+    foreach {match name} [slew_violators] {
+        set split [string last / $name]
+        if {$split < 0} continue
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {![$iterm isOutputSignal]} {
+            set driver NULL
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "NULL"} continue
+            set inst $driver
+        }
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || [$master isBlock] || [$master isSequential] || $inst in $upsized} {
+            puts "  $name: driver [$inst getName] [$master getName] left, dont_touch [$inst isDoNotTouch]"
+            continue
+        }
+        if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} continue
+        foreach larger [lsort -integer -decreasing $sizes] {
+            if {$larger <= $size} break
+            set target [$db findMaster ${family}_$larger]
+            if {$target ne "NULL"} {
+                $inst swapMaster $target
+                lappend upsized $inst
+                break
+            }
+        }
+    }
+    puts "[llength $upsized] drivers of nets over the slew limit upsized"
+    return [llength $upsized]
+}
