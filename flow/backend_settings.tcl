@@ -34,7 +34,9 @@ set route_driver_sizes {2 4 8}
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_ratio_margin 30
+# 43 of the 47 nets that broke a rule after detailed routing had no diode (run r14), so every repair on the
+# global routes is a diode, and more nets get one
+set antenna_ratio_margin 50
 # rounds of diode repair on the routed wires, each followed by routing of what changed
 set antenna_rounds 2
 

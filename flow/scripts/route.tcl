@@ -84,7 +84,7 @@ report_corners "after repair_timing"
 # antennas
 # diodes go in on the global routes, ahead of detailed routing, so that no routed net has to be cut open
 # its own incremental routing stopped with GRT-0232 on the SRAM-edge overflow of run r08 without -allow_congestion
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only -allow_congestion
 check_placement -verbose
 puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing
