@@ -73,7 +73,8 @@ set trunk_levels 2
 set tap_reach 600
 set tap_minimum 60
 # a lane's read-capture registers stand in small groups at their sram pins along both columns
-set lane_tap_minimum 16
+set lane_tap_minimum 8
+set lane_tap_reach 300
 # the clock muxes drive the roots of the trees, and mux2_4 took 0.66 ns at ss into the trunk's first level
 set clock_mux_cell sky130_fd_sc_hd__mux2_8
 # a tap gets delay buffers until its registers' mean arrival is this close, in ns, to the latest tap's
@@ -84,7 +85,8 @@ set sram_pin_reach 250
 # an sram branch gets delay buffers until its pins are this close, in ns, to the registers' median arrival
 set sram_match_tolerance 0.1
 set sram_match_limit 8
-# a leaf of the tree builder whose registers span more than this, in um of width plus height, is split
+# a leaf of the clocks other than clk_core whose registers span more than this, in um of width plus height,
+# is split, and one set farther than half of it from its registers is moved to them
 set leaf_reach 300
 
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_8

@@ -69,9 +69,29 @@ proc split_parts {sinks count} {
     return $parts
 }
 
-# a part wider than the tap reach, width plus height, is split again at its median, so that no leaf
-# tree spans a sparse stretch of the core, and a part is never split below the tap minimum
-proc compact_parts {sinks reach minimum} {
+# widest gap along the longer side that leaves at least the minimum on each side
+proc split_gap {sinks minimum} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {[llength $sorted] / 2}]
+    set widest -1
+    for {set i $minimum} {$i <= [llength $sorted] - $minimum} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# a part wider than the tap reach, width plus height, is split again at its median, or at its widest gap
+# where the registers stand in groups, so that no leaf tree spans a sparse stretch of the core, and a part
+# is never split below the tap minimum
+proc compact_parts {sinks reach minimum gaps} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
@@ -80,8 +100,8 @@ proc compact_parts {sinks reach minimum} {
         return [list $sinks]
     }
     set parts {}
-    foreach half [split_half $sinks] {
-        lappend parts {*}[compact_parts $half $reach $minimum]
+    foreach half [expr {$gaps ? [split_gap $sinks $minimum] : [split_half $sinks]}] {
+        lappend parts {*}[compact_parts $half $reach $minimum $gaps]
     }
     return $parts
 }
@@ -113,7 +133,7 @@ proc place_buffer {name x y input {master ""}} {
 # Parts come from splits at the median across the longer side, so every tap sits at the same depth.
 # The runs of the last level are the tap nets, and the tree builder starts each leaf tree at the far
 # end of its run.
-proc trunk_node {input sinks depth name x y count reach minimum} {
+proc trunk_node {input sinks depth name x y count reach minimum {gaps 0}} {
     global taps tap_parents
     if {$depth == 0} {
         foreach sink $sinks {
@@ -128,13 +148,13 @@ proc trunk_node {input sinks depth name x y count reach minimum} {
     }
     set parts [split_parts $sinks $count]
     if {$depth == 1} {
-        set parts [concat {*}[lmap part $parts {compact_parts $part $reach $minimum}]]
+        set parts [concat {*}[lmap part $parts {compact_parts $part $reach $minimum $gaps}]]
     }
     set index 0
     foreach part $parts {
         lassign [centroid $part] part_x part_y
         set output [place_buffer ${name}_$index $x $y $input]
-        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach $minimum
+        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach $minimum $gaps
         incr index
     }
 }
@@ -180,12 +200,14 @@ foreach gate $gates {
     }
     # one part for each tap's worth of registers, to the nearest power of two
     # a lane's read-capture registers stand in small groups at both columns, so a lane of more than one
-    # part gets a level of two runs first, one to each half, and its parts are split down to small groups
+    # part gets a level of two runs first, one to each half, and its parts are split at the gaps between
+    # the groups. Split at the median, a tap took registers at two sram edges 930 um apart, and the tree
+    # builder's leaves for it stood up to 670 um from their registers (0.42 ns of slew at tt, run r14).
     set parts [expr {2 ** max(0, round(log(double([llength $lane_sinks]) / $registers_per_tap) / log(2)))}]
     if {$parts > 1} {
-        trunk_node $lane_net $lane_sinks 2 clock_lane_$index $mux_x $mux_y 2 $tap_reach $lane_tap_minimum
+        trunk_node $lane_net $lane_sinks 2 clock_lane_$index $mux_x $mux_y 2 $lane_tap_reach $lane_tap_minimum 1
     } else {
-        trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y 1 $tap_reach $lane_tap_minimum
+        trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y 1 $lane_tap_reach $lane_tap_minimum 1
     }
     incr index
 }
@@ -275,12 +297,13 @@ foreach inst [concat $trunk_buffers $clock_muxes] {
 }
 detailed_placement
 
-# leaf splits
-# a leaf of the tree builder can join register groups that stand far apart, such as read-capture registers
-# at two sram edges 930 um apart (0.42 ns of slew at tt) or pass-through registers along 700 um of the north
-# channel (run r14). Such a leaf is split at its widest gaps until each group is within the reach, and every
-# group but the largest gets a copy of the leaf buffer at its centre, fed from the leaf buffer's own input,
-# so that its registers stay at the depth of the other leaves.
+# leaves of the other clocks
+# the tree builder sets each leaf buffer at a branch point of its tree, which for the pass-through ranks was
+# 840 to 1,020 um from the registers that it drives (0.61 ns of slew at tt, run r14), and one leaf there also
+# took the reset synchronizer's flop 1.4 mm away. A leaf is split at its widest gaps until each group is
+# within the reach, every group but the largest gets a copy of the leaf buffer, fed from the same input so
+# that it stays at the depth of the other leaves, and each buffer is set at the centre of its group.
+# The leaves under the clk_core taps are left as built, since the tap match below balances them.
 proc gap_groups {sinks reach} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -289,40 +312,41 @@ proc gap_groups {sinks reach} {
     if {$width + $height <= $reach * 1000 || [llength $sinks] < 2} {
         return [list $sinks]
     }
-    set axis [expr {$width > $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set cut 1
-    set widest -1
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $i
-        }
+    set parts {}
+    foreach part [split_gap $sinks 1] {
+        lappend parts {*}[gap_groups $part $reach]
     }
-    return [concat [gap_groups [lrange $sorted 0 [expr {$cut - 1}]] $reach] \
-        [gap_groups [lrange $sorted $cut end] $reach]]
+    return $parts
 }
 
-set split_leaves 0
+set moved_leaves 0
 set leaf_copies 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {[regexp {clock_(trunk|lane)_} [$net getName]]} continue
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
         lassign [$iterm getAvgXY] -> x y
         lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] < 2} continue
+    if {![llength $sinks]} continue
     set groups [gap_groups $sinks $leaf_reach]
-    if {[llength $groups] < 2} continue
     set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
     set leaf [$driver getInst]
-    set leaf_input [[$leaf findITerm A] getNet]
     lassign [centroid [lindex $groups 0]] x y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {[llength $groups] == 1 && abs($x - $leaf_x) + abs($y - $leaf_y) <= $leaf_reach * 500} continue
     $leaf setLocation $x $y
+    incr moved_leaves
+    # the tree builder's dummy loads stay beside their leaf buffer
+    foreach iterm [$net getITerms] {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            [$iterm getInst] setLocation $x $y
+        }
+    }
+    set leaf_input [[$leaf findITerm A] getNet]
     set index 0
     foreach group [lrange $groups 1 end] {
         lassign [centroid $group] x y
@@ -334,9 +358,8 @@ foreach net [$block getNets] {
         incr index
         incr leaf_copies
     }
-    incr split_leaves
 }
-puts "$split_leaves leaves split over $leaf_reach um, $leaf_copies leaf buffers added"
+puts "$moved_leaves leaves of the other clocks set at their registers, $leaf_copies leaf buffers added"
 detailed_placement
 
 # early taps
