@@ -31,6 +31,9 @@ set route_congestion_iterations 30
 # the worst path lost 0.34 ns from the global-route estimate to sign-off's extraction (run r10)
 set route_setup_margin 0.25
 set route_driver_sizes {2 4 8}
+# 181 of the 269 nets over the slew limit after extraction were repair buffers driving about 1.1 mm (run r14),
+# which the global-route estimate had passed
+set route_max_wire_length 600
 set route_hold_margin 0.08
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5

@@ -49,7 +49,7 @@ pin_access
 # the router's own slack estimate reruns extraction in every congestion pass, which took 20 s a pass here
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
 # the router writes a congestion report only where it leaves overflow, so reports of an earlier run go first
-file delete ${stem}_congestion_first.rpt ${stem}_congestion_design.rpt ${stem}_congestion.rpt
+file delete ${stem}_congestion_first.rpt ${stem}_congestion_design.rpt ${stem}_congestion_timing.rpt ${stem}_congestion.rpt
 global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
     -congestion_report_file ${stem}_congestion_first.rpt -verbose
 estimate_parasitics -global_routing
@@ -62,7 +62,7 @@ report_corners "global route"
 # stopped with GRT-0232 after 30 minutes (run r08)
 # drivers that repair_design passes over are upsized
 puts "pins over the slew limit on the global routes: [expr {[llength [slew_violators]] / 2}]"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
 upsize_slew_drivers $route_driver_sizes
 global_route -start_incremental
 detailed_placement
@@ -77,7 +77,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 record_hold_repair 5_1_global_route $::env(ROUTE_GLOBAL_OUTPUT) -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corners "after repair_timing"
 
@@ -89,6 +89,26 @@ check_placement -verbose
 puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing
 report_corners "after antenna repair"
+
+# repair after the diodes
+# the worst slew misses on the global routes of run r14 were on nets that had taken diodes, so slew and
+# capacitance are repaired once more, and the nets that this changes get their diodes
+puts "pins over the slew limit after antenna repair: [expr {[llength [slew_violators]] / 2}]"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
+upsize_slew_drivers $route_driver_sizes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only -allow_congestion
+check_placement -verbose
+puts "antenna violations on the global routes: [check_antennas] nets"
+estimate_parasitics -global_routing
+report_corners "after repair of the diodes' nets"
+puts "pins over the slew limit: [expr {[llength [slew_violators]] / 2}]"
+foreach {match name} [lrange [slew_violators] 0 29] {
+    puts "  $match"
+}
 
 set overflow 0
 if {[file exists ${stem}_congestion.rpt]} {
