@@ -93,7 +93,11 @@ report_corners "after antenna repair"
 # repair after the diodes
 # the worst slew misses on the global routes of run r14 were on nets that had taken diodes, so slew and
 # capacitance are repaired once more, and the nets that this changes get their diodes
+# repair_design right after repair_antennas stopped with EST-0104 (inconsistent parasitics state), so the
+# block is routed globally once more first
 puts "pins over the slew limit after antenna repair: [expr {[llength [slew_violators]] / 2}]"
+global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
 upsize_slew_drivers $route_driver_sizes
 global_route -start_incremental
