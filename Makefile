@@ -117,9 +117,12 @@ $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/script
 	mkdir -p $(BACKEND)
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 
-$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl $(BACKEND_INPUTS)
+# global route, repair and diodes, then repair after the diodes in a session of its own
+$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl flow/scripts/route_repair.tcl $(BACKEND_INPUTS)
 	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log
+	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_repair.log
 
 $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_route.tcl $(BACKEND_INPUTS)
 	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \

@@ -62,12 +62,7 @@ report_corners "global route"
 # stopped with GRT-0232 after 30 minutes (run r08)
 # drivers that repair_design passes over are upsized
 puts "pins over the slew limit on the global routes: [expr {[llength [slew_violators]] / 2}]"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
-upsize_slew_drivers $route_driver_sizes
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion_design.rpt
-estimate_parasitics -global_routing
+repair_design_routed ${stem}_congestion_design.rpt
 report_corners "after repair_design"
 puts "pins over the slew limit after repair_design: [expr {[llength [slew_violators]] / 2}]"
 foreach {match name} [lrange [slew_violators] 0 29] {
@@ -90,36 +85,7 @@ puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing
 report_corners "after antenna repair"
 
-# repair after the diodes
-# the worst slew misses on the global routes of run r14 were on nets that had taken diodes, so slew and
-# capacitance are repaired once more, and the nets that this changes get their diodes
-# repair_design right after repair_antennas stopped with EST-0104 (inconsistent parasitics state), so the
-# block is routed globally once more first
-puts "pins over the slew limit after antenna repair: [expr {[llength [slew_violators]] / 2}]"
-global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
-upsize_slew_drivers $route_driver_sizes
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
-estimate_parasitics -global_routing
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only -allow_congestion
-check_placement -verbose
-puts "antenna violations on the global routes: [check_antennas] nets"
-estimate_parasitics -global_routing
-report_corners "after repair of the diodes' nets"
-puts "pins over the slew limit: [expr {[llength [slew_violators]] / 2}]"
-foreach {match name} [lrange [slew_violators] 0 29] {
-    puts "  $match"
-}
-
-set overflow 0
-if {[file exists ${stem}_congestion.rpt]} {
-    set handle [open ${stem}_congestion.rpt]
-    set overflow [tcl::mathop::+ 0 {*}[lmap {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {set count}]]
-    close $handle
-}
-puts "global route overflow: $overflow"
+# the repair after the diodes runs in a session of its own, since repair_design after repair_antennas in
+# this one stopped with EST-0104 (inconsistent parasitics state), even after a new global route
 report_design_area
-save_stage $::env(ROUTE_GLOBAL_OUTPUT)
+save_stage [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]_diodes.odb

@@ -44,3 +44,14 @@ proc upsize_slew_drivers {sizes} {
     puts "[llength $upsized] drivers of nets over the slew limit upsized"
     return [llength $upsized]
 }
+
+# slew and capacitance repair on the global routes, then an incremental route of what it changed
+proc repair_design_routed {congestion_report} {
+    global slew_margin cap_margin route_max_wire_length route_driver_sizes
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $route_max_wire_length
+    upsize_slew_drivers $route_driver_sizes
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}

@@ -1,0 +1,46 @@
+source flow/scripts/load.tcl
+source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
+source flow/scripts/slack_report.tcl
+source flow/scripts/slew_repair.tcl
+set ::clock_tree_built 1
+set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
+load_stage ${stem}_diodes.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route with the diodes
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+file delete ${stem}_congestion_diodes.rpt ${stem}_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
+    -congestion_report_file ${stem}_congestion_diodes.rpt
+estimate_parasitics -global_routing
+report_corners "global route with the diodes"
+
+# repair after the diodes
+# the worst slew misses on the global routes of run r14 were on nets that had taken diodes, so slew and
+# capacitance are repaired once more, and the nets that this changes get their diodes
+puts "pins over the slew limit with the diodes: [expr {[llength [slew_violators]] / 2}]"
+repair_design_routed ${stem}_congestion.rpt
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
+    -allow_congestion
+check_placement -verbose
+puts "antenna violations on the global routes: [check_antennas] nets"
+estimate_parasitics -global_routing
+report_corners "after repair with the diodes"
+puts "pins over the slew limit: [expr {[llength [slew_violators]] / 2}]"
+foreach {match name} [lrange [slew_violators] 0 29] {
+    puts "  $match"
+}
+
+set overflow 0
+if {[file exists ${stem}_congestion.rpt]} {
+    set handle [open ${stem}_congestion.rpt]
+    set overflow [tcl::mathop::+ 0 {*}[lmap {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {set count}]]
+    close $handle
+}
+puts "global route overflow: $overflow"
+report_design_area
+save_stage $::env(ROUTE_GLOBAL_OUTPUT)
