@@ -108,7 +108,7 @@ clean-flow:
 
 # clock trees, routing and the final database
 # clock tree, routing and finish
-BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl flow/scripts/slew_repair.tcl
+BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 .PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
@@ -118,7 +118,8 @@ $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/script
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 
 # global route, repair and diodes, then repair after the diodes in a session of its own
-$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl flow/scripts/route_repair.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl flow/scripts/route_repair.tcl \
+		flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
@@ -144,7 +145,7 @@ $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef $(BACKEND)/5_route.
 
 $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef \
 		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/antenna.tcl $(BACKEND_INPUTS)
+		flow/scripts/antenna.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 	ECO_ROUTE_INPUT=$(BACKEND)/5_2_eco_repaired ECO_OUTPUT=$(BACKEND)/5_2_eco_routed.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BACKEND)/5_2_eco_route.log
