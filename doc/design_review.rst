@@ -67,7 +67,8 @@ in the specification, and the test or run that covers it. A run named here is a 
      - insertion and skew report (``scripts/clock_report.tcl``) on the routed, extracted design (run r07):
        clk_core 3.951 ns and 0.941 ns of skew at ss, 0.642 ns of skew at tt, both over; clk_smp to clk_core
        0.247 ns at ss, clk_smp, clk_fwd and clk_apb within both limits at every corner. A stock tree read
-       5.24 ns on the same netlist. Open in ``signoff/pending``
+       5.24 ns on the same netlist. Run r15: clk_core 3.456 ns and 0.507 ns of skew at ss, every clock within both
+       limits at every corner in both modes (C-4). Fixed by run r15
    * - DR-9
      - A stage budget of 9.5 ns left too little for skew and clock OCV.
      - medium
@@ -247,7 +248,9 @@ test that covers it.
        insertion rose to 3.971 ns (mux 0.604, leaves 1.698 ns) and its skew to 0.909 ns, so they are not taken.
        Run r14, with run r11's tree and the other edits of run r13: clock report passes (3.471 ns, skew 0.575 ns
        at ss), 212 clock pins over 150 ps, but setup and output hold in shift got worse, so it is not taken
-       either. Open in ``signoff/pending``
+       either. Run r15 splits a lane's taps at the gaps between its register groups and sets the leaves of
+       clk_fwd, clk_smp and clk_apb at their registers: clock report passes at every corner in both modes
+       (clk_core 3.456 ns, skew 0.507 ns at ss) and no clock pin is over 150 ps at tt. Fixed by run r15
    * - C-5
      - Under scan_clk the trees differ by about 1.7 ns of insertion, which gave output-hold misses in shift
        (``apb_prdata`` -0.149 ns, up to 102 of 144 outputs at ff).
@@ -258,7 +261,8 @@ test that covers it.
        1.477 ns against 1.2 ns (254 of 2,682 port registers), which the tree difference still causes; 1.384 ns
        (193 port registers) in run r11. A delay cell at the clk_apb root made it pass in run r12, on a database
        with clock opens (C-11), and again in run r13, placed by the tree stage beside the tree's first buffer, on
-       a database that is not taken (C-4). Open in ``signoff/pending``
+       a database that is not taken (C-4). Run r15: the port skew in shift passes, but output hold in shift at
+       ff misses by 0.010 ns on two ``fwd_out`` outputs. Open in ``signoff/pending``
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -298,7 +302,9 @@ test that covers it.
        fresh global route of its database ``repair_design`` leaves 149 of 349. Run r12: the routed repair stage
        folds the tied buffers into tie cells and resizes drivers, but it is out of the chain (C-11). Run r13, with
        those edits in the tree stage and upsizing on the global routes: 424 pins, worst 1.578 ns, and one pin over
-       its capacitance limit, on a database that is not taken (C-4). Open in ``signoff/pending``
+       its capacitance limit, on a database that is not taken (C-4). Run r15 breaks wires over 600 um on the
+       global routes and repairs again after the diodes, in a session of its own: 909 pins, worst 1.906 ns, and
+       one capacitance miss, the worst on a net with diodes. Open in ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
@@ -308,7 +314,8 @@ test that covers it.
        so the final database is built without them. Run r11: 3,479 diodes, 51 nets. Run r12: the routed repair
        stage's rounds took them to 0, on a database with clock opens (C-11). Run r13: three versions of the
        antenna stage on run r11's routed database left 109, 317 and 189 clock drivers partly extracted, even the
-       one that puts diodes only beside the reported gates. Open in ``signoff/pending``
+       one that puts diodes only beside the reported gates. Run r15, diodes only at a 50% margin on the global
+       routes (7,834, and 2,941 more after the second repair): 41 nets. Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high

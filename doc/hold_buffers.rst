@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                   54      540.5    0.067
+scan                                   82      820.8    0.097
 SRAM pins                               0        0.0    0.000
-pass-through                          129     1291.2    0.160
-domain crossing                        46      460.4    0.057
+pass-through                          107     1071.0    0.127
+domain crossing                        35      350.3    0.042
 reset release                           1       10.0    0.001
-input ports                            30      304.0    0.038
-output ports                           32      320.3    0.040
-register to register in one clock      17      170.2    0.021
+input ports                            68      684.4    0.081
+output ports                            0        0.0    0.000
+register to register in one clock      12      120.1    0.014
 ================================= ======= ========== ========
-total                                 309     3096.7    0.383
+total                                 305     3056.7    0.362
 ================================= ======= ========== ========
 
-The standard-cell area is 809318.7 um2, and the limit is 8.0% of it.
+The standard-cell area is 843441.4 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.2759
-func   tt_025C_1v80       0.0859
-func   ff_n40C_1v95       0.0120
-shift  ss_100C_1v60       0.2759
-shift  tt_025C_1v80       0.0859
-shift  ff_n40C_1v95       0.0080
+func   ss_100C_1v60       0.2635
+func   tt_025C_1v80       0.0653
+func   ff_n40C_1v95       0.0025
+shift  ss_100C_1v60       0.2163
+shift  tt_025C_1v80       0.0566
+shift  ff_n40C_1v95      -0.0100
 ====== ============== ==========

@@ -10,7 +10,7 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r11 (``build/backend/6_final.odb``), the database of release 1.0, which is not signed off.
+from run r15 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
 
 Views
 -----
@@ -48,8 +48,8 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r11 the input arcs agree to within 1 ps and the
-output arcs to within 0.075 ns at ss, 0.044 ns at tt and 0.032 ns at ff, the difference that lumping the output net
+the same way on the final database and that corner's SPEF. In run r15 the input arcs agree to within 1 ps and the
+output arcs to within 0.076 ns at ss, 0.045 ns at tt and 0.033 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 
@@ -126,9 +126,9 @@ but the grid is designed to be fed at the met5 strap ends on the west and east e
 on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/power_sources.toml`` and
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
-The block's static drop, with every strap end held at the supply, is 0.41% of 1.8 V on VDD (7.3 mV) and 0.41% on
-VSS (7.3 mV), at tt on the testbench's workload run at 193.2 mW, with each SRAM taken at 8 mW (run r11 release run).
-The block thus uses 0.41% of the 3% limit, and the chip grid may drop at most 2.59% (46.6 mV) on each rail
+The block's static drop, with every strap end held at the supply, is 0.42% of 1.8 V on VDD (7.5 mV) and 0.40% on
+VSS (7.3 mV), at tt on the testbench's workload run at 194.2 mW, with each SRAM taken at 8 mW (run r15 sign-off run).
+The block thus uses 0.42% of the 3% limit, and the chip grid may drop at most 2.58% (46.5 mV) on each rail
 between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
 
@@ -170,11 +170,11 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.307 ns at ss, 0.169 ns at tt and 0.112 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.293 ns
-at ss, 0.431 ns at tt and 0.488 ns at ff.
+between the two trees at the crossing flops is at most 0.286 ns at ss, 0.172 ns at tt and 0.120 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.314 ns
+at ss, 0.428 ns at tt and 0.480 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r11. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r15. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -187,27 +187,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 3.582, 3.351, 2.694
-     - 2.067, 1.937, 1.503
-     - 1.390, 1.303, 1.006
+     - 3.456, 3.231, 2.747
+     - 1.911, 1.788, 1.526
+     - 1.291, 1.209, 1.019
    * - ``clk_smp``
-     - 3.312, 3.080, 2.944
-     - 1.844, 1.717, 1.641
-     - 1.227, 1.143, 1.096
+     - 3.231, 3.015, 2.868
+     - 1.791, 1.673, 1.593
+     - 1.200, 1.122, 1.073
    * - ``clk_fwd``
-     - 2.535, 2.338, 1.910
-     - 1.471, 1.360, 1.089
-     - 0.990, 0.917, 0.730
+     - 2.552, 2.359, 1.952
+     - 1.430, 1.324, 1.105
+     - 0.942, 0.873, 0.733
    * - ``clk_apb``
-     - 1.928, 1.769, 1.601
-     - 1.080, 0.993, 0.896
-     - 0.725, 0.667, 0.604
+     - 3.071, 2.857, 2.679
+     - 1.711, 1.593, 1.494
+     - 1.136, 1.059, 0.994
 
-clk_core's insertion at ss misses the specification's 3.5 ns by 0.082 ns, and its skew at ss (0.688 ns) misses
-0.6 ns. Both stand in ``signoff/pending``.
+Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.507 ns at ss).
+clk_apb's root carries a delay cell, which brings its registers near clk_core's in scan shift.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.688 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.507 ns at most on clk_core at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 
@@ -304,7 +304,8 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r11 every port meets its hold budget in both modes.
+``clk_fwd`` edges later. In run r15 every port meets its hold budget in functional mode, and in shift at ss and
+tt. At ff in shift two ``fwd_out`` outputs miss by up to 0.010 ns (Open items).
 
 Scan
 ----
@@ -329,7 +330,7 @@ Scan
      - 1,253, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r11 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r15 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
 edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
@@ -354,7 +355,7 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r11
+     - status in run r15
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
@@ -362,7 +363,7 @@ Known risks
    * - the light clk_smp tree sets ss setup against ff hold at the crossing
      - clk_smp's root is delayed with clock buffers until its mean arrival at the crossing flops is within 0.15 ns
        of clk_core's at ss
-     - 0.307, 0.169 and 0.112 ns of skew at ss, tt and ff, within 0.6 ns
+     - 0.286, 0.172 and 0.120 ns of skew at ss, tt and ff, within 0.6 ns
    * - SRAM read data after the falling edge leaves 5.9 ns to the capture register at ss
      - every read lands in a register with no logic in front of it, placed within about 120 um of the SRAM pins
      - no setup miss on an SRAM read path at ss, and no capacitance miss on ``dout``
@@ -377,47 +378,40 @@ Known risks
    * - the pass-through bus crosses a floor whose lower layers the SRAMs block
      - the ranks sit at the north ends of the west and east edges, and the bus crosses the die in the 120 um
        north channel above the SRAM columns
-     - no setup or hold miss on ``clk_fwd``
+     - no setup or hold miss on ``clk_fwd`` in functional mode
 
 Hold-fix buffers
 ----------------
 
-Hold repair inserted 309 buffers (3,097 um2, 0.38% of the standard-cell area against the 8% limit) over all
-corners and both modes in run r11. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
-the path that each sits on: 54 on scan paths, 129 on the pass-through bus, 46 on domain crossings, 1 on a reset
-release, 30 behind input ports, 32 ahead of output ports, 17 between registers of one clock and none at the SRAM
-pins.
+Hold repair inserted 305 buffers (3,057 um2, 0.36% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r15. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 82 on scan paths, 107 on the pass-through bus, 35 on domain crossings, 1 on a reset
+release, 68 behind input ports, 12 between registers of one clock and none at the SRAM pins or ahead of output
+ports.
 
 Open items
 ----------
 
-The block is not signed off. The release run of release 1.0 on run r11 ends in ``SIGNOFF FAIL`` on the release bars,
-with every miss listed in ``signoff/pending``. The ones that reach integration are these.
+The block is not signed off. The sign-off run on run r15 ends in ``SIGNOFF FAIL``, with every miss listed in
+``signoff/pending``. The ones that reach integration are these.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r11
+     - figure in run r15
      - effect on integration
-   * - clk_core insertion delay and skew
-     - 3.582 ns at ss (limit 3.5), skew 0.688 ns at ss (limit 0.6)
-     - the chip's clock balancing must use the measured figures
-   * - clock pin slew
-     - up to 724 ps at tt against 150 ps, on 212 of 10,057 clock pins (136 of them on the pass-through ranks)
-     - none at the ports
    * - setup at ss
-     - -0.015 ns inside the estimate table, 2 endpoints
-     - none at the ports; the Liberty arcs do not pass the failing path
-   * - port skew of scan_clk in shift
-     - 1.384 ns at ss against 1.2 ns
+     - -0.244 ns inside the estimate table, 8 endpoints; -0.384 ns from the core's reset synchronizer to the output
+       ``sym_valid``
+     - ``sym_valid`` comes up to 0.384 ns later than its budget at ss while ``rst_core_n`` is released; the
+       Liberty arcs do not pass the estimate-table path
+   * - output hold in shift at ff
+     - -0.010 ns on two ``fwd_out`` outputs
      - the chip's scan timing must be taken from the netlist and SPEF with the shift SDC
    * - antenna rule breaks
-     - 51 nets
+     - 41 nets
      - the GDS is not yet clean for tape-out
-   * - slew limits
-     - 703 pins over 0.5 ns at ss
+   * - slew and capacitance limits
+     - 909 pins over 0.5 ns at ss, one pin over its capacitance limit
      - none at the ports
-   * - port without a buffer
-     - ``scan_clk`` reaches the four clock muxes directly
-     - the Liberty capacitance of ``scan_clk`` is the four mux inputs and their wire

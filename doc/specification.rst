@@ -486,22 +486,33 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   the quarter's centroid, so every tap sits at the same depth. A part wider than 600 um (width plus height) is
   split again, down to 60 registers.
 * The two lane clock gates stand beside the mux. A gate with more than one tap's worth of registers drives two
-  buffers beside it, one run to each half of its registers, and each half is split in four and then down to groups
-  of at least 16 registers, so that the read-capture registers of one SRAM share a tap. A smaller gate drives one
-  buffer for its registers.
-* The 16 SRAM clock pins are taken off the tree builder, grouped within 250 um, and fed by branch buffers from a
-  feed buffer of their own beside the mux. Delay buffers beside the pins bring them within 0.1 ns of the
-  registers' median arrival at ss.
+  buffers beside it, one run to each half of its registers, and each half is split in four and then at the gaps
+  between its register groups, down to groups within 300 um of at least 8 registers. A tap then never joins the
+  read-capture registers of two SRAM edges, as a split at the median did (930 um apart in run r14). A smaller gate
+  drives one buffer for its registers.
+* The 16 SRAM clock pins are taken off the tree builder and grouped within 250 um. Each group has a branch buffer
+  beside the nearest tap parent, driven by a run buffer of its own beside a feed buffer at the mux, so that the
+  feed net stays short. Delay buffers beside the pins bring them within 0.1 ns of the registers' median arrival
+  at ss.
 * The tree builder builds the leaf trees under the tap nets and the other three roots, in clusters of at most 28
   registers within 150 um, with the trunk buffers and muxes held in place. Clusters of 40 within 200 um gave 150 to
-  170 ps of slew at tt. A tap whose registers see the clock more than 0.2 ns before the latest tap's
-  gets a delay buffer at the far end of its run.
+  170 ps of slew at tt.
+* The tree builder sets each leaf buffer at a branch point of its tree, which put the pass-through ranks' leaf
+  buffers 840 to 1,020 um from their registers (run r14). The leaves of clk_fwd, clk_smp and clk_apb are therefore
+  set at the centre of their registers, and a leaf whose registers span more than 300 um (width plus height) is
+  split at its widest gaps, with a copy of the leaf buffer, fed from the same input, for each further group.
+* A tap whose registers see the clock more than 0.2 ns before the latest tap's gets a delay buffer at the far end
+  of its run.
 * Clock nets that feed only other clock buffers are routed on met3 and met4 with a rule of double width and
   double spacing.
 
 clk_smp's tree is delayed at its root, one clkbuf_8 at a time, until the mean difference between the clk_core and
 clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. clk_fwd and
-clk_apb get plain trees from the tree builder. ``scripts/clock_report.tcl`` measures insertion delay and skew per
+clk_apb get plain trees from the tree builder. ``scan_clk`` is buffered by a clkbuf_8 inside the core edge below its
+pin. In shift every tree runs from ``scan_clk``, and the clk_apb tree is the shortest, so its root is delayed by
+clkdlybuf4s50_2 cells beside its first buffer until its latest register is within 0.5 ns of clk_core's median
+register at ss. Without them the clk_apb registers were 1.384 ns early against the mean of the port registers in
+shift (run r11), over the 1.2 ns allowed. ``scripts/clock_report.tcl`` measures insertion delay and skew per
 clock and the clk_smp to clk_core skew at the crossing flops, in both modes at the three corners.
 
 Power grid

@@ -144,3 +144,22 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (60 antenna nets)
      - 3,149,629
      - ``r14_tree_stage_without_feeds_and_leaf_buffers.rst``
+   * - r15
+     - registered read entry, lane taps split at gaps, leaves of the other clocks at their registers, diodes only
+       at a 50% margin with a second repair; full sign-off; the database that ``make`` builds
+     - -0.244 ns (-0.384 ns at ``sym_valid``)
+     - -0.389 ns
+     - +0.002 ns (ff); -0.010 ns output hold in shift at ff
+     - 0
+     - 0 (41 antenna nets)
+     - 3,186,262
+     - ``r15_registered_read_entry_and_tree_leaves.rst``
+   * - r15b
+     - r15's tree routed with r14's antenna repair and the 600 um wire limit; four sign-off checks; not taken
+     - -0.286 ns
+     - -0.455 ns
+     - -0.054 ns output hold in shift at ff
+     - 0
+     - 0 router violations, DRC not run (50 antenna nets)
+     - 3,162,162
+     - ``r15_registered_read_entry_and_tree_leaves.rst``

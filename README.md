@@ -6,45 +6,48 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r11)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r15)](runs/layout.png)
 
-Release 1.0 is the database of run r11, which `make` built from a clean checkout, and its release run at commit
-`3f58f3e` (`runs/r11_release_excerpt.txt`). The design is not signed off: the release run ends in `SIGNOFF FAIL`,
-with 27 checks passed, among them DRC, LVS, routing, IR drop, hold at every corner in both modes, the RTL proof of
-the final netlist, gate simulation and the hand-off views, and four checks failed on items that all stand in
-`signoff/pending`: setup misses by 0.015 ns on two endpoints in the estimate table, clk_core's insertion delay is
-3.582 ns and its skew 0.688 ns at ss, 212 clock pins are over 150 ps of slew at tt, scan_clk's port skew in shift
-is 1.384 ns, 703 pins are over the data slew limit at ss, 51 nets break an antenna rule and `scan_clk` has no port
-buffer. The repair stage on the routed database now runs end to end (run r12). On its result the clock pins over
-150 ps fell to 10, the shift port skew, the port buffer and antenna checks passed, but its router broke 132 clock
-nets with the trunk and root rules into two pieces and its repair made setup and slew worse, so it is not in the
-chain. Run r13 made the same tree edits in the tree stage, before the one routing of the block: the shift port skew
-and port buffer checks passed and the clock pins over 150 ps fell from 212 to 10, with routing, LVS and DRC clean,
-but clk_core's insertion rose to 3.971 ns and setup fell to -0.239 ns, so the chain keeps run r11's tree. Every
-antenna stage on routed wires also broke clock nets with a rule. Five tree designs have missed 3.5 ns of insertion.
+`make` builds the database of run r15, and its sign-off run, `make signoff` at commit `dd5ca48`
+(`runs/r15_signoff_excerpt.txt`), ends in `SIGNOFF FAIL` with 26 checks passed, among them DRC, LVS, routing, IR
+drop, hold at every corner in functional mode, the RTL proof of the final netlist, gate simulation and the hand-off
+views. Of the project's own checks, the clock report (every clock within 3.5 ns of insertion and 0.6 ns of skew at every
+corner in both modes), the scan shift simulation and the four-state reset simulation pass, and the hold-buffer table
+(305 buffers, 0.36% of the standard-cell area) fails only because hold slack is negative at ff in shift.
+The design is not signed off. Seven items stand in `signoff/pending`: setup misses by 0.244 ns on the estimate
+table's read path and by 0.384 ns on `sym_valid`, output hold in shift at ff misses by 0.010 ns on two `fwd_out`
+outputs, 909 pins are over the data slew limit at ss, one pin is over its capacitance limit and 41 nets break an
+antenna rule. The clock pin slew, the shift port skew and the port buffer, which release 1.0 (run r11) missed, pass.
+
+Run r15 split the lanes' clock taps at the gaps between their register groups and set the leaves of the other
+clocks at their registers, which closed every clock target. It also registered the estimate table's read entry a
+cycle ahead, which took the add off the worst path but did not close it, and placed diodes only, on more nets, which
+cut the antenna nets from 51 to 41 but raised the data slew misses from 703 to 909 pins. Every antenna or repair
+stage run on routed wires has broken clock nets with the trunk's rule (runs r12 and r13), so the remaining slew,
+capacitance, setup and antenna misses have to be closed before detailed routing.
 
 ## Targets and results
 
-Figures are from run r11 on `build/backend/6_final.odb` and its release run unless another run is named. Those
-that involve the SRAM rest on its typical-only view and are estimates.
+Figures are from run r15 on `build/backend/6_final.odb` and its sign-off run at `dd5ca48` unless another run is
+named. Those that involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r11 release run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.015 ns, 2 endpoints (TNS -0.028 ns), `u_estimate_table` `window_first_q` to `read_phase_q` (miss) | r11 release run, slack |
-| hold at ss, tt and ff in both modes | no negative slack | pass; worst +0.008 ns at ff in shift, +0.012 ns at ff in func | r11 release run, slack |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 3.582 ns at ss (miss), 2.067 at tt, 1.390 at ff; clk_smp 3.312, clk_fwd 2.535, clk_apb 1.928 ns at ss | r11, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.688 ns at ss (miss), 0.455 ns at tt; clk_smp to clk_core 0.307 ns at ss; other clocks at most 0.447 ns | r11, `make clock-report` |
-| clock-pin slew at tt | at most 150 ps | 724 ps, 212 of 10,057 pins over (miss) | r11 release run, clocks |
-| hold-fix buffers | under 8% of cell area | 309 buffers, 3,097 um2, 0.38% of the standard-cell area (809,319 um2) | r11, `make hold-buffers` |
-| static IR drop per rail | at most 3% | 0.41% on VDD (7.3 mV) and 0.41% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r11 release run, ir |
-| die area (locked goal) | at most 6,450,000 um2 | 6,372,462 um2 (2,984.48 x 2,135.20 um) | r11 floorplan |
-| cells | about 38,000 (estimate) | 68,569 synthesized with one lane | r11 release run, size |
-| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 49% after placement repair, 50% after the clock tree | r11 |
-| global-route overflow | none | 0 | r11 |
-| DRC and LVS | clean | pass, 0 DRC violations; LVS matches 387 ports and 82,064 nets | r11 release run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r11 release run |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r11 release run, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r15 sign-off run |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.244 ns, 8 endpoints (TNS -0.389 ns), `u_estimate_table` `read_entry_q` to `read_timing_q`; -0.384 ns at the output `sym_valid` (misses) | r15 sign-off run, slack |
+| hold at ss, tt and ff in both modes | no negative slack | registers pass, worst +0.002 ns at ff; outputs pass in functional mode, and miss by 0.010 ns on two `fwd_out` outputs at ff in shift (miss) | r15 sign-off run, slack |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 3.456 ns at ss (mux 0.506, trunk 2.400, leaves 0.550), 1.911 at tt, 1.291 at ff; clk_smp 3.231, clk_fwd 2.552, clk_apb 3.071 ns at ss | r15, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.507 ns at ss, 0.276 ns at tt; clk_smp to clk_core 0.286 ns at ss; other clocks at most 0.425 ns | r15, `make clock-report` |
+| clock-pin slew at tt | at most 150 ps | pass, no pin over (212 in run r11) | r15 sign-off run, clocks |
+| hold-fix buffers | under 8% of cell area | 305 buffers, 3,057 um2, 0.36% of the standard-cell area (843,441 um2); the table's check fails while hold slack is negative | r15, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.42% on VDD (7.5 mV) and 0.40% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r15 sign-off run, ir |
+| die area (locked goal) | at most 6,450,000 um2 | 6,368,531 um2 (2,982.64 x 2,135.20 um) | r15 floorplan |
+| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r15 sign-off run, size |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r15 |
+| global-route overflow | none | 0 | r15 |
+| DRC and LVS | clean | pass, 0 DRC violations; LVS matches 387 ports and 83,559 nets | r15 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r15 sign-off run |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r15 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
@@ -53,20 +56,20 @@ about 69,000 cells, which the locked planned size covers.
 
 ## Hold-fix buffers by cause
 
-From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r11 and the hold
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r15 and the hold
 repair records of its placement, clock tree and global route stages (all corners and both modes together).
 
 | cause | buffers | area (um2) | share of cell area |
 |---|---|---|---|
-| scan | 54 | 540.5 | 0.067% |
+| scan | 82 | 820.8 | 0.097% |
 | SRAM pins | 0 | 0.0 | 0.000% |
-| pass-through | 129 | 1,291.2 | 0.160% |
-| domain crossing | 46 | 460.4 | 0.057% |
+| pass-through | 107 | 1,071.0 | 0.127% |
+| domain crossing | 35 | 350.3 | 0.042% |
 | reset release | 1 | 10.0 | 0.001% |
-| input ports | 30 | 304.0 | 0.038% |
-| output ports | 32 | 320.3 | 0.040% |
-| register to register in one clock | 17 | 170.2 | 0.021% |
-| total | 309 | 3,096.7 | 0.383% (limit 8%) |
+| input ports | 68 | 684.4 | 0.081% |
+| output ports | 0 | 0.0 | 0.000% |
+| register to register in one clock | 12 | 120.1 | 0.014% |
+| total | 305 | 3,056.7 | 0.362% (limit 8%) |
 
 ## Release
 
@@ -77,8 +80,13 @@ hand-off views of that database, the pending list and the run record. The releas
 bars: 27 checks passed, and antenna, slack, clocks and electrical failed, each on an item of `signoff/pending`
 (`runs/r11_release_excerpt.txt`). The project's own checks in the same `make signoff` gave: scan shift PASS on all
 eight chains, four-state reset PASS, clock report FAIL (clk_core insertion and skew at ss, as above), hold-buffer
-table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off, and the items in `signoff/pending` stay open with their
-figures and causes.
+table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off.
+
+Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r15's
+database, whose hand-off views are committed in `handoff/` at `dd5ca48`. Its sign-off run,
+`make signoff SIGNOFF_ARGS="--record -j 12"` at `dd5ca48`, gave `SIGNOFF FAIL` with 26 checks passed
+(`runs/r15_signoff_excerpt.txt`, figures in `runs/signoff.csv`). It is not a release, and the items in
+`signoff/pending` stay open with their figures and causes.
 
 ## Layout of the repository
 
@@ -117,7 +125,7 @@ placement and stitching, repair, clock trees, global and detailed routing, fill 
 `signoff run signoff/azurite_bdm.toml` and the project's own checks: the scan shift simulation on the final
 netlist, the four-state reset simulation, the insertion and skew report (`scripts/clock_report.tcl`) and the
 hold-buffer table by cause (`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). It fails at the end
-if any of them failed. It takes about three and a half hours on 8 threads (run r11). Its recipe calls make, so
+if any of them failed. It took about three and a half hours on 8 threads in run r11. Its recipe calls make, so
 `make -n signoff` runs the sign-off as well. `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at
 ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
 the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
