@@ -83,7 +83,9 @@ insertion at ss (mux 0.506, trunk 2.400, leaves 0.550) and 0.507 ns of skew, clk
 The full sign-off run (``make signoff`` at ``dd5ca48``) gave ``SIGNOFF FAIL`` with 26 checks passed, DRC (0
 violations), LVS, IR (0.42%), gate simulation and the RTL proof among them. Of the project's own checks, the scan
 shift simulation, the four-state reset simulation and the clock report pass, and the hold-buffer table (305
-buffers, 0.36% of the standard-cell area) fails because the output hold in shift at ff is negative.
+buffers, 0.36% of the standard-cell area) fails because the output hold in shift at ff is negative. With
+``signoff/pending`` brought up to date afterwards, ``signoff run --only slack,clocks,electrical,antenna`` on the same
+database shows clocks as passed and every other miss as open under its row.
 
 The tree changes did what they were meant to: every clock check passes and the clock report passes with 44 ps of
 insertion margin. The registered read entry did not close setup. The read mux's select fans out across the 64
