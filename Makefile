@@ -169,7 +169,8 @@ clock-report: $(BACKEND)/6_final.odb
 
 # the hold repair records of the stages in the chain to the final database, and the sign-off run's hold reports
 hold-buffers: $(BACKEND)/6_final.odb
-	HOLD_BUFFERS_DB=$< HOLD_BUFFERS_RECORDS="$(RESULTS)/3_4_repair_hold.txt $(BACKEND)/4_cts_hold.txt $(BACKEND)/5_1_global_route_hold.txt" \
+	HOLD_BUFFERS_DB=$< HOLD_BUFFERS_RECORDS="$(RESULTS)/3_4_repair_hold.txt $(BACKEND)/4_cts_hold.txt $(BACKEND)/5_1_global_route_hold.txt \
+		$(BACKEND)/5_1_global_route_repair_hold.txt" \
 		HOLD_BUFFERS_TIMING=$(SIGNOFF_OUT)/timing HOLD_BUFFERS_TABLE=doc/hold_buffers.rst \
 		HOLD_BUFFERS_LIST=$(BACKEND)/hold_buffers_list.txt FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log

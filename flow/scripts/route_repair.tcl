@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) : "flow/backend_settings.tcl"}]
 source flow/scripts/slack_report.tcl
+source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
 set ::clock_tree_built 1
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
@@ -13,7 +14,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-file delete ${stem}_congestion_diodes.rpt ${stem}_congestion.rpt
+file delete ${stem}_congestion_diodes.rpt ${stem}_congestion_design.rpt ${stem}_congestion.rpt
 global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
     -congestion_report_file ${stem}_congestion_diodes.rpt
 estimate_parasitics -global_routing
@@ -23,7 +24,23 @@ report_corners "global route with the diodes"
 # the worst slew misses on the global routes of run r14 were on nets that had taken diodes, so slew and
 # capacitance are repaired once more, and the nets that this changes get their diodes
 puts "pins over the slew limit with the diodes: [expr {[llength [slew_violators]] / 2}]"
-repair_design_routed ${stem}_congestion.rpt
+repair_design_routed ${stem}_congestion_design.rpt
+report_corners "after repair_design"
+puts "pins over the slew limit after repair_design: [expr {[llength [slew_violators]] / 2}]"
+
+# timing after the slew repair
+# the buffers and larger drivers of the slew repair cost run r15 0.22 ns of setup at the slow corner and
+# 0.05 ns of hold at the fast one, which sign-off then found on the estimate-table read, on sym_valid and on
+# two fwd_out outputs in shift, so setup and hold are repaired again ahead of the diodes
+repair_timing -setup -setup_margin $route_setup_margin
+record_hold_repair 5_1_global_route_repair ${stem}_repair.odb -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "after repair_timing"
+puts "pins over the slew limit after repair_timing: [expr {[llength [slew_violators]] / 2}]"
+
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
     -allow_congestion
 check_placement -verbose
