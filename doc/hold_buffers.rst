@@ -2,7 +2,7 @@ Hold-fix buffers by cause
 =========================
 
 This table is written by scripts/hold_buffers.tcl (``make hold-buffers``) from 6_final.odb and
-the hold repair records of its stages (3_4_repair_hold.txt, 4_cts_hold.txt, 5_1_global_route_hold.txt).
+the hold repair records of its stages (3_4_repair_hold.txt, 4_cts_hold.txt, 5_1_global_route_hold.txt, 5_1_global_route_repair_hold.txt).
 It is rewritten on every run, so it is not edited by hand.
 
 Each buffer that hold repair inserted and that is still in the database is classed by the paths
@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                   82      820.8    0.097
+scan                                  108     1081.0    0.128
 SRAM pins                               0        0.0    0.000
-pass-through                          107     1071.0    0.127
+pass-through                          109     1091.0    0.129
 domain crossing                        35      350.3    0.042
 reset release                           1       10.0    0.001
 input ports                            68      684.4    0.081
 output ports                            0        0.0    0.000
 register to register in one clock      12      120.1    0.014
 ================================= ======= ========== ========
-total                                 305     3056.7    0.362
+total                                 333     3337.0    0.396
 ================================= ======= ========== ========
 
-The standard-cell area is 843441.4 um2, and the limit is 8.0% of it.
+The standard-cell area is 842988.5 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.2635
-func   tt_025C_1v80       0.0653
-func   ff_n40C_1v95       0.0025
-shift  ss_100C_1v60       0.2163
-shift  tt_025C_1v80       0.0566
-shift  ff_n40C_1v95      -0.0100
+func   ss_100C_1v60       0.2755
+func   tt_025C_1v80       0.0712
+func   ff_n40C_1v95       0.0066
+shift  ss_100C_1v60       0.2738
+shift  tt_025C_1v80       0.0712
+shift  ff_n40C_1v95       0.0066
 ====== ============== ==========
