@@ -146,7 +146,7 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r14_tree_stage_without_feeds_and_leaf_buffers.rst``
    * - r15
      - registered read entry, lane taps split at gaps, leaves of the other clocks at their registers, diodes only
-       at a 50% margin with a second repair; full sign-off; the database that ``make`` builds
+       at a 50% margin with a second repair; full sign-off
      - -0.244 ns (-0.384 ns at ``sym_valid``)
      - -0.389 ns
      - +0.002 ns (ff); -0.010 ns output hold in shift at ff
@@ -163,3 +163,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 router violations, DRC not run (50 antenna nets)
      - 3,162,162
      - ``r15_registered_read_entry_and_tree_leaves.rst``
+   * - r16
+     - r15's trees; setup and hold repaired again after the second slew repair on the global routes; full
+       sign-off; the database that ``make`` builds
+     - -0.202 ns
+     - -0.228 ns
+     - +0.007 ns (ff), both modes
+     - 0
+     - 0 (45 antenna nets)
+     - 3,185,809
+     - ``r16_timing_repair_after_slew_repair.rst``

@@ -6,48 +6,48 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r15)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r16)](runs/layout.png)
 
-`make` builds the database of run r15, and its sign-off run, `make signoff` at commit `dd5ca48`
-(`runs/r15_signoff_excerpt.txt`), ends in `SIGNOFF FAIL` with 26 checks passed, among them DRC, LVS, routing, IR
-drop, hold at every corner in functional mode, the RTL proof of the final netlist, gate simulation and the hand-off
-views. Of the project's own checks, the clock report (every clock within 3.5 ns of insertion and 0.6 ns of skew at every
-corner in both modes), the scan shift simulation and the four-state reset simulation pass, and the hold-buffer table
-(305 buffers, 0.36% of the standard-cell area) fails only because hold slack is negative at ff in shift.
-The design is not signed off. Seven items stand in `signoff/pending`: setup misses by 0.244 ns on the estimate
-table's read path and by 0.384 ns on `sym_valid`, output hold in shift at ff misses by 0.010 ns on two `fwd_out`
-outputs, 909 pins are over the data slew limit at ss, one pin is over its capacitance limit and 41 nets break an
-antenna rule. The clock pin slew, the shift port skew and the port buffer, which release 1.0 (run r11) missed, pass.
+`make` builds the database of run r16, and its sign-off run, `make signoff` at commit `c7d9675`
+(`runs/r16_signoff_excerpt.txt`), ends in `SIGNOFF OPEN` with 27 checks passed and antenna, slack and electrical
+open, each only on an item of `signoff/pending`. The checks passed include DRC, LVS, routing, IR drop, the clock
+checks, the RTL proof of the final netlist, gate simulation and the hand-off views, and slack passes everywhere but
+on one setup path: hold at every corner in both modes and every port budget. The project's own checks pass: the clock report (every clock within 3.5 ns
+of insertion and 0.6 ns of skew at every corner in both modes), the hold-buffer table (333 buffers, 0.40% of the
+standard-cell area), the scan shift simulation and the four-state reset simulation.
+The design is not signed off. Four items stand in `signoff/pending`: setup misses by 0.202 ns on the estimate
+table's read path, 785 pins are over the data slew limit at ss, one pin is over its capacitance limit and 45 nets
+break an antenna rule.
 
-Run r15 split the lanes' clock taps at the gaps between their register groups and set the leaves of the other
-clocks at their registers, which closed every clock target. It also registered the estimate table's read entry a
-cycle ahead, which took the add off the worst path but did not close it, and placed diodes only, on more nets, which
-cut the antenna nets from 51 to 41 but raised the data slew misses from 703 to 909 pins. Every antenna or repair
-stage run on routed wires has broken clock nets with the trunk's rule (runs r12 and r13), so the remaining slew,
-capacitance, setup and antenna misses have to be closed before detailed routing.
+Run r16 repairs setup and hold again after the last slew repair on the global routes, which closed the output setup
+of `sym_valid`, the output hold in shift on `fwd_out` and with it the hold-buffer table, all of which run r15 had
+missed. The setup path that is left ends in a run of eleven single-fanout buffers of the placement repair, which no
+timing repair has removed. The slew misses come mostly from clusters of diodes on nets that one diode does not cover
+and from the long clock-trunk nets, and every antenna or repair stage run on routed wires has broken clock nets with
+the trunk's rule (runs r12 and r13), so these misses have to be closed before detailed routing.
 
 ## Targets and results
 
-Figures are from run r15 on `build/backend/6_final.odb` and its sign-off run at `dd5ca48` unless another run is
+Figures are from run r16 on `build/backend/6_final.odb` and its sign-off run at `c7d9675` unless another run is
 named. Those that involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r15 sign-off run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.244 ns, 8 endpoints (TNS -0.389 ns), `u_estimate_table` `read_entry_q` to `read_timing_q`; -0.384 ns at the output `sym_valid` (misses) | r15 sign-off run, slack |
-| hold at ss, tt and ff in both modes | no negative slack | registers pass, worst +0.002 ns at ff; outputs pass in functional mode, and miss by 0.010 ns on two `fwd_out` outputs at ff in shift (miss) | r15 sign-off run, slack |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 3.456 ns at ss (mux 0.506, trunk 2.400, leaves 0.550), 1.911 at tt, 1.291 at ff; clk_smp 3.231, clk_fwd 2.552, clk_apb 3.071 ns at ss | r15, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.507 ns at ss, 0.276 ns at tt; clk_smp to clk_core 0.286 ns at ss; other clocks at most 0.425 ns | r15, `make clock-report` |
-| clock-pin slew at tt | at most 150 ps | pass, no pin over (212 in run r11) | r15 sign-off run, clocks |
-| hold-fix buffers | under 8% of cell area | 305 buffers, 3,057 um2, 0.36% of the standard-cell area (843,441 um2); the table's check fails while hold slack is negative | r15, `make hold-buffers` |
-| static IR drop per rail | at most 3% | 0.42% on VDD (7.5 mV) and 0.40% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r15 sign-off run, ir |
-| die area (locked goal) | at most 6,450,000 um2 | 6,368,531 um2 (2,982.64 x 2,135.20 um) | r15 floorplan |
-| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r15 sign-off run, size |
-| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r15 |
-| global-route overflow | none | 0 | r15 |
-| DRC and LVS | clean | pass, 0 DRC violations; LVS matches 387 ports and 83,559 nets | r15 sign-off run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r15 sign-off run |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r15 sign-off run, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r16 sign-off run |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | -0.202 ns, 3 endpoints (TNS -0.228 ns), `u_estimate_table` `read_entry_q` to `read_timing_q` (misses); every port budget passes | r16 sign-off run, slack |
+| hold at ss, tt and ff in both modes | no negative slack | pass, worst +0.007 ns at ff, +0.071 ns at tt, +0.274 ns at ss, registers and ports in both modes | r16 sign-off run, slack |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 3.474 ns at ss (mux 0.505, trunk 2.373, leaves 0.596), 1.914 at tt, 1.294 at ff; clk_smp 3.228, clk_fwd 2.583, clk_apb 3.071 ns at ss | r16, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.527 ns at ss, 0.280 ns at tt; clk_smp to clk_core 0.292 ns at ss; other clocks at most 0.425 ns | r16, `make clock-report` |
+| clock-pin slew at tt | at most 150 ps | pass, no pin over (212 in run r11) | r16 sign-off run, clocks |
+| hold-fix buffers | under 8% of cell area | 333 buffers, 3,337 um2, 0.40% of the standard-cell area (842,989 um2) | r16, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.42% on VDD (7.5 mV) and 0.40% on VSS (7.2 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r16 sign-off run, ir |
+| die area (locked goal) | at most 6,450,000 um2 | 6,368,531 um2 (2,982.64 x 2,135.20 um) | r16 floorplan (that of r15) |
+| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r16 sign-off run, size |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r16 |
+| global-route overflow | none | 0 | r16 |
+| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 563,550 instances, 83,588 nets and 387 ports | r16 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r16 sign-off run |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r16 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
@@ -56,20 +56,20 @@ about 69,000 cells, which the locked planned size covers.
 
 ## Hold-fix buffers by cause
 
-From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r15 and the hold
-repair records of its placement, clock tree and global route stages (all corners and both modes together).
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r16 and the hold
+repair records of its placement, clock tree and both global route sessions (all corners and both modes together).
 
 | cause | buffers | area (um2) | share of cell area |
 |---|---|---|---|
-| scan | 82 | 820.8 | 0.097% |
+| scan | 108 | 1,081.0 | 0.128% |
 | SRAM pins | 0 | 0.0 | 0.000% |
-| pass-through | 107 | 1,071.0 | 0.127% |
+| pass-through | 109 | 1,091.0 | 0.129% |
 | domain crossing | 35 | 350.3 | 0.042% |
 | reset release | 1 | 10.0 | 0.001% |
 | input ports | 68 | 684.4 | 0.081% |
 | output ports | 0 | 0.0 | 0.000% |
 | register to register in one clock | 12 | 120.1 | 0.014% |
-| total | 305 | 3,056.7 | 0.362% (limit 8%) |
+| total | 333 | 3,337.0 | 0.396% (limit 8%) |
 
 ## Release
 
@@ -82,10 +82,11 @@ bars: 27 checks passed, and antenna, slack, clocks and electrical failed, each o
 eight chains, four-state reset PASS, clock report FAIL (clk_core insertion and skew at ss, as above), hold-buffer
 table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off.
 
-Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r15's
-database, whose hand-off views are committed in `handoff/` at `dd5ca48`. Its sign-off run,
-`make signoff SIGNOFF_ARGS="--record -j 12"` at `dd5ca48`, gave `SIGNOFF FAIL` with 26 checks passed
-(`runs/r15_signoff_excerpt.txt`, figures in `runs/signoff.csv`). It is not a release, and the items in
+Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r16's
+database, whose hand-off views are committed in `handoff/` at `d7f5432`. Its sign-off run,
+`make signoff SIGNOFF_ARGS="--record -j 6"` at `c7d9675`, gave `SIGNOFF OPEN` with 27 checks passed and antenna,
+slack and electrical open on the items of `signoff/pending` (`runs/r16_signoff_excerpt.txt`, figures in
+`runs/signoff.csv`). It is not a release, and the items in
 `signoff/pending` stay open with their figures and causes.
 
 ## Layout of the repository
