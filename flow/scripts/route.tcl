@@ -41,6 +41,58 @@ if {$trunk_width > 0} {
 }
 puts "$trunk_nets clock trunk nets on $trunk_rule"
 
+# buffer runs on the critical paths
+# the read path of the estimate table kept a run of eleven single-fanout wire buffers from the placement
+# repair, 40 um apart and 3.1 ns long at ss, which repair_timing never took out (runs r15 and r16). Runs of
+# four or more such buffers are removed before the block is routed, since remove_buffers after a global
+# route stopped in the router's net removal (signal 11), and the repair on the global routes buffers those
+# nets again. Placement estimates read such long nets short, so paths within 1.5 ns are searched.
+estimate_parasitics -placement
+set buffer_runs {}
+set paths [find_timing_paths -corner slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 1.5]
+foreach path_end $paths {
+    set run {}
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL" || [string range $name [expr {$split + 1}] end] ni {X Y Q}} continue
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
+        if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2
+                && ![$inst isDoNotTouch]} {
+            lappend run [$inst getName]
+            continue
+        }
+        if {[llength $run] >= 4} {
+            lappend buffer_runs {*}$run
+        }
+        set run {}
+    }
+    if {[llength $run] >= 4} {
+        lappend buffer_runs {*}$run
+    }
+}
+set buffer_runs [lsort -unique $buffer_runs]
+puts "[llength $paths] paths within 1.5 ns, [llength $buffer_runs] buffers in runs of four or more removed"
+# remove_buffers with no instance that it finds removes every buffer, which a list of instances in one
+# argument did here, so each name must resolve and the count of instances is checked after it
+if {[llength $buffer_runs]} {
+    foreach name $buffer_runs {
+        if {[llength [get_cells $name]] != 1} {
+            error "buffer $name of a run does not resolve to one cell"
+        }
+    }
+    set instances [llength [$block getInsts]]
+    remove_buffers {*}$buffer_runs
+    set removed [expr {$instances - [llength [$block getInsts]]}]
+    if {$removed != [llength $buffer_runs]} {
+        error "remove_buffers took out $removed cells, not the [llength $buffer_runs] of the runs"
+    }
+    puts "removed: $buffer_runs"
+}
+
 # global route
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

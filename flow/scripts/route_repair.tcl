@@ -47,6 +47,18 @@ check_placement -verbose
 puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing
 report_corners "after repair with the diodes"
+puts "pins over the slew limit with the new diodes: [expr {[llength [slew_violators]] / 2}]"
+
+# drivers left over the slew limit by the diodes take a larger size, which changes no net. repair_design
+# would need a session of its own, since after repair_antennas it stopped with EST-0104 (run r15).
+upsize_slew_drivers $route_driver_sizes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+puts "antenna violations on the global routes after upsizing: [check_antennas] nets"
+report_corners "after upsizing"
 puts "pins over the slew limit: [expr {[llength [slew_violators]] / 2}]"
 foreach {match name} [lrange [slew_violators] 0 29] {
     puts "  $match"
