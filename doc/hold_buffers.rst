@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                  108     1081.0    0.128
+scan                                  107     1071.0    0.127
 SRAM pins                               0        0.0    0.000
-pass-through                          109     1091.0    0.129
-domain crossing                        35      350.3    0.042
+pass-through                          110     1101.1    0.130
+domain crossing                        42      420.4    0.050
 reset release                           1       10.0    0.001
-input ports                            68      684.4    0.081
+input ports                            64      644.4    0.076
 output ports                            0        0.0    0.000
 register to register in one clock      12      120.1    0.014
 ================================= ======= ========== ========
-total                                 333     3337.0    0.396
+total                                 336     3367.0    0.399
 ================================= ======= ========== ========
 
-The standard-cell area is 842988.5 um2, and the limit is 8.0% of it.
+The standard-cell area is 844248.5 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.2755
-func   tt_025C_1v80       0.0712
-func   ff_n40C_1v95       0.0066
-shift  ss_100C_1v60       0.2738
-shift  tt_025C_1v80       0.0712
-shift  ff_n40C_1v95       0.0066
+func   ss_100C_1v60       0.3041
+func   tt_025C_1v80       0.0831
+func   ff_n40C_1v95       0.0162
+shift  ss_100C_1v60       0.2497
+shift  tt_025C_1v80       0.0694
+shift  ff_n40C_1v95      -0.0011
 ====== ============== ==========

@@ -10,7 +10,7 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r16 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
+from run r17 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
 
 Views
 -----
@@ -48,7 +48,7 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r16 the input arcs agree to within 1 ps and the
+the same way on the final database and that corner's SPEF. In run r17 the input arcs agree to within 1 ps and the
 output arcs to within 0.075 ns at ss, 0.045 ns at tt and 0.033 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
@@ -127,7 +127,7 @@ on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
 The block's static drop, with every strap end held at the supply, is 0.42% of 1.8 V on VDD (7.5 mV) and 0.40% on
-VSS (7.2 mV), at tt on the testbench's workload run at 194.1 mW, with each SRAM taken at 8 mW (run r16 sign-off run).
+VSS (7.3 mV), at tt on the testbench's workload run at 194.1 mW, with each SRAM taken at 8 mW (run r17 sign-off run).
 The block thus uses 0.42% of the 3% limit, and the chip grid may drop at most 2.58% (46.5 mV) on each rail
 between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
@@ -170,11 +170,11 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.292 ns at ss, 0.178 ns at tt and 0.126 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.308 ns
-at ss, 0.422 ns at tt and 0.474 ns at ff.
+between the two trees at the crossing flops is at most 0.290 ns at ss, 0.180 ns at tt and 0.126 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.310 ns
+at ss, 0.420 ns at tt and 0.474 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r16. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r17. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -187,27 +187,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 3.474, 3.249, 2.745
-     - 1.914, 1.792, 1.524
-     - 1.294, 1.212, 1.018
+     - 3.429, 3.207, 2.766
+     - 1.911, 1.789, 1.536
+     - 1.288, 1.206, 1.028
    * - ``clk_smp``
-     - 3.228, 3.013, 2.866
-     - 1.789, 1.671, 1.592
-     - 1.198, 1.120, 1.072
+     - 3.198, 2.984, 2.859
+     - 1.767, 1.651, 1.583
+     - 1.186, 1.108, 1.067
    * - ``clk_fwd``
-     - 2.583, 2.388, 1.981
-     - 1.450, 1.343, 1.126
-     - 0.957, 0.887, 0.748
+     - 2.508, 2.314, 1.947
+     - 1.395, 1.288, 1.098
+     - 0.920, 0.850, 0.731
    * - ``clk_apb``
-     - 3.071, 2.857, 2.677
-     - 1.712, 1.594, 1.494
-     - 1.137, 1.059, 0.994
+     - 3.045, 2.827, 2.639
+     - 1.690, 1.571, 1.466
+     - 1.123, 1.045, 0.976
 
-Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.527 ns at ss).
+Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.461 ns at ss).
 clk_apb's root carries a delay cell, which brings its registers near clk_core's in scan shift.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.527 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.461 ns at most on clk_core at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 
@@ -304,7 +304,8 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r16 every port meets its hold budget in both modes at every corner.
+``clk_fwd`` edges later. In run r17 every port meets its hold budget in functional mode, and in shift at ss and
+tt. At ff in shift four ``fwd_out`` outputs miss by up to 0.001 ns (Open items).
 
 Scan
 ----
@@ -329,7 +330,7 @@ Scan
      - 1,253, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r16 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r17 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
 edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
@@ -354,7 +355,7 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r16
+     - status in run r17
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
@@ -362,7 +363,7 @@ Known risks
    * - the light clk_smp tree sets ss setup against ff hold at the crossing
      - clk_smp's root is delayed with clock buffers until its mean arrival at the crossing flops is within 0.15 ns
        of clk_core's at ss
-     - 0.292, 0.178 and 0.126 ns of skew at ss, tt and ff, within 0.6 ns
+     - 0.290, 0.180 and 0.126 ns of skew at ss, tt and ff, within 0.6 ns
    * - SRAM read data after the falling edge leaves 5.9 ns to the capture register at ss
      - every read lands in a register with no logic in front of it, placed within about 120 um of the SRAM pins
      - no setup miss on an SRAM read path at ss, and no capacitance miss on ``dout``
@@ -382,30 +383,30 @@ Known risks
 Hold-fix buffers
 ----------------
 
-Hold repair inserted 333 buffers (3,337 um2, 0.40% of the standard-cell area against the 8% limit) over all
-corners and both modes in run r16. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
-the path that each sits on: 108 on scan paths, 109 on the pass-through bus, 35 on domain crossings, 1 on a reset
-release, 68 behind input ports, 12 between registers of one clock and none at the SRAM pins or ahead of output
+Hold repair inserted 336 buffers (3,367 um2, 0.40% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r17. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 107 on scan paths, 110 on the pass-through bus, 42 on domain crossings, 1 on a reset
+release, 64 behind input ports, 12 between registers of one clock and none at the SRAM pins or ahead of output
 ports.
 
 Open items
 ----------
 
-The block is not signed off. The sign-off run on run r16 ends in ``SIGNOFF OPEN``, with every miss listed in
+The block is not signed off. The sign-off run on run r17 ends in ``SIGNOFF OPEN``, with every miss listed in
 ``signoff/pending``. The ones that reach integration are these.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r16
+     - figure in run r17
      - effect on integration
-   * - setup at ss
-     - -0.202 ns inside the estimate table, 3 endpoints
-     - none at the ports; the Liberty arcs do not pass this path
+   * - output hold in shift at ff
+     - -0.001 ns on four ``fwd_out`` outputs
+     - the chip's scan timing must be taken from the netlist and SPEF with the shift SDC
    * - antenna rule breaks
-     - 45 nets
+     - 37 nets
      - the GDS is not yet clean for tape-out
-   * - slew and capacitance limits
-     - 785 pins over 0.5 ns at ss, one pin over its capacitance limit
+   * - slew limit
+     - 696 pins over 0.5 ns at ss
      - none at the ports

@@ -165,7 +165,7 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r15_registered_read_entry_and_tree_leaves.rst``
    * - r16
      - r15's trees; setup and hold repaired again after the second slew repair on the global routes; full
-       sign-off; the database that ``make`` builds
+       sign-off
      - -0.202 ns
      - -0.228 ns
      - +0.007 ns (ff), both modes
@@ -173,3 +173,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (45 antenna nets)
      - 3,185,809
      - ``r16_timing_repair_after_slew_repair.rst``
+   * - r17
+     - r16 with runs of single-fanout buffers removed before the global route and drivers upsized after the
+       diodes; full sign-off; the database that ``make`` builds
+     - +0.020 ns (flow extraction); passes at sign-off
+     - 0
+     - +0.016 ns (ff); -0.001 ns output hold in shift at ff at sign-off
+     - 0
+     - 0 (37 antenna nets)
+     - 3,187,069
+     - ``r17_buffer_runs_and_driver_upsizing.rst``
