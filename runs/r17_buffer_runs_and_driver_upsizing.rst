@@ -81,7 +81,8 @@ covers them.
 With its pending list brought up to date, ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"`` at ``5064842``,
 run in a second checkout of the project where the lock check does not apply, gave ``SIGNOFF OPEN`` with 26 checks
 passed, DRC, LVS, routing and IR (0.42%) among them, and antenna, slack and electrical open, each only on its
-pending row (``runs/r17_signoff_excerpt.txt``). Setup is +0.018 ns at ss. The clock report passes (clk_core
+pending row (``runs/r17_signoff_excerpt.txt``). ``signoff run --only lock,slack`` in the project's own checkout on
+the same database then gave lock PASS and slack OPEN on its pending row. Setup is +0.018 ns at ss. The clock report passes (clk_core
 3.429 ns, skew 0.461 ns at ss), and so do the scan shift and four-state reset simulations. The hold-buffer table
 fails, as its check must while the output hold in shift is negative.
 

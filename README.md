@@ -11,7 +11,8 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 `make` builds the database of run r17, and its sign-off run, `make signoff` at commit `5064842`
 (`runs/r17_signoff_excerpt.txt`), ends in `SIGNOFF OPEN` with 26 checks passed and antenna, slack and electrical
 open, each only on an item of `signoff/pending`. It ran in a second checkout of that commit, where the lock check
-does not apply; the limits file is unchanged since run r16's sign-off run, in which the lock check passed. The checks passed include DRC, LVS, routing, IR drop, the clock
+does not apply; `signoff run --only lock,slack` in the project's own checkout on the same database then gave lock PASS
+and slack OPEN on its pending row. The checks passed include DRC, LVS, routing, IR drop, the clock
 checks, the RTL proof of the final netlist, gate simulation and the hand-off views. Setup passes at every corner
 (+0.018 ns at ss), and so does every port budget but one. Of the project's own checks, the clock report (every clock
 within 3.5 ns of insertion and 0.6 ns of skew at every corner in both modes), the scan shift simulation and the
