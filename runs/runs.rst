@@ -183,3 +183,22 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (37 antenna nets)
      - 3,187,069
      - ``r17_buffer_runs_and_driver_upsizing.rst``
+   * - r18
+     - r17's first global-route session; the last hold repair with the outputs' shift budgets 0.1 ns tighter;
+       four sign-off checks; not taken
+     - -0.013 ns (flow extraction); -0.016 ns at sign-off
+     - -0.013 ns
+     - +0.016 ns (ff); output hold in shift passes at sign-off
+     - 0
+     - 0 router violations, DRC not run (46 antenna nets)
+     - 3,187,886
+     - ``r18_shift_output_allowance.rst``
+   * - r18b
+     - r18 with a 20% slew margin in the second global-route session; stopped at global route
+     - -1.044 ns (global routes)
+     - -1.784 ns
+     - +0.080 ns (ff)
+     - 0
+     - not routed
+     - 3,207,262
+     - ``r18_shift_output_allowance.rst``
