@@ -56,6 +56,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "after repair_timing"
+
+# setup again on the new routes
+# the incremental route after the hold repair took the worst slack at ss from 0.155 to 0.094 ns in runs r17
+# and r18, and extraction after detailed routing then read 0.07 to 0.11 ns less on the estimate-table read
+# path (+0.020 and -0.013 ns)
+repair_timing -setup -setup_margin $route_setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "after the second setup repair"
 puts "pins over the slew limit after repair_timing: [expr {[llength [slew_violators]] / 2}]"
 
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
