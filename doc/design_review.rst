@@ -265,7 +265,10 @@ test that covers it.
        ff misses by 0.010 ns on two ``fwd_out`` outputs, after a slew repair that followed the last hold repair.
        Run r16 repairs hold again after it: every port meets its hold budget in both modes at every corner (worst
        hold +0.007 ns at ff). Run r17, with the same repair: four ``fwd_out`` outputs miss by 0.001 ns at ff in
-       shift. Open in ``signoff/pending``
+       shift, because extraction makes the clk_fwd root's double-width nets 0.07 ns faster, relative to the
+       clk_core tree, than the global-route estimate. Run r18 times the outputs' shift budgets 0.1 ns tighter in
+       the last hold repair: output hold passes. Run r19, with that allowance and a second setup repair: every
+       setup and hold check passes in both modes at every corner. Fixed by run r19
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -311,7 +314,10 @@ test that covers it.
        miss. About half of the pins are diodes of nets that carry clusters of them (C-10), 74 in run r15 were on
        the trunk, lane and SRAM-run clock nets, and the rest are small gates before loads that the last timing
        repair upsized and nets routed far round. Run r17 upsizes the drivers that the diodes leave over the limit:
-       696 pins, worst 1.154 ns, and no capacitance miss. Open in ``signoff/pending``
+       696 pins, worst 1.154 ns, and no capacitance miss. Over all signal nets extraction reads 0.93 times the
+       global-route wire capacitance, with a tenth of the nets above 1.22 times, and the 94 nets over the limit
+       in run r17 read 1.43 times. A 20% slew margin on the global routes (run r18b) cleared no more pins and
+       lost 1 ns of setup, so it was stopped. Run r19: 735 pins, worst 1.159 ns. Open in ``signoff/pending``
    * - C-10
      - 717 nets broke an antenna rule.
      - high
@@ -324,8 +330,8 @@ test that covers it.
        one that puts diodes only beside the reported gates. Run r15, diodes only at a 50% margin on the global
        routes (7,834, and 2,941 more after the second repair): 41 nets. Run r16: 45 nets. Its global routes carry
        10,432 diodes, and 327 nets carry ten or more, since one diode lifts a gate's allowed side-area ratio from
-       400 to about 2,770 and each further one adds only about 170. Run r17: 37 nets. Open in
-       ``signoff/pending``
+       400 to about 2,770 and each further one adds only about 170. Run r17: 37 nets. Run r18: 46. Run r19: 35.
+       Open in ``signoff/pending``
    * - C-11
      - The routed ECO left 135 clock nets open and 342 minimum-area violations.
      - high
@@ -348,7 +354,8 @@ test that covers it.
        that it cannot class, a share over 8% and negative hold slack in any mode or corner.
      - ``make hold-buffers`` on run r09: 516 buffers, 4,772 um2, 0.59% of the standard-cell area, pass; seen
        failing on an empty record, an unparsed line and negative hold slack. Run r16: 333 buffers, 0.40%, pass.
-       Run r17: 336 buffers, 0.40%, and the check fails on the -0.001 ns output hold in shift at ff
+       Run r17: 336 buffers, 0.40%, and the check fails on the -0.001 ns output hold in shift at ff. Run r19:
+       382 buffers, 0.45%, pass
    * - C-13
      - Two mutants survived: ring rows and estimate entries full at once, and reuse of an abandoned burst slot.
      - medium

@@ -16,27 +16,27 @@ cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
 scan                                  107     1071.0    0.127
 SRAM pins                               0        0.0    0.000
-pass-through                          110     1101.1    0.130
+pass-through                          134     1341.3    0.159
 domain crossing                        42      420.4    0.050
 reset release                           1       10.0    0.001
 input ports                            64      644.4    0.076
-output ports                            0        0.0    0.000
+output ports                           22      220.2    0.026
 register to register in one clock      12      120.1    0.014
 ================================= ======= ========== ========
-total                                 336     3367.0    0.399
+total                                 382     3827.4    0.453
 ================================= ======= ========== ========
 
-The standard-cell area is 844248.5 um2, and the limit is 8.0% of it.
+The standard-cell area is 845129.3 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.3041
-func   tt_025C_1v80       0.0831
-func   ff_n40C_1v95       0.0162
-shift  ss_100C_1v60       0.2497
-shift  tt_025C_1v80       0.0694
-shift  ff_n40C_1v95      -0.0011
+func   ss_100C_1v60       0.2941
+func   tt_025C_1v80       0.0834
+func   ff_n40C_1v95       0.0133
+shift  ss_100C_1v60       0.2941
+shift  tt_025C_1v80       0.0834
+shift  ff_n40C_1v95       0.0133
 ====== ============== ==========

@@ -10,7 +10,7 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r17 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
+from run r19 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
 
 Views
 -----
@@ -48,7 +48,7 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r17 the input arcs agree to within 1 ps and the
+the same way on the final database and that corner's SPEF. In run r19 the input arcs agree to within 1 ps and the
 output arcs to within 0.075 ns at ss, 0.045 ns at tt and 0.033 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
@@ -127,7 +127,7 @@ on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
 The block's static drop, with every strap end held at the supply, is 0.42% of 1.8 V on VDD (7.5 mV) and 0.40% on
-VSS (7.3 mV), at tt on the testbench's workload run at 194.1 mW, with each SRAM taken at 8 mW (run r17 sign-off run).
+VSS (7.3 mV), at tt on the testbench's workload run at 194.1 mW, with each SRAM taken at 8 mW (run r19 sign-off run).
 The block thus uses 0.42% of the 3% limit, and the chip grid may drop at most 2.58% (46.5 mV) on each rail
 between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
@@ -170,11 +170,11 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.290 ns at ss, 0.180 ns at tt and 0.126 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.310 ns
-at ss, 0.420 ns at tt and 0.474 ns at ff.
+between the two trees at the crossing flops is at most 0.291 ns at ss, 0.181 ns at tt and 0.127 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.309 ns
+at ss, 0.419 ns at tt and 0.473 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r17. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r19. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -187,27 +187,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 3.429, 3.207, 2.766
-     - 1.911, 1.789, 1.536
-     - 1.288, 1.206, 1.028
+     - 3.430, 3.207, 2.768
+     - 1.912, 1.790, 1.537
+     - 1.287, 1.206, 1.028
    * - ``clk_smp``
-     - 3.198, 2.984, 2.859
-     - 1.767, 1.651, 1.583
-     - 1.186, 1.108, 1.067
+     - 3.201, 2.987, 2.859
+     - 1.768, 1.652, 1.582
+     - 1.186, 1.109, 1.066
    * - ``clk_fwd``
-     - 2.508, 2.314, 1.947
-     - 1.395, 1.288, 1.098
-     - 0.920, 0.850, 0.731
+     - 2.504, 2.310, 1.941
+     - 1.393, 1.287, 1.101
+     - 0.919, 0.850, 0.732
    * - ``clk_apb``
-     - 3.045, 2.827, 2.639
-     - 1.690, 1.571, 1.466
-     - 1.123, 1.045, 0.976
+     - 3.035, 2.818, 2.634
+     - 1.685, 1.566, 1.464
+     - 1.120, 1.042, 0.976
 
-Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.461 ns at ss).
+Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.459 ns at ss).
 clk_apb's root carries a delay cell, which brings its registers near clk_core's in scan shift.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.461 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.459 ns at most on clk_core at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 
@@ -304,8 +304,8 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r17 every port meets its hold budget in functional mode, and in shift at ss and
-tt. At ff in shift four ``fwd_out`` outputs miss by up to 0.001 ns (Open items).
+``clk_fwd`` edges later. In run r19 every port meets its setup and hold budgets in both modes at every corner
+(worst output hold +0.231 ns, in shift at ff).
 
 Scan
 ----
@@ -330,7 +330,7 @@ Scan
      - 1,253, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r17 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r19 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
 edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
@@ -355,7 +355,7 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r17
+     - status in run r19
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
@@ -383,30 +383,27 @@ Known risks
 Hold-fix buffers
 ----------------
 
-Hold repair inserted 336 buffers (3,367 um2, 0.40% of the standard-cell area against the 8% limit) over all
-corners and both modes in run r17. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
-the path that each sits on: 107 on scan paths, 110 on the pass-through bus, 42 on domain crossings, 1 on a reset
-release, 64 behind input ports, 12 between registers of one clock and none at the SRAM pins or ahead of output
-ports.
+Hold repair inserted 382 buffers (3,827 um2, 0.45% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r19. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 107 on scan paths, 134 on the pass-through bus, 42 on domain crossings, 1 on a reset
+release, 64 behind input ports, 22 ahead of output ports, 12 between registers of one clock and none at the SRAM
+pins.
 
 Open items
 ----------
 
-The block is not signed off. The sign-off run on run r17 ends in ``SIGNOFF OPEN``, with every miss listed in
+The block is not signed off. The sign-off run on run r19 ends in ``SIGNOFF OPEN``, with every miss listed in
 ``signoff/pending``. The ones that reach integration are these.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r17
+     - figure in run r19
      - effect on integration
-   * - output hold in shift at ff
-     - -0.001 ns on four ``fwd_out`` outputs
-     - the chip's scan timing must be taken from the netlist and SPEF with the shift SDC
    * - antenna rule breaks
-     - 37 nets
+     - 35 nets
      - the GDS is not yet clean for tape-out
    * - slew limit
-     - 696 pins over 0.5 ns at ss
+     - 735 pins over 0.5 ns at ss
      - none at the ports

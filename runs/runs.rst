@@ -175,7 +175,7 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r16_timing_repair_after_slew_repair.rst``
    * - r17
      - r16 with runs of single-fanout buffers removed before the global route and drivers upsized after the
-       diodes; full sign-off; the database that ``make`` builds
+       diodes; full sign-off
      - +0.020 ns (flow extraction); passes at sign-off
      - 0
      - +0.016 ns (ff); -0.001 ns output hold in shift at ff at sign-off
@@ -202,3 +202,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - 3,207,262
      - ``r18_shift_output_allowance.rst``
+   * - r19
+     - r18 with setup repaired again after the incremental route that follows the hold repair; full sign-off;
+       the database that ``make`` builds
+     - +0.040 ns (flow extraction); +0.037 ns at sign-off
+     - 0
+     - +0.014 ns (ff); every hold check passes at sign-off (+0.013 ns)
+     - 0
+     - 0 (35 antenna nets)
+     - 3,187,950
+     - ``r19_second_setup_repair.rst``

@@ -6,53 +6,49 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r17)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r19)](runs/layout.png)
 
-`make` builds the database of run r17, and its sign-off run, `make signoff` at commit `5064842`
-(`runs/r17_signoff_excerpt.txt`), ends in `SIGNOFF OPEN` with 26 checks passed and antenna, slack and electrical
-open, each only on an item of `signoff/pending`. It ran in a second checkout of that commit, where the lock check
-does not apply; `signoff run --only lock,slack` in the project's own checkout on the same database then gave lock PASS
-and slack OPEN on its pending row. The checks passed include DRC, LVS, routing, IR drop, the clock
-checks, the RTL proof of the final netlist, gate simulation and the hand-off views. Setup passes at every corner
-(+0.018 ns at ss), and so does every port budget but one. Of the project's own checks, the clock report (every clock
-within 3.5 ns of insertion and 0.6 ns of skew at every corner in both modes), the scan shift simulation and the
-four-state reset simulation pass, and the hold-buffer table (336 buffers, 0.40% of the standard-cell area)
-fails only because hold slack is negative at ff in shift.
-The design is not signed off. Four items stand in `signoff/pending`: output hold in shift at ff misses by 0.001 ns
-on four `fwd_out` outputs, with the hold-buffer table's check that follows it, 696 pins are over the data slew limit
-at ss, and 37 nets break an antenna rule.
+`make` builds the database of run r19, and its sign-off run, `make signoff` at commit `da8649f`
+(`runs/r19_signoff_excerpt.txt`), ends in `SIGNOFF OPEN` with 28 checks passed and only antenna and electrical
+open, each only on an item of `signoff/pending`. The checks passed include setup and hold in both modes at every
+corner (+0.037 ns of setup at ss, +0.013 ns of hold at ff), every port budget, DRC, LVS, routing, IR drop, the clock
+checks, the RTL proof of the final netlist, gate simulation and the hand-off views. The project's own checks in the
+same run pass: the clock report (every clock within 3.5 ns of insertion and 0.6 ns of skew at every corner in both
+modes), the hold-buffer table, the scan shift simulation and the four-state reset simulation.
+The design is not signed off. Two items stand in `signoff/pending`: 735 pins are over the data slew limit at ss
+(696 in run r17, the fewest), and 35 nets break an antenna rule.
 
-Run r17 removes runs of single-fanout buffers on near-critical paths before the global route, which took out the
-eleven wire buffers at the end of the estimate table's read path and closed setup, and upsizes the drivers that the
-diodes leave over the slew limit, which closed the capacitance miss and cut the slew misses from 785 to 696 pins.
-Run r16 before it closed the output setup of `sym_valid`. The output hold of the pass-through outputs in shift,
-which run r16 met by 0.007 ns, misses by 0.001 ns. The slew misses come mostly from clusters of diodes on nets that
-one diode does not cover and from the long clock-trunk nets, and every antenna or repair stage run on routed wires
-has broken clock nets with the trunk's rule (runs r12 and r13), so these misses have to be closed before detailed
-routing.
+Run r19 keeps run r17's trees and first global-route session. Its last hold repair on the global routes times the
+outputs' shift budgets 0.1 ns tighter, which closed the output hold of the pass-through outputs in shift at ff
+(-0.001 ns in run r17), and setup is repaired once more after the route that follows that hold repair, which kept
+setup at ss positive (run r18 without it missed by 0.016 ns). The slew misses come mostly from clusters of diodes
+on nets that one diode does not cover and from nets whose extracted wires are longer than their global routes, and
+every antenna or repair stage run on routed wires has broken clock nets with the trunk's rule (runs r12 and r13),
+so these misses have to be closed before detailed routing. Each has had more than three different attempts, listed
+in `doc/design_review.rst` (C-9 and C-10) and in `signoff/pending` with its cause.
 
 ## Targets and results
 
-Figures are from run r17 on `build/backend/6_final.odb` and its sign-off run at `5064842` unless another run is
+Figures are from run r19 on `build/backend/6_final.odb` and its sign-off run at `da8649f` unless another run is
 named. Those that involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r17 sign-off run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.018 ns at ss; every output and input budget passes | r17 sign-off run, slack |
-| hold at ss, tt and ff in both modes | no negative slack | registers pass in both modes, worst +0.016 ns at ff in functional mode; ports pass in functional mode and miss by 0.001 ns on four `fwd_out` outputs at ff in shift (miss) | r17 sign-off run, slack |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 3.429 ns at ss (mux 0.507, trunk 2.001, leaves 0.921 to its latest register), 1.911 at tt, 1.288 at ff; clk_smp 3.198, clk_fwd 2.508, clk_apb 3.045 ns at ss | r17, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.461 ns at ss, 0.266 ns at tt; clk_smp to clk_core 0.290 ns at ss; other clocks at most 0.383 ns | r17, `make clock-report` |
-| clock-pin slew at tt | at most 150 ps | pass, no pin over (212 in run r11) | r17 sign-off run, clocks |
-| hold-fix buffers | under 8% of cell area | 336 buffers, 3,367 um2, 0.40% of the standard-cell area (844,249 um2); the table's check fails while hold slack is negative | r17, `make hold-buffers` |
-| static IR drop per rail | at most 3% | 0.42% on VDD (7.5 mV) and 0.40% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r17 sign-off run, ir |
-| die area (locked goal) | at most 6,450,000 um2 | 6,368,531 um2 (2,982.64 x 2,135.20 um) | r17 floorplan (that of r15) |
-| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r17 sign-off run, size |
-| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r17 |
-| global-route overflow | none | 0 | r17 |
-| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 563,502 instances, 83,611 nets and 387 ports | r17 sign-off run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r17 sign-off run |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r17 sign-off run, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r19 sign-off run |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.037 ns at ss; every output and input budget passes | r19 sign-off run, slack |
+| hold at ss, tt and ff in both modes | no negative slack | pass in both modes at every corner, worst +0.013 ns at ff; output hold in shift at ff +0.231 ns (-0.001 ns in run r17) | r19 sign-off run, slack |
+| insertion delay per functional clock | at most 3.5 ns | clk_core 3.430 ns at ss (mux 0.507, trunk 2.000, leaves 0.923 to its latest register), 1.912 at tt, 1.287 at ff; clk_smp 3.201, clk_fwd 2.504, clk_apb 3.035 ns at ss | r19, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.459 ns at ss, 0.265 ns at tt; clk_smp to clk_core 0.291 ns at ss; other clocks at most 0.384 ns | r19, `make clock-report` |
+| clock-pin slew at tt | at most 150 ps | pass, no pin over (212 in run r11) | r19 sign-off run, clocks |
+| hold-fix buffers | under 8% of cell area | pass, 382 buffers, 3,827 um2, 0.45% of the standard-cell area (845,129 um2) | r19, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.42% on VDD (7.5 mV) and 0.40% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r19 sign-off run, ir |
+| die area (locked goal) | at most 6,450,000 um2 | 6,368,531 um2 (2,982.64 x 2,135.20 um) | r19 floorplan (that of r15) |
+| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r19 sign-off run, size |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r19 |
+| global-route overflow | none | 0 | r19 |
+| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 563,581 instances, 83,658 nets and 387 ports | r19 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r19 sign-off run |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r19 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
@@ -61,20 +57,20 @@ about 69,000 cells, which the locked planned size covers.
 
 ## Hold-fix buffers by cause
 
-From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r17 and the hold
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r19 and the hold
 repair records of its placement, clock tree and both global route sessions (all corners and both modes together).
 
 | cause | buffers | area (um2) | share of cell area |
 |---|---|---|---|
 | scan | 107 | 1,071.0 | 0.127% |
 | SRAM pins | 0 | 0.0 | 0.000% |
-| pass-through | 110 | 1,101.1 | 0.130% |
+| pass-through | 134 | 1,341.3 | 0.159% |
 | domain crossing | 42 | 420.4 | 0.050% |
 | reset release | 1 | 10.0 | 0.001% |
 | input ports | 64 | 644.4 | 0.076% |
-| output ports | 0 | 0.0 | 0.000% |
+| output ports | 22 | 220.2 | 0.026% |
 | register to register in one clock | 12 | 120.1 | 0.014% |
-| total | 336 | 3,367.0 | 0.399% (limit 8%) |
+| total | 382 | 3,827.4 | 0.453% (limit 8%) |
 
 ## Release
 
@@ -87,10 +83,10 @@ bars: 27 checks passed, and antenna, slack, clocks and electrical failed, each o
 eight chains, four-state reset PASS, clock report FAIL (clk_core insertion and skew at ss, as above), hold-buffer
 table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off.
 
-Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r17's
-database, whose hand-off views are committed in `handoff/` at `1be3385`. Its sign-off run,
-`make signoff SIGNOFF_ARGS="--record -j 12"` at `5064842`, gave `SIGNOFF OPEN` with 26 checks passed and antenna,
-slack and electrical open on the items of `signoff/pending` (`runs/r17_signoff_excerpt.txt`, figures in
+Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r19's
+database, whose hand-off views are committed in `handoff/` at `d956546`. Its sign-off run,
+`make signoff SIGNOFF_ARGS="--record -j 12"` at `da8649f`, gave `SIGNOFF OPEN` with 28 checks passed and antenna
+and electrical open on the items of `signoff/pending` (`runs/r19_signoff_excerpt.txt`, figures in
 `runs/signoff.csv`). It is not a release, and the items in `signoff/pending` stay open with their figures and causes.
 
 ## Layout of the repository
