@@ -81,7 +81,8 @@ in the specification, and the test or run that covers it. A run named here is a 
        run-time copy of the SRAM view, a ``set_max_transition`` and listed pins.
      - electrical check on the routed design (run r07): nine ``dout`` pins over 27.56 fF at tt, the worst
        107.4 fF (``u_sram_s1_b2`` ``dout1[17]``); the placement of those read-capture registers is not yet
-       read from the layout. Open in ``signoff/pending``. The address and mask pins are listed for sign-off
+       read from the layout. Since run r09 the read-capture registers stand at their pins (C-3), and no ``dout``
+       pin is over its limit at sign-off. The address and mask pins are listed for sign-off
    * - R-1
      - Bursts of 1,024, 128 and 1,024 symbols: with fixed sets the third burst found no set with room although the
        mix is sustainable.
@@ -345,7 +346,8 @@ test that covers it.
        trunk or root rule into two pieces (sign-off routing and LVS), so the stage stays out of the chain.
        Run r13: any routing of the routed block, even for diodes beside data nets alone, breaks nets with a
        rule, whose wires come back drawn to the default rule (``TAPER``); with the tree edits made before the
-       one routing instead, routing, LVS and DRC pass. Open in ``signoff/pending``
+       one routing instead, routing, LVS and DRC pass. The stage stays out of the chain, so the antenna and
+       slew misses (C-9, C-10) cannot be repaired after detailed routing. Open
    * - C-12
      - The hold-buffer table found buffers by name, passed with none found and ran on an unrepaired database.
      - medium
