@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
+# results of placement, repair and routing depend on the thread count, so it is fixed here
+override THREADS := 8
 FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_CONFIG := signoff/azurite_bdm.toml
 
@@ -33,22 +34,40 @@ ORFS_RESULTS := $(ORFS_HOME)/results/sky130hd/azurite_bdm/base
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 RTL := $(wildcard rtl/*.sv)
-STAGE_INPUTS := flow/scripts/load.tcl flow/scripts/slack_report.tcl flow/scripts/hold_record.tcl flow/settings.tcl flow/sdc/flow.sdc $(SRAM_VIEWS)
+STAGE_INPUTS := flow/scripts/load.tcl flow/scripts/slack_report.tcl flow/scripts/hold_record.tcl flow/settings.tcl flow/sdc/flow.sdc
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(THREADS)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# stage keys
+# A stage runs again when the content of one of its committed inputs changes. A new checkout gives every
+# file a new date, so dates decide only between results in build/. Each key holds the checksums of its
+# stage's committed inputs and is written again only when they change.
+KEYS := build/keys
+.PHONY: FORCE
+FORCE:
+
+$(KEYS)/%.sha: FORCE
+	@mkdir -p $(KEYS)
+	@sha256sum $(KEY_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of stage $* changed"; fi
 
 .PHONY: picture routed-picture sram-views synth floorplan global-place place ci-flow check-floorplan clean-flow
 
 sram-views: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS) &: flow/scripts/sram_views.tcl
+KEY_INPUTS_sram_views := flow/scripts/sram_views.tcl $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(SRAM_VIEWS) &: $(KEYS)/sram_views.sha
 	tclsh flow/scripts/sram_views.tcl $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 		$(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(VIEWS)
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.v &: $(RTL) flow/config.mk flow/sdc/flow.sdc $(SRAM_VIEWS)
+# the flow's own results go first, since it decides by dates
+KEY_INPUTS_1_synth := $(RTL) flow/config.mk flow/sdc/flow.sdc flow/scripts/synth_memories.tcl
+$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.v &: $(KEYS)/1_synth.sha $(SRAM_VIEWS)
+	rm -rf $(ORFS_HOME)/results $(ORFS_HOME)/logs
 	mkdir -p $(RESULTS) $(LOGS)
 	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
@@ -58,7 +77,8 @@ $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.v &: $(RTL) flow/config.mk flow/sdc/fl
 
 # own stages, each restartable from the database before it
 define stage
-$(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb flow/scripts/$(3).tcl $(STAGE_INPUTS)
+KEY_INPUTS_$(1) := flow/scripts/$(3).tcl $(STAGE_INPUTS)
+$(RESULTS)/$(1).odb: $(RESULTS)/$(2).odb $(KEYS)/$(1).sha $(SRAM_VIEWS)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 $(eval $(call stage,2_1_floorplan,1_synth,floorplan))
@@ -68,7 +88,8 @@ $(eval $(call stage,2_4_scan,2_3_pdn,scan))
 $(eval $(call stage,3_1_global_place,2_4_scan,global_place))
 
 # the chains are stitched once global placement gives the order of the flops
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(STAGE_INPUTS)
+KEY_INPUTS_3_2_scan_stitch := flow/scripts/scan_stitch.tcl $(STAGE_INPUTS)
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb $(KEYS)/3_2_scan_stitch.sha $(SRAM_VIEWS)
 	SCAN_INPUT=$< SCAN_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 \
 		| tee $(LOGS)/3_2_scan_stitch.log
 
@@ -106,60 +127,55 @@ routed-picture: $(BACKEND)/6_final.gds scripts/routed_picture.py
 clean-flow:
 	rm -rf $(FLOW)
 
-# clock trees, routing and the final database
-# clock tree, routing and finish
+# clock trees, routing, routed repair and the final database
 BACKEND_INPUTS := $(STAGE_INPUTS) flow/backend_settings.tcl
 SRAM_GDS := $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-.PHONY: cts global-route route antenna eco final gds clock-report hold-buffers
+.PHONY: cts global-route route eco final gds clock-report hold-buffers
 
-$(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl $(BACKEND_INPUTS)
+KEY_INPUTS_4_cts := flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl $(BACKEND_INPUTS)
+$(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb $(KEYS)/4_cts.sha $(SRAM_VIEWS)
 	mkdir -p $(BACKEND)
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 
-# global route, repair and diodes, then repair after the diodes in a session of its own
-$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb flow/scripts/route.tcl flow/scripts/route_repair.tcl \
-		flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+# global route in three sessions: routing, repair and diodes; repair after the diodes; hold repair and the
+# last diodes
+KEY_INPUTS_5_1_global_route := flow/scripts/route.tcl flow/scripts/route_repair.tcl flow/scripts/route_hold.tcl \
+	flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route.sha $(SRAM_VIEWS)
 	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_repair.log
+	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(OPENROAD) flow/scripts/route_hold.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_hold.log
 
-$(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb flow/scripts/detail_route.tcl $(BACKEND_INPUTS)
+KEY_INPUTS_5_route := flow/scripts/detail_route.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb $(KEYS)/5_route.sha $(SRAM_VIEWS)
 	DETAIL_ROUTE_INPUT=$< DETAIL_ROUTE_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(BACKEND)/5_route.log
 
-# antenna rounds on the routed wires, with extraction and a check that every net is whole. Not part of the
-# chain to the final database: its routing left 189 clock drivers with the trunk and root rules partly extracted
-# on the routed database of run r11 (run r13).
-$(BACKEND)/5_3_antenna.odb: $(BACKEND)/5_route.odb flow/scripts/antenna.tcl $(BACKEND_INPUTS)
-	ANTENNA_INPUT=$< ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/antenna.tcl 2>&1 \
-		| tee $(BACKEND)/5_3_antenna.log
-
-# repair on the routed database with its extracted parasitics, then routing and antenna rounds, each in a
-# session of its own. Not part of the chain to the final database: its routing broke 132 clock nets with the
-# trunk and root rules into two pieces (run r12).
-$(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef $(BACKEND)/5_route.fast.spef &: $(BACKEND)/5_route.odb flow/scripts/extract.tcl
+# repair on the routed database with its extracted parasitics, then routing of what changed and the
+# antenna rounds, each in a session of its own
+KEY_INPUTS_5_2_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	flow/scripts/antenna.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(KEYS)/5_2_eco.sha $(SRAM_VIEWS)
 	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \
 		2>&1 | tee $(BACKEND)/5_route_extract.log
-
-$(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(BACKEND)/5_route.slow.spef $(BACKEND)/5_route.typical.spef \
-		$(BACKEND)/5_route.fast.spef flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-		flow/scripts/antenna.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 	ECO_INPUT=$< ECO_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND)/5_2_eco.log
 	ECO_ROUTE_INPUT=$(BACKEND)/5_2_eco_repaired ECO_OUTPUT=$(BACKEND)/5_2_eco_routed.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(BACKEND)/5_2_eco_route.log
 	ANTENNA_INPUT=$(BACKEND)/5_2_eco_routed.odb ANTENNA_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/antenna.tcl 2>&1 | tee $(BACKEND)/5_2_eco_antenna.log
 
-$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_route.odb flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
+KEY_INPUTS_6_final := flow/scripts/finish.tcl $(BACKEND_INPUTS) $(SRAM_GDS)
+$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v &: $(BACKEND)/5_2_eco.odb $(KEYS)/6_final.sha $(SRAM_VIEWS)
 	FINISH_INPUT=$< FINISH_OUTPUT=$(BACKEND)/6_final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BACKEND)/6_final.log
 
 cts: $(BACKEND)/4_cts.odb
 global-route: $(BACKEND)/5_1_global_route.odb
 route: $(BACKEND)/5_route.odb
-antenna: $(BACKEND)/5_3_antenna.odb
 eco: $(BACKEND)/5_2_eco.odb
 final: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds
@@ -170,7 +186,7 @@ clock-report: $(BACKEND)/6_final.odb
 # the hold repair records of the stages in the chain to the final database, and the sign-off run's hold reports
 hold-buffers: $(BACKEND)/6_final.odb
 	HOLD_BUFFERS_DB=$< HOLD_BUFFERS_RECORDS="$(RESULTS)/3_4_repair_hold.txt $(BACKEND)/4_cts_hold.txt $(BACKEND)/5_1_global_route_hold.txt \
-		$(BACKEND)/5_1_global_route_repair_hold.txt" \
+		$(BACKEND)/5_1_global_route_repair_hold.txt $(BACKEND)/5_1_global_route_final_hold.txt $(BACKEND)/5_2_eco_hold.txt" \
 		HOLD_BUFFERS_TIMING=$(SIGNOFF_OUT)/timing HOLD_BUFFERS_TABLE=doc/hold_buffers.rst \
 		HOLD_BUFFERS_LIST=$(BACKEND)/hold_buffers_list.txt FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BACKEND)/hold_buffers.log
@@ -183,7 +199,8 @@ HANDOFF_SPEFS := $(HANDOFF_LIBS:.lib=.spef)
 HANDOFF_SDCS := $(HANDOFF)/azurite_bdm_func.sdc $(HANDOFF)/azurite_bdm_shift.sdc
 HANDOFF_VIEWS := $(HANDOFF)/azurite_bdm.gds $(HANDOFF)/azurite_bdm.lef $(HANDOFF)/azurite_bdm.v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-VIEWS_INPUTS := $(BACKEND)/6_final.odb flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc $(SRAM_VIEWS)
+KEY_INPUTS_views := flow/scripts/views.tcl flow/sdc/func.sdc flow/sdc/shift.sdc
+VIEWS_INPUTS := $(BACKEND)/6_final.odb $(KEYS)/views.sha $(SRAM_VIEWS)
 VIEWS_RUN = VIEWS_INPUT=$(BACKEND)/6_final.odb VIEWS_OUTPUT=$(HANDOFF) $(OPENROAD) flow/scripts/views.tcl
 
 .PHONY: views

@@ -16,14 +16,20 @@ set cts_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set smp_match_tolerance 0.15
 set smp_match_limit 12
 
-# trunk wires, double width and double spacing on met3 and met4
+# trunk wires
+# A double-width rule on met3 and met4 saves a few ps on each 800 um segment, whose own wire adds about
+# 10 ps at 0.157 ohm/um, and incremental routing redraws ruled wires to the default rule, which broke clock
+# nets in the routed repair (runs r12 and r13). The trunk routes at the default width, so that the routed
+# repair can stay in the chain.
 set trunk_rule clock_trunk
-set trunk_width 0.6
-set trunk_spacing 0.6
+set trunk_width 0
+set trunk_spacing 0
 
 # post-tree repair
 set cts_setup_margin 0.05
 set cts_hold_margin 0.08
+# setup at ss that the tree stage must reach on placement parasitics; hold must reach zero at each corner
+set cts_exit_setup 0.0
 
 # global route
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
@@ -35,20 +41,20 @@ set route_driver_sizes {2 4 8}
 # which the global-route estimate had passed
 set route_max_wire_length 600
 set route_hold_margin 0.08
+# the shift budgets of the outputs are this much tighter for the hold repairs on the global routes
+set output_hold_allowance 0.1
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 # 43 of the 47 nets that broke a rule after detailed routing had no diode (run r14), so every repair on the
 # global routes is a diode, and more nets get one
 set antenna_ratio_margin 50
 # rounds of diode repair on the routed wires, each followed by routing of what changed
-set antenna_rounds 2
+set antenna_rounds 3
 
-# detailed routing starts only with no global-route overflow
+# the global route stage passes its database on only with no overflow, hold met at each corner and
+# setup at ss at least this
 set route_overflow_limit 0
-
-# detailed routing starts only when setup at the slow corner is no worse than this
-# the remaining setup misses are repaired by the eco stage on the routed database
-set route_setup_floor -0.7
+set route_exit_setup 0.0
 set route_threads 7
 # routing passes of the antenna rounds and the routed repair, on a database already routed
 set reroute_iterations 40
@@ -101,5 +107,5 @@ set apb_delay_limit 8
 # routed repair
 # sizes that a driver left over the slew limit may take
 set eco_driver_sizes {2 4 8}
-set eco_setup_margin 0.05
-set eco_hold_margin 0.08
+set eco_setup_margin $route_setup_margin
+set eco_hold_margin $route_hold_margin

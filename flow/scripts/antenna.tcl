@@ -17,11 +17,9 @@ proc elapsed {step} {
 }
 
 # antennas on the routed wires
-# repair_antennas also puts diodes on clock nets with the trunk's and the tree builder's rules, and the
-# router, laying those nets again, left 109 of them in pieces on run r11's routed database. A diode goes
-# only beside each gate that check_antennas reports, every other cell stays where it is, and only the
-# nets that take a diode lose their wires for the router. The router still left 189 drivers of nets with a
-# rule partly extracted there (run r13), so the stage is out of the chain.
+# A diode goes only beside each gate that check_antennas reports, every other cell stays where it is, and
+# only the nets that take a diode lose their wires for the router. repair_antennas would also put diodes on
+# clock nets and move their neighbours.
 proc antenna_gates {report} {
     set handle [open $report]
     set gates {}
@@ -37,8 +35,13 @@ proc antenna_gates {report} {
 }
 
 set diode_master [[ord::get_db] findMaster $antenna_diode]
+# a round that does not lower the count of nets ends the rounds
 set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
-for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
+set antenna_start $antenna_nets
+puts "antenna violations on the routed wires: $antenna_nets nets"
+set previous [expr {$antenna_nets + 1}]
+for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0 && $antenna_nets < $previous} {incr round} {
+    set previous $antenna_nets
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -90,8 +93,10 @@ puts "antenna violations after $round rounds of repair: $antenna_nets nets"
 global_connect
 
 # checks on the routed result
-# the stage fails on a routing violation, a net of two or more pins without a wire, or a net that its
-# extracted parasitics show open. Antenna breaks that the rounds leave are the sign-off run's to report.
+# The stage fails on a routing violation, a net of two or more pins without a wire, a net that its
+# extracted parasitics show open, more antenna nets than the rounds started with, and a slack below zero
+# that is worse than at the start of the repair. Misses that the stage does not make worse are the
+# sign-off run's to report.
 set failures {}
 set handle [open $drc_report]
 set violations [regexp -all {violation type:} [read $handle]]
@@ -113,6 +118,9 @@ foreach name [lrange $unwired 0 9] {
 }
 if {[llength $unwired]} {
     lappend failures "[llength $unwired] nets without a wire"
+}
+if {$antenna_nets > $antenna_start} {
+    lappend failures "$antenna_nets antenna nets, against $antenna_start before the rounds"
 }
 save_stage $output
 elapsed "saved"
@@ -140,6 +148,19 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
     lappend failures "$partial nets open in the extracted parasitics"
 }
 elapsed "extracted"
+
+# slack against the start of the repair, as the eco stage recorded it
+set handle [open [file rootname $output]_start.txt]
+set start [read $handle]
+close $handle
+foreach {corner delay} {slow max slow min typical min fast min} {
+    set slack [worst_slack $corner $delay]
+    set before [dict get $start $corner,$delay]
+    puts [format "worst %s slack at the %s corner %.3f ns, %.3f ns before the repair" $delay $corner $slack $before]
+    if {$slack < 0.0 && $slack < $before} {
+        lappend failures [format "%s slack at the %s corner %.3f ns, worse than %.3f ns" $delay $corner $slack $before]
+    }
+}
 
 # a failed stage keeps its database under another name, so that make does not take it as built
 if {[llength $failures]} {

@@ -217,4 +217,4 @@ foreach clock {clk_core clk_smp clk_fwd clk_apb scan_clk} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_design_area
 
-save_stage $::env(CTS_OUTPUT)
+finish_stage $::env(CTS_OUTPUT) [timing_failures $cts_exit_setup 0.0]

@@ -36,6 +36,11 @@ foreach corner {slow typical fast} {
     read_spef -corner $corner [file rootname $input].$corner.spef
 }
 report_corners "eco start"
+set handle [open ${stem}_start.txt w]
+foreach {corner delay} {slow max slow min typical min fast min} {
+    puts $handle [list $corner,$delay [worst_slack $corner $delay]]
+}
+close $handle
 elapsed "parasitics read"
 
 # instance and net state before the edits
@@ -149,7 +154,9 @@ puts "$held_loads other loads of clock nets set dont_touch"
 # to the stated one.
 upsize_slew_drivers $eco_driver_sizes
 
-repair_timing -setup -setup_margin $eco_setup_margin
+# setup by sizing and pin swaps only, since buffers that it added here were timed on wire load models and
+# ended at -1.741 ns once routed (run r12). Hold buffers are short nets beside their loads.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 record_hold_repair 5_2_eco $output -hold_margin $eco_hold_margin
 report_corners "after repair"
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3

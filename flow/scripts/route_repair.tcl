@@ -33,24 +33,7 @@ puts "pins over the slew limit after repair_design: [expr {[llength [slew_violat
 # 0.05 ns of hold at the fast one, which sign-off then found on the estimate-table read, on sym_valid and on
 # two fwd_out outputs in shift, so setup and hold are repaired again ahead of the diodes
 repair_timing -setup -setup_margin $route_setup_margin
-
-# shift outputs with an allowance
-# Sign-off read fwd_out's hold in shift at the fast corner 0.09 ns below these global routes in run r17
-# (0.04 to 0.08 ns in runs r15 and r16). The launch runs through the clk_fwd root's 2.4 mm double-width
-# nets, which extraction made 0.16 ns faster than the estimate, against 0.09 ns on the clk_core path to
-# the reference register. The shift budgets of the outputs are therefore tightened by an allowance for
-# this repair only and put back after it.
-set output_hold_allowance 0.1
-set references [array names ::clock_arrival::chosen scan_clk,*]
-if {[llength $references] != 1} {
-    error "expected one scan_clk reference register for the port budgets, found [llength $references]"
-}
-set reference $::clock_arrival::chosen([lindex $references 0])
-set_output_delay -clock scan_clk -reference_pin $reference -min [expr {-$output_hold_allowance}] -add_delay [all_outputs]
-record_hold_repair 5_1_global_route_repair ${stem}_repair.odb -hold_margin $route_hold_margin
-unset_output_delay -clock scan_clk -min [all_outputs]
-set_output_delay -clock scan_clk -reference_pin $reference -min 0.0 -add_delay [all_outputs]
-
+record_shift_hold_repair 5_1_global_route_repair ${stem}_repair.odb
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
@@ -92,12 +75,5 @@ foreach {match name} [lrange [slew_violators] 0 29] {
     puts "  $match"
 }
 
-set overflow 0
-if {[file exists ${stem}_congestion.rpt]} {
-    set handle [open ${stem}_congestion.rpt]
-    set overflow [tcl::mathop::+ 0 {*}[lmap {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {set count}]]
-    close $handle
-}
-puts "global route overflow: $overflow"
 report_design_area
-save_stage $::env(ROUTE_GLOBAL_OUTPUT)
+save_stage ${stem}_upsized.odb

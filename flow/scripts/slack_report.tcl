@@ -22,3 +22,31 @@ proc report_corners {title} {
     puts "typical hold: [slack_summary typical min]"
     puts "slow hold: [slack_summary slow min]"
 }
+
+# exit checks
+# a stage passes its database on only when its checks hold, and a failed stage keeps its database under
+# another name, so that make never takes it as built
+proc timing_failures {setup_floor hold_floor} {
+    set failures {}
+    set setup [worst_slack slow max]
+    if {$setup < $setup_floor} {
+        lappend failures [format "setup at the slow corner %.3f ns, below %.3f ns" $setup $setup_floor]
+    }
+    foreach corner {slow typical fast} {
+        set hold [worst_slack $corner min]
+        if {$hold < $hold_floor} {
+            lappend failures [format "hold at the %s corner %.3f ns, below %.3f ns" $corner $hold $hold_floor]
+        }
+    }
+    return $failures
+}
+
+proc finish_stage {database failures} {
+    if {[llength $failures]} {
+        set failed [file rootname $database]_failed.odb
+        write_db $failed
+        error "stage failed: [join $failures {, }]; database kept as $failed"
+    }
+    puts "exit checks passed"
+    save_stage $database
+}
