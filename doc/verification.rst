@@ -203,8 +203,20 @@ now catches each.
 
 One survivor remains. The lane's clock-gate enable stuck at 1 clocks the address pipeline and read-capture
 registers in idle cycles too. Every value that those registers load while idle is replaced before a valid symbol
-uses it, so no port shows the change and only power does. No run can catch it. The last sign-off mutant run
-caught 29 of 30 mutants over all modules and 20 of 20 in control logic.
+uses it, so no port shows the change and only power does. No run at the ports can catch it.
+
+A check that watched the outputs of both lane clock gates inside the design was tried and is not kept. It counted
+their rising edges from the last symbol of the newest captured burst until the last word of the next burst was sent,
+because the Azurite-BDM specification (Estimation and replay order) starts a burst's replay only once its capture is
+complete. On the RTL all twelve runs passed with it, with 3 to 100 such gaps a run, and the last lane clock edge
+came at least 9 ``clk_core`` cycles before the last symbol of its burst left the symbol port. With the address
+pipeline's enable held at 1, and again with the Farrow lane's enable held at 1, all twelve runs failed on the check.
+The mutant draw builds the testbench against a flattened copy of the RTL in which the gate outputs have other names,
+so the testbench did not build there and the draw ended in an error. The sign-off rules also keep the testbench at
+its ports, so the survivor stands.
+
+The last sign-off mutant run caught 29 of 30 mutants over all modules and 20 of 20 in control logic. One mutant of
+each draw was proved equivalent, and one of the first was set aside without proof under the rule for SRAM pins.
 
 Other checks
 ------------
