@@ -8,12 +8,15 @@ FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_CONFIG := signoff/azurite_bdm.toml
 
 # simulation
-.PHONY: sim reset-sim scan-shift
+.PHONY: sim reset-sim lane-idle-check scan-shift
 sim:
 	scripts/run_bench.sh
 
 reset-sim:
 	scripts/reset_four_state.sh
+
+lane-idle-check:
+	scripts/lane_idle_check.sh
 
 # model
 .PHONY: cases check-model
@@ -245,6 +248,7 @@ signoff: $(BACKEND)/6_final.gds $(HANDOFF_VIEWS) power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND)/signoff.log || failed="$$failed signoff"; \
 	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb --netlist $(BACKEND)/6_final.v 2>&1 | tee $(BACKEND)/scan_shift.log || failed="$$failed scan-shift"; \
 	scripts/reset_four_state.sh 2>&1 | tee $(BACKEND)/reset_four_state.log || failed="$$failed reset-sim"; \
+	scripts/lane_idle_check.sh 2>&1 | tee $(BACKEND)/lane_idle_check.log || failed="$$failed lane-idle-check"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory hold-buffers || failed="$$failed hold-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -261,6 +265,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	python3 model/check_model.py
 	scripts/reset_four_state.sh
+	scripts/lane_idle_check.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb
 	$(MAKE) --no-print-directory check-floorplan

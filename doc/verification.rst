@@ -205,15 +205,19 @@ One survivor remains. The lane's clock-gate enable stuck at 1 clocks the address
 registers in idle cycles too. Every value that those registers load while idle is replaced before a valid symbol
 uses it, so no port shows the change and only power does. No run at the ports can catch it.
 
-A check that watched the outputs of both lane clock gates inside the design was tried and is not kept. It counted
-their rising edges from the last symbol of the newest captured burst until the last word of the next burst was sent,
-because the Azurite-BDM specification (Estimation and replay order) starts a burst's replay only once its capture is
-complete. On the RTL all twelve runs passed with it, with 3 to 100 such gaps a run, and the last lane clock edge
-came at least 9 ``clk_core`` cycles before the last symbol of its burst left the symbol port. With the address
-pipeline's enable held at 1, and again with the Farrow lane's enable held at 1, all twelve runs failed on the check.
-The mutant draw builds the testbench against a flattened copy of the RTL in which the gate outputs have other names,
-so the testbench did not build there and the draw ended in an error. The sign-off rules also keep the testbench at
-its ports, so the survivor stands.
+The survivor stands in the sign-off draw, because the sign-off testbench keeps to its ports. The project's own
+lane idle check catches it. With the define ``LANE_IDLE_CHECK``, which the sign-off configuration never sets, the
+testbench counts the rising edges of both lane clock gates' outputs from the last symbol of the newest captured
+burst until the last word of the next burst is sent, because the Azurite-BDM specification (Estimation and replay
+order) starts a burst's replay only once its capture is complete. Gaps during a reset are skipped, and a run that
+checks no gap fails. On the RTL all twelve runs passed with the define, with 3 to 100 such gaps a run, and the last
+lane clock edge came at least 9 ``clk_core`` cycles before the last symbol of its burst left the symbol port. With
+the address pipeline's enable held at 1, and again with the Farrow lane's enable held at 1, all twelve runs failed
+on the check.
+
+``scripts/lane_idle_check.sh`` builds the testbench with the define and runs ``config``, ``reset_core`` and
+``reset_smp``, first on the RTL, where every run must pass, and then on a copy of the RTL with the address
+pipeline's enable held at 1, where every run must fail on the idle check. CI and ``make signoff`` run it.
 
 The last sign-off mutant run caught 29 of 30 mutants over all modules and 20 of 20 in control logic. One mutant of
 each draw was proved equivalent, and one of the first was set aside without proof under the rule for SRAM pins.
@@ -235,6 +239,9 @@ The project's own checks are scripts in ``scripts/``, and ``make signoff`` runs 
    * - four-state reset simulation (Icarus)
      - ``reset_four_state.sh``
      - a control output is unknown after reset
+   * - lane idle check, on the RTL and on a copy with the address pipeline's clock-gate enable held at 1
+     - ``lane_idle_check.sh``
+     - a run fails on the RTL, or a run on the copy does not fail on the idle check
    * - insertion delay and skew, both modes, three corners
      - ``clock_report.tcl``
      - insertion over 3.5 ns on a functional clock, skew over 0.6 ns within a domain or between clk_smp and

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [--cases DIR] [--rtl DIR] [--period NS] [--jobs N] [--threads N] [--work DIR] [RUN ...]
+# usage: scripts/run_bench.sh [--cases DIR] [--rtl DIR] [--period NS] [--jobs N] [--threads N] [--work DIR]
+#   [--define NAME] [RUN ...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,6 +14,7 @@ period=11.764
 jobs=1
 threads=3
 work=$root/build/bench
+defines=()
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -22,6 +24,7 @@ while [ $# -gt 0 ]; do
     --jobs) jobs=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --work) work=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
+    --define) defines+=("-D$2"); shift 2 ;;
     -*) echo "run_bench: unknown option $1"; exit 2 ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -37,7 +40,7 @@ sram_models=(tb/sram_model/*.v)
 [ -e "${sram_models[0]}" ] || sram_models=()
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 \
-  --top-module azurite_bdm_tb -j "$threads" -Mdir "$work/obj" -o azurite_bdm_tb \
+  --top-module azurite_bdm_tb -j "$threads" -Mdir "$work/obj" -o azurite_bdm_tb "${defines[@]}" \
   -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" "${sram_models[@]}" \
   "$rtl"/*.sv tb/azurite_bdm_tb.sv > "$work/logs/build.log" 2>&1
 result=$?

@@ -671,6 +671,49 @@ module azurite_bdm_tb;
     end
   end
 
+`ifdef LANE_IDLE_CHECK
+  // lane clocks while idle
+  // No port shows a lane clock that runs while idle, so this check watches the two lane gates inside the design,
+  // and it is built only with LANE_IDLE_CHECK because the sign-off bench keeps to the ports. A burst is replayed
+  // only once its capture is complete, so neither gated lane clock may rise from the last symbol of the newest
+  // captured burst until the last word of the next burst is sent.
+  int captured_line = -1;
+  bit lane_idle = 1'b0;
+  int idle_gaps = 0;
+  longint idle_cycles = 0;
+
+  function automatic bit lane_idle_checked();
+    return lane_idle && rst_core_n && episodes_done == episodes_triggered;
+  endfunction
+
+  task automatic open_lane_idle(input int line);
+    if (line != captured_line || !rst_core_n || episodes_done != episodes_triggered) return;
+    lane_idle = 1'b1;
+    idle_gaps++;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge dut.u_replay_control.g_lane[0].u_clock_gate.gated_clk);
+      if (lane_idle_checked()) fail("the address pipeline's lane clock rose while the lane was idle");
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge dut.g_lane[0].u_farrow_lane.u_clock_gate.gated_clk);
+      if (lane_idle_checked()) fail("the Farrow lane clock rose while the lane was idle");
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (lane_idle_checked()) idle_cycles++;
+    end
+  end
+`endif
+
   // symbol port checker
   int expected_pointer = 0;
   int current_line = -1;
@@ -739,6 +782,9 @@ module azurite_bdm_tb;
       result_queue.push_back(line);
       expected_pointer++;
       current_line = -1;
+`ifdef LANE_IDLE_CHECK
+      open_lane_idle(line);
+`endif
     end
   endtask
 
@@ -921,6 +967,10 @@ module azurite_bdm_tb;
           last_progress = $realtime;
           word_index++;
           if (word_index == 2 * line_length[line]) begin
+`ifdef LANE_IDLE_CHECK
+            captured_line = line;
+            lane_idle = 1'b0;
+`endif
             cursor = frame_word_count + 1;
             stream_next = line + 1;
             line = next_streamed_line(stream_next, frame);
@@ -1579,6 +1629,10 @@ module azurite_bdm_tb;
 
     $display("%0d bursts delivered, %0d missing, %0d symbols, %0d results, %0d pass-through words checked",
              delivered_bursts, count_state(STATE_MISSING), symbols_received, results_checked, fwd_checked);
+`ifdef LANE_IDLE_CHECK
+    $display("lane clocks checked idle in %0d gaps, %0d clk_core cycles", idle_gaps, idle_cycles);
+    if (idle_cycles == 0) fail("no idle gap of the lane was checked");
+`endif
     if (is_workload || is_short_bursts) report_throughput();
     if (!failed) $display("BENCH PASS");
     $finish;
