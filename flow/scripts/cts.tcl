@@ -203,8 +203,9 @@ detailed_placement
 estimate_parasitics -placement
 report_corners "after setup repair"
 record_hold_repair 4_cts $::env(CTS_OUTPUT) -hold_margin $cts_hold_margin
+# no mirroring here, since two runs of this stage from one database mirrored 32,960 and 32,959 cells, with 17
+# clock delay buffers in other orientations, and every stage after it then differed
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "after hold repair"

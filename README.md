@@ -122,19 +122,26 @@ placed database, the floorplan check and the scan shift simulation. From a clean
 10 minutes.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (synthesis, floorplan, power grid, taps, scan,
-placement and stitching, repair, clock trees, global and detailed routing, fill and GDS) and the hand-off views, then runs
-`signoff run signoff/azurite_bdm.toml` and the project's own checks: the scan shift simulation on the final
-netlist, the four-state reset simulation, the insertion and skew report (`scripts/clock_report.tcl`) and the
-hold-buffer table by cause (`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). It fails at the end
-if any of them failed. It took about three and a half hours on 8 threads in run r11. Its recipe calls make, so
-`make -n signoff` runs the sign-off as well. `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at
-ss, tt and ff, each written in a session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads
-the views back against the netlist, the floorplan's pin sides and the block's own timing, and `make handoff`
-copies the text views into `handoff/` once that passes. `make eco` builds the repair stage on the routed
-database with its routing and antenna rounds, and `make antenna` the antenna rounds alone on the routed
-database. Neither is part of the chain, since their routing breaks clock nets with the trunk and root rules
-(runs r12 and r13). Other targets: `make sim`,
-`make cases`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make picture` (placed
+placement and stitching, repair, clock trees, global routing, detailed routing, repair on the routed database with
+its antenna rounds, fill and GDS) and the hand-off views, then runs `signoff run signoff/azurite_bdm.toml` and the
+project's own checks: the scan shift simulation on the final netlist, the four-state reset simulation, the lane
+idle check, the insertion and skew report (`scripts/clock_report.tcl`) and the hold-buffer table by cause
+(`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). It fails at the end if any of them failed. Its
+recipe calls make, so `make -n signoff` runs the sign-off as well.
+
+A stage runs again when the content of one of its committed inputs changes, and dates decide only between results
+in `build/`. Each stage from the clock trees on ends with its own checks and fails rather than pass a worse
+database on: the tree stage on setup and on hold at each corner, the global route stage on setup, hold at each
+corner, overflow and antenna nets on the global routes, detailed routing on routing violations, and the routed
+repair on routing violations, unwired or open nets, more antenna nets than it started with and slack made worse
+below zero. A failed stage keeps its database as `*_failed.odb`. Placement, repair and routing results depend on
+the thread count, so the Makefile fixes it at 8, and detailed routing at 7 (`flow/backend_settings.tcl`).
+
+`make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at ss, tt and ff, each written in a
+session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads the views back against the
+netlist, the floorplan's pin sides and the block's own timing, and `make handoff` copies the text views into
+`handoff/` once that passes. Other targets: `make sim`, `make cases`, `make synth`, `make place`, `make cts`,
+`make global-route`, `make route`, `make eco`, `make final`, `make lane-idle-check`, `make picture` (placed
 instances by unit) and `make routed-picture` (`runs/layout.png` from the final GDS).
 
 `make power-sources` regenerates `signoff/power_sources.toml`, the grid's feed points at the met5 strap ends on the
