@@ -143,7 +143,7 @@ $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb $(KEYS)/4_cts.sha $(SRAM_VIEWS)
 
 # global route in three sessions: routing, repair and diodes; repair after the diodes; hold repair and the
 # last diodes
-KEY_INPUTS_5_1_global_route := flow/scripts/route.tcl flow/scripts/route_repair.tcl flow/scripts/route_hold.tcl \
+KEY_INPUTS_5_1_global_route := flow/scripts/route.tcl flow/scripts/route_repair.tcl flow/scripts/route_final.tcl \
 	flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 $(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route.sha $(SRAM_VIEWS)
 	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
@@ -151,7 +151,7 @@ $(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route.s
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_repair.log
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
-		$(OPENROAD) flow/scripts/route_hold.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_hold.log
+		$(OPENROAD) flow/scripts/route_final.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_final.log
 
 KEY_INPUTS_5_route := flow/scripts/detail_route.tcl $(BACKEND_INPUTS)
 $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb $(KEYS)/5_route.sha $(SRAM_VIEWS)
