@@ -206,9 +206,17 @@ record_hold_repair 4_cts $::env(CTS_OUTPUT) -hold_margin $cts_hold_margin
 # no mirroring here, since two runs of this stage from one database mirrored 32,960 and 32,959 cells, with 17
 # clock delay buffers in other orientations, and every stage after it then differed
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
 report_corners "after hold repair"
+
+# setup once more after legalization
+# the setup repair reached its margin, but legalizing its cells left the slow corner at -0.009 ns on the
+# store enables of the symbol output FIFO
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after the second setup repair"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 
