@@ -5,25 +5,15 @@ source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
 set ::clock_tree_built 1
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
-load_stage ${stem}_upsized.odb
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global route of the upsized block
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
 file delete ${stem}_congestion_final.rpt ${stem}_congestion.rpt
-global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
-    -congestion_report_file ${stem}_congestion_final.rpt
-estimate_parasitics -global_routing
+route_session ${stem}_upsized.odb ${stem}_congestion_final.rpt
 report_corners "global route after the upsizing"
 
 # hold after the diodes and the upsizing
-# The larger drivers of the second session took fast hold from +0.081 to -0.123 ns (96 endpoints) in a
-# clean build of the flow without this session, and no later stage repaired it before detailed routing.
-# Hold is repaired here, in a session of its own, since repair after repair_antennas in one session
+# the second session's larger drivers make paths faster, and no later stage repaired hold before detailed
+# routing. Hold is repaired here, in a session of its own, since repair after repair_antennas in one session
 # stopped with EST-0104.
 record_shift_hold_repair 5_1_global_route_final ${stem}_final.odb
 global_route -start_incremental

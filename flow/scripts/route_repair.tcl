@@ -5,19 +5,10 @@ source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
 set ::clock_tree_built 1
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
-load_stage ${stem}_diodes.odb
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global route with the diodes
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
 file delete ${stem}_congestion_diodes.rpt ${stem}_congestion_design.rpt ${stem}_congestion.rpt
-global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
-    -congestion_report_file ${stem}_congestion_diodes.rpt
-estimate_parasitics -global_routing
+route_session ${stem}_diodes.odb ${stem}_congestion_diodes.rpt
 report_corners "global route with the diodes"
 
 # repair after the diodes

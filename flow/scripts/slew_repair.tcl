@@ -55,3 +55,18 @@ proc repair_design_routed {congestion_report} {
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
 }
+
+# a later global-route session loads the database of the one before it and routes the whole block again
+proc route_session {database congestion_report} {
+    global signal_layers clock_layers route_layer_adjustments route_congestion_iterations
+    load_stage $database
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_iterations $route_congestion_iterations -critical_nets_percentage 0 -allow_congestion \
+        -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}
