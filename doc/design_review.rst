@@ -372,3 +372,116 @@ test that covers it.
      - The row is taken out. The specification (Size and lane count) states the size, about 69,000 cells with one
        lane against the requirements' estimate of about 38,000, with the cells of each unit.
      - ``size`` check
+
+Review of the clean build
+-------------------------
+
+A clean build of the flow of run r19 (``make signoff`` with an empty ``build/``) did not rebuild run r19's
+database, and a reading of that build, the run records, the constraints and the flow scripts raised the cases D-1
+to D-9. Each row gives the failing case, the fix or the reason for none, and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - A clean build did not rebuild run r19. Run r19's database had been assembled on run r17's first global-route
+       session, the stages decided by file dates, and no stage checked its own result.
+     - high
+     - Cause found: the tree stage's ``optimize_mirroring`` is not repeatable. Two builds of one commit gave
+       bit-identical databases through placement repair, but their tree stages mirrored 32,960 and 32,959 cells
+       and left 17 clock delay buffers in other orientations, so every later stage differed. The tree stage no
+       longer mirrors. Every stage is keyed on the checksums of its committed inputs, the thread counts are fixed
+       in committed files (8, and 7 for detailed routing), and each stage from the tree on ends with exit checks
+       and keeps a failed database under another name.
+     - run r20: two builds from an empty ``build/`` gave bit-identical databases from synthesis through
+       placement repair, and two tree stages of the fixed flow gave bit-identical databases (setup +0.057 ns at
+       ss, hold met at each corner). Two runs of the first and second global-route sessions from that tree database
+       gave identical logs, hold records, instances, placements, orientations and connections, but their
+       databases differ in bytes outside those.
+       After each pull into the build's checkout, make ran again from the tree stage only. The clean build stops
+       at the global route stage's exit check (D-5), so its end is not reached. Open
+   * - D-2
+     - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
+       log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
+     - high
+     - Not reached. The trunk now routes at the default width (D-3), and the clean build stops before the final
+       database that the clock report reads. The budget (mux 0.5, trunk 2.3, leaves 0.6 ns) stands.
+     - run r20: not measured. Open
+   * - D-3
+     - The trunk's double-width rule kept the routed repair and the antenna rounds out of the chain, since
+       incremental routing redraws ruled wires at the default width.
+     - high
+     - The trunk routes at the default width (``trunk_width 0``). At 0.157 ohm/um an 800 um segment's own wire
+       adds about 10 ps, so the rule saved a few ps a segment.
+     - run r20: the rule is off in the clean build and in its second build, whose detailed routing ended with no
+       violation; the clock report by segment, clock-net slew and hold at ff on extracted trunk nets are not yet
+       measured, since no final database was built. Open
+   * - D-4
+     - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
+       routing stayed in the final database.
+     - high
+     - ``make eco`` is in the chain to the final database: resizing and pin swaps on extracted parasitics at each
+       corner (no new buffers, since run r12's routed buffers were timed on wire load models and ended at
+       -1.741 ns), hold repair at all three corners with the global route stage's margins, routing of what
+       changed, then up to three diode rounds on the routed wires, a round that does not lower the count ending
+       them. The stage fails on routing violations, unwired or open nets, more antenna nets than it started with
+       and slack made worse below zero.
+     - run r20b, by hand on the second build's routed database: setup went from -0.609 to +0.241 ns at ss on
+       extracted parasitics with 95 hold buffers and 55 upsized drivers and no new setup buffer, hold from
+       +0.009 to +0.072 ns at ff, and three diode rounds took the antenna nets from 37 to 6 (the last round
+       lowered nothing). Routing left 0 violations, 0 unwired nets and 0 partly extracted drivers, and no clock
+       net or clock cell was changed. 2,219 pins stay over the slew limit, extracted. Not yet on a clean
+       build. Open
+   * - D-5
+     - The global route stage counted antennas after its last upsizing but repaired none, and no hold repair
+       followed the upsizing before detailed routing.
+     - high
+     - A third global-route session routes the upsized block, repairs hold at all corners with the shift-output
+       allowance, places the last diodes and, where diodes leave a net over the rule, jumpers as well. Detailed
+       routing starts only with no overflow, no antenna net, hold met at each corner and setup met at ss.
+     - run r20: the third session met setup (+0.026 ns) and hold at each corner with no overflow, but two diode
+       rounds after its fresh route added about 2,300 diodes and took the slew pins from 785 to 2,601, and 6 nets
+       stayed over the rule (jumpers served one), so the stage failed and detailed routing did not start. The
+       second build ended with 2 nets. Diodes alone do not reach zero. Open
+   * - D-6
+     - Long nets take clusters of diodes, since one diode lifts a gate's side-area ratio from 400 to about 2,770
+       and each further one adds about 170, and about half of the slew misses are diode pins.
+     - medium
+     - Measured, not yet fixed. Of the 361 nets with ten or more diodes in run r20b (8,244 of its 12,849
+       diodes), 308 are single-load data nets that a repair buffer drives over a median of 361 um into a gate of
+       0.144 to 0.159 um2 (``mux2_2`` data inputs, scan flop D pins). A ``buf_8`` (0.7425 um2) beside such a load
+       would cut the wire's ratio to about a fifth, so one diode or none would serve. The split is the next
+       attempt.
+     - run r20b: measured as above. A probe of the split stopped with EST-0104 on reading a pin's slack and then
+       on signal 8, so it is untested. Open
+   * - D-7
+     - The estimate table's read path, worst at ss since run r14, carries about 4.5 ns of wire buffers.
+     - medium
+     - The table's entries span 430 um by 1,000 um of the middle fence in run r20, and its read multiplexer's
+       output reaches the read registers through eleven wire buffers 40 um apart. Fences of its own at 0.55 fill
+       were tried at placement: across the middle of the band (A), along its south end (B), and as a square at
+       its south centre (C).
+     - run r20t: A split the middle units and ended at -9.607 ns after ``repair_design`` (r20 -1.493 ns). B
+       gave a read-path slack of +1.666 ns at placement against +1.237 ns, but a slab 1,000 um wide, and the
+       block ended at -0.062 ns after repair against +0.116 ns. C held the entries within 513 by 522 um and gave the read path +2.930 ns at placement (+1.237 ns without), and the block ended at +0.041 ns after repair against +0.116 ns. Open
+   * - D-8
+     - The mutant that holds the lane clock gate's enable at 1 survives, since no port shows it.
+     - medium
+     - The sign-off bench stays at the ports. Built with ``LANE_IDLE_CHECK``, it counts the rising edges of both
+       lane clock gates' outputs between the last symbol of the newest captured burst and the last word of the
+       next burst, and fails on any edge there or on a run with no idle gap checked.
+     - ``make lane-idle-check``: ``config``, ``reset_core`` and ``reset_smp`` pass on the RTL (12, 3 and 15 idle
+       gaps) and all three fail on a copy with the address pipeline's gate enable held at 1. It runs in
+       ``make ci`` and ``make signoff``. The survivor stands in the sign-off draw (29 of 30)
+   * - D-9
+     - The README gave the outline as 2,982.64 um wide and the integration notes as 2,984.48 um.
+     - low
+     - The integration notes take the committed LEF's 2,982.64 um by 2,135.20 um (6.369 mm2). The floorplan of
+       run r20 has the same outline.
+     - committed LEF, floorplan log of run r20

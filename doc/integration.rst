@@ -10,7 +10,9 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r19 (``build/backend/6_final.odb``), the database that ``make`` builds, which is not signed off.
+from run r19 (``build/backend/6_final.odb`` of that run), which is not signed off. The committed views are those
+of run r19. A clean ``make`` of the present flow builds another database, and its views replace these once it has
+been signed off or its misses are listed.
 
 Views
 -----
@@ -56,7 +58,7 @@ on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 Outline and orientation
 -----------------------
 
-The block is 2,984.48 um wide (east-west) and 2,135.20 um high, 6.372 mm2, of class BLOCK with its origin at the
+The block is 2,982.64 um wide (east-west) and 2,135.20 um high, 6.369 mm2, of class BLOCK with its origin at the
 lower-left corner. The LEF declares no symmetry, so the block is placed in R0 only. Each copy then takes its
 samples and the forward-link bus on its west edge and delivers symbols and the bus on its east edge, so the four
 copies fit a floor where the channelizer lies west and the turbo decoders and modulator lie east.

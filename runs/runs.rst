@@ -204,7 +204,7 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r18_shift_output_allowance.rst``
    * - r19
      - r18 with setup repaired again after the incremental route that follows the hold repair; full sign-off;
-       the database that ``make`` builds
+       assembled on run r17's first global-route session, and not rebuilt by a clean build (r20)
      - +0.040 ns (flow extraction); +0.037 ns at sign-off
      - 0
      - +0.014 ns (ff); every hold check passes at sign-off (+0.013 ns)
@@ -212,3 +212,35 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0 (35 antenna nets)
      - 3,187,950
      - ``r19_second_setup_repair.rst``
+   * - r20
+     - clean ``make signoff`` from an empty ``build/`` at ``1d831a0``: content-keyed stages, exit checks, no
+       mirroring in the tree stage, trunk at default width, a third global-route session; stopped by the global
+       route stage's exit check (6 antenna nets)
+     - +0.057 ns (tree stage); +0.026 ns (global routes)
+     - 0
+     - +0.080 ns (ff, tree stage); +0.082 ns (ff, global routes)
+     - 0
+     - not routed (6 antenna nets, 2,601 slew pins on the global routes)
+     - 3,190,985
+     - ``r20_clean_build.rst``
+   * - r20b
+     - second build of ``540d27d`` beside r20 for the comparison (tree mirrored); global route stage stopped by
+       its exit check (2 antenna nets); detailed routing and the routed repair run on that database by hand
+     - +0.062 ns (global routes); -0.609 ns extracted after detailed routing; +0.241 ns after the routed repair
+     - 0
+     - +0.072 ns (ff, extracted, after the routed repair)
+     - 0
+     - 0 router violations after detailed routing and after the routed repair; 6 antenna nets; 2,219 slew
+       pins (extracted)
+     - 3,191,830
+     - ``r20_clean_build.rst``
+   * - r20t
+     - placement only, the estimate table in a fence of its own at 0.55 fill: A across the middle of the band,
+       B along its south end, C as a square at its south centre
+     - A -9.607 ns after ``repair_design``; B -0.062 ns after repair (r20 +0.116 ns); C +0.041 ns after repair, read path +2.930 ns at placement (r20 +1.237 ns)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - ``r20_table_fence.rst``

@@ -8,29 +8,25 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
 ![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r19)](runs/layout.png)
 
-`make` builds the database of run r19, and its sign-off run, `make signoff` at commit `da8649f`
-(`runs/r19_signoff_excerpt.txt`), ends in `SIGNOFF OPEN` with 28 checks passed and only antenna and electrical
-open, each only on an item of `signoff/pending`. The checks passed include setup and hold in both modes at every
-corner (+0.037 ns of setup at ss, +0.013 ns of hold at ff), every port budget, DRC, LVS, routing, IR drop, the clock
-checks, the RTL proof of the final netlist, gate simulation and the hand-off views. The project's own checks in the
-same run pass: the clock report (every clock within 3.5 ns of insertion and 0.6 ns of skew at every corner in both
-modes), the hold-buffer table, the scan shift simulation and the four-state reset simulation.
-The design is not signed off. Two items stand in `signoff/pending`: 735 pins are over the data slew limit at ss
-(696 in run r17, the fewest), and 35 nets break an antenna rule.
+The design is not signed off, and a clean `make signoff` of the present flow does not yet reach a routed
+database. In run r20 (`runs/r20_clean_build.rst`), a build from an empty `build/` at commit `1d831a0` passes the
+exit checks of every stage through the clock trees, and two builds gave bit-identical databases through that
+stage. Its global route stage then stops on its own exit check with 6 nets over an antenna rule on the global
+routes, after repairs that met setup (+0.026 ns at ss) and hold at each corner but left 2,601 pins over the slew
+limit. The cause is diode clusters: 361 nets carry 8,244 diodes, and most of them are single-load nets that a
+repair buffer drives for hundreds of microns into a small gate.
 
-Run r19 keeps run r17's trees and first global-route session. Its last hold repair on the global routes times the
-outputs' shift budgets 0.1 ns tighter, which closed the output hold of the pass-through outputs in shift at ff
-(-0.001 ns in run r17), and setup is repaired once more after the route that follows that hold repair, which kept
-setup at ss positive (run r18 without it missed by 0.016 ns). The slew misses come mostly from clusters of diodes
-on nets that one diode does not cover and from nets whose extracted wires are longer than their global routes, and
-every antenna or repair stage run on routed wires has broken clock nets with the trunk's rule (runs r12 and r13),
-so these misses have to be closed before detailed routing. Each has had more than three different attempts, listed
-in `doc/design_review.rst` (C-9 and C-10) and in `signoff/pending` with its cause.
+Run r19 is the last routed database that had a sign-off run. It was assembled stage by stage on run r17's first
+global-route session, and its tree stage mirrored cells in an order that is not repeatable, so no build rebuilds
+it. Its sign-off run, `make signoff` at commit `da8649f` (`runs/r19_signoff_excerpt.txt`), ended in
+`SIGNOFF OPEN` with 28 checks passed and only antenna (35 nets) and electrical (735 pins over the slew limit at
+ss) open, each on an item of `signoff/pending`. The table below gives its figures. The open items and their
+attempts are listed in `doc/design_review.rst` (C-9, C-10 and D-1 to D-9) and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run r19 on `build/backend/6_final.odb` and its sign-off run at `da8649f` unless another run is
-named. Those that involve the SRAM rest on its typical-only view and are estimates.
+Figures are from run r19's final database and its sign-off run at `da8649f` unless another run is named. A clean
+build of the present flow does not rebuild that database (run r20). Those that involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +43,7 @@ named. Those that involve the SRAM rest on its typical-only view and are estimat
 | starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50% after placement repair, 51% after global routing | r19 |
 | global-route overflow | none | 0 | r19 |
 | DRC and LVS | clean | pass, 0 DRC violations; LVS compares 563,581 instances, 83,658 nets and 387 ports | r19 sign-off run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught, the survivor listed in the verification plan | r19 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught; the survivor, a lane clock-gate enable held at 1, is caught by `make lane-idle-check` | r19 sign-off run; lane idle check |
 | gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r19 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
@@ -83,11 +79,12 @@ bars: 27 checks passed, and antenna, slack, clocks and electrical failed, each o
 eight chains, four-state reset PASS, clock report FAIL (clk_core insertion and skew at ss, as above), hold-buffer
 table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off.
 
-Since then the RTL (the estimate table's read entry) and the flow have changed, and `make` now builds run r19's
-database, whose hand-off views are committed in `handoff/` at `d956546`. Its sign-off run,
+Since then the RTL (the estimate table's read entry) and the flow have changed. The hand-off views committed in
+`handoff/` at `d956546` are those of run r19's database. Its sign-off run,
 `make signoff SIGNOFF_ARGS="--record -j 12"` at `da8649f`, gave `SIGNOFF OPEN` with 28 checks passed and antenna
 and electrical open on the items of `signoff/pending` (`runs/r19_signoff_excerpt.txt`, figures in
-`runs/signoff.csv`). It is not a release, and the items in `signoff/pending` stay open with their figures and causes.
+`runs/signoff.csv`). It is not a release. Release 1.1 has not been made, since a clean `make signoff` of the
+present flow stops at the global route stage (run r20).
 
 ## Layout of the repository
 
