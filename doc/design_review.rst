@@ -410,18 +410,22 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
      - high
-     - Not reached. The trunk now routes at the default width (D-3), and the clean build stops before the final
-       database that the clock report reads. The budget (mux 0.5, trunk 2.3, leaves 0.6 ns) stands.
-     - run r20: not measured. Open
+     - Not yet fixed. The trunk now routes at the default width (D-3), and the clean build stops before the
+       final database that the clock report reads. The budget (mux 0.5, trunk 2.3, leaves 0.6 ns) stands.
+     - run r20b (finished by hand, trunk at the default width): ``make clock-report`` fails on clk_core at ss,
+       3.539 ns of insertion (mux 0.510, trunk 2.483, leaves 0.546 ns) with 0.539 ns of skew. Every other clock,
+       and clk_core at tt (1.946 ns) and ff (1.307 ns) and in shift, passes. The trunk is 0.18 ns over its
+       budget. Open
    * - D-3
      - The trunk's double-width rule kept the routed repair and the antenna rounds out of the chain, since
        incremental routing redraws ruled wires at the default width.
      - high
      - The trunk routes at the default width (``trunk_width 0``). At 0.157 ohm/um an 800 um segment's own wire
        adds about 10 ps, so the rule saved a few ps a segment.
-     - run r20: the rule is off in the clean build and in its second build, whose detailed routing ended with no
-       violation; the clock report by segment, clock-net slew and hold at ff on extracted trunk nets are not yet
-       measured, since no final database was built. Open
+     - run r20b: with the rule off, detailed routing and the routed repair's routing and diode rounds left every
+       clock net whole (0 partly extracted drivers), and hold at ff is +0.072 ns extracted. The clock report
+       gives a trunk of 2.483 ns at ss, 0.18 ns over its budget, against 2.000 ns in run r19 with the rule, on
+       another tree and placement. Clock-net slew is not yet measured. Open
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.

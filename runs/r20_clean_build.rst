@@ -93,4 +93,7 @@ What failed or was not checked
   and the sign-off run were not reached in the clean build, and none of their figures are from it.
 - The routed stages ran only on the second build, by hand, from its failed global-route database (the tree
   of ``540d27d``, mirrored), so their figures are not a clean build's.
-- The clock report on the trunk at default width was not reached (it needs the final database).
+- The clock report was run only on the second build's final database (finish stage run by hand after the
+  routed repair): it fails on clk_core at ss with 3.539 ns of insertion (mux 0.510, trunk 2.483, leaves
+  0.546 ns) and 0.539 ns of skew, and passes every other clock, corner and mode. No sign-off run was made on
+  that database.
