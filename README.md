@@ -13,8 +13,11 @@ database. In run r20 (`runs/r20_clean_build.rst`), a build from an empty `build/
 exit checks of every stage through the clock trees, and two builds gave bit-identical databases through that
 stage. Its global route stage then stops on its own exit check with 6 nets over an antenna rule on the global
 routes, after repairs that met setup (+0.026 ns at ss) and hold at each corner but left 2,601 pins over the slew
-limit. The cause is diode clusters: 361 nets carry 8,244 diodes, and most of them are single-load nets that a
-repair buffer drives for hundreds of microns into a small gate.
+limit. The cause is diode clusters. In a second build of the same flow, 361 nets carry 8,244 of the 12,849 diodes,
+and most of them are single-load nets that a repair buffer drives for hundreds of microns into a small gate. On
+that second build's database, routed by hand, the routed repair of the chain met setup (+0.241 ns at ss) and hold
+at every corner on extracted parasitics and left every clock net whole, with 6 antenna nets and 2,219 slew pins
+left.
 
 Run r19 is the last routed database that had a sign-off run. It was assembled stage by stage on run r17's first
 global-route session, and its tree stage mirrored cells in an order that is not repeatable, so no build rebuilds
@@ -26,7 +29,8 @@ attempts are listed in `doc/design_review.rst` (C-9, C-10 and D-1 to D-9) and in
 ## Targets and results
 
 Figures are from run r19's final database and its sign-off run at `da8649f` unless another run is named. A clean
-build of the present flow does not rebuild that database (run r20). Those that involve the SRAM rest on its typical-only view and are estimates.
+build of the present flow does not rebuild that database (run r20). Those that involve the SRAM rest on its
+typical-only view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
