@@ -141,15 +141,22 @@ $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb $(KEYS)/4_cts.sha $(SRAM_VIEWS)
 	mkdir -p $(BACKEND)
 	CTS_INPUT=$< CTS_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BACKEND)/4_cts.log
 
-# global route in three sessions: routing, repair and diodes; repair after the diodes; hold repair and the
-# last diodes
-KEY_INPUTS_5_1_global_route := flow/scripts/route.tcl flow/scripts/route_repair.tcl flow/scripts/route_final.tcl \
-	flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
-$(BACKEND)/5_1_global_route.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route.sha $(SRAM_VIEWS)
-	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+# global route in three sessions, each a stage of its own: routing, repair and diodes; repair after the
+# diodes and buffers at diode clusters; timing repair and the last diodes
+KEY_INPUTS_5_1_global_route_diodes := flow/scripts/route.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_1_global_route_diodes.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route_diodes.sha $(SRAM_VIEWS)
+	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$(BACKEND)/5_1_global_route.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log
-	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
+
+KEY_INPUTS_5_1_global_route_upsized := flow/scripts/route_repair.tcl flow/scripts/antenna_split.tcl flow/scripts/slew_repair.tcl \
+	$(BACKEND_INPUTS)
+$(BACKEND)/5_1_global_route_upsized.odb: $(BACKEND)/5_1_global_route_diodes.odb $(KEYS)/5_1_global_route_upsized.sha \
+		$(SRAM_VIEWS)
+	ROUTE_GLOBAL_OUTPUT=$(BACKEND)/5_1_global_route.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_repair.log
+
+KEY_INPUTS_5_1_global_route := flow/scripts/route_final.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+$(BACKEND)/5_1_global_route.odb: $(BACKEND)/5_1_global_route_upsized.odb $(KEYS)/5_1_global_route.sha $(SRAM_VIEWS)
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_final.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_final.log
 

@@ -48,6 +48,10 @@ set antenna_iterations 5
 # 43 of the 47 nets that broke a rule after detailed routing had no diode (run r14), so every repair on the
 # global routes is a diode, and more nets get one
 set antenna_ratio_margin 50
+# a net whose diodes outnumber its gates, or that breaks the rule after the second session's upsizing, takes
+# a buffer beside its gates in place of its diodes when the gates lie within this many um of each other
+set antenna_split_buffer sky130_fd_sc_hd__buf_8
+set antenna_split_reach 50
 # rounds of diode repair on the routed wires, each followed by routing of what changed
 set antenna_rounds 3
 
@@ -55,7 +59,7 @@ set antenna_rounds 3
 # setup at ss at least this
 set route_overflow_limit 0
 set route_exit_setup 0.0
-set route_threads 7
+set route_threads 12
 # routing passes of the antenna rounds and the routed repair, on a database already routed
 set reroute_iterations 40
 
@@ -77,6 +81,8 @@ set fill_layers {met1 36/28 met2 41/28 met3 34/28 met4 51/28 met5 59/28}
 # and each trunk level below splits its part in four, with one buffer for each quarter
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_levels 2
+# runs longer than this, in um, get a repeater at their middle
+set trunk_run_limit 1200
 # the registers of a tap span at most this much, in um of width plus height, and a split leaves at
 # least the tap minimum of registers on each side
 set tap_reach 600

@@ -128,12 +128,23 @@ proc place_buffer {name x y input {master ""}} {
     return $output
 }
 
+# a run longer than the limit takes a repeater at its middle, since a clkbuf_16 driving 1.5 to 1.9 mm
+# left 0.55 to 0.66 ns of slew at ss at the far end (run r20b), over the 0.5 ns limit
+proc run_buffer {name x y to_x to_y input {repeat 1}} {
+    global trunk_run_limit
+    set output [place_buffer $name $x $y $input]
+    if {$repeat && abs($to_x - $x) + abs($to_y - $y) > $trunk_run_limit * 1000} {
+        set output [place_buffer ${name}_repeater [expr {($x + $to_x) / 2}] [expr {($y + $to_y) / 2}] $output]
+    }
+    return $output
+}
+
 # a trunk node holds one buffer for each part of its registers, each driving a single run to the
 # centroid of its part, because one buffer driving every run of a level took 0.6 to 0.9 ns at ss.
 # Parts come from splits at the median across the longer side, so every tap sits at the same depth.
 # The runs of the last level are the tap nets, and the tree builder starts each leaf tree at the far
 # end of its run.
-proc trunk_node {input sinks depth name x y count reach minimum {gaps 0}} {
+proc trunk_node {input sinks depth name x y count reach minimum {gaps 0} {repeat 1}} {
     global taps tap_parents
     if {$depth == 0} {
         foreach sink $sinks {
@@ -153,8 +164,8 @@ proc trunk_node {input sinks depth name x y count reach minimum {gaps 0}} {
     set index 0
     foreach part $parts {
         lassign [centroid $part] part_x part_y
-        set output [place_buffer ${name}_$index $x $y $input]
-        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach $minimum $gaps
+        set output [run_buffer ${name}_$index $x $y $part_x $part_y $input $repeat]
+        trunk_node $output $part [expr {$depth - 1}] ${name}_$index $part_x $part_y 4 $reach $minimum $gaps $repeat
         incr index
     }
 }
@@ -204,10 +215,11 @@ foreach gate $gates {
     # the groups. Split at the median, a tap took registers at two sram edges 930 um apart, and the tree
     # builder's leaves for it stood up to 670 um from their registers (0.42 ns of slew at tt, run r14).
     set parts [expr {2 ** max(0, round(log(double([llength $lane_sinks]) / $registers_per_tap) / log(2)))}]
+    # lane runs take no repeater, since the lanes set the latest arrival and a repeater there added 0.44 ns
     if {$parts > 1} {
-        trunk_node $lane_net $lane_sinks 2 clock_lane_$index $mux_x $mux_y 2 $lane_tap_reach $lane_tap_minimum 1
+        trunk_node $lane_net $lane_sinks 2 clock_lane_$index $mux_x $mux_y 2 $lane_tap_reach $lane_tap_minimum 1 0
     } else {
-        trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y 1 $lane_tap_reach $lane_tap_minimum 1
+        trunk_node $lane_net $lane_sinks 1 clock_lane_$index $mux_x $mux_y 1 $lane_tap_reach $lane_tap_minimum 1 0
     }
     incr index
 }
@@ -260,8 +272,8 @@ foreach group $sram_groups {
     set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
     lassign [nearest $tap_parents $x $y] parent tap_x tap_y
-    set run [place_buffer clock_sram_run_$index $mux_x $mux_y $sram_feed]
-    set output [place_buffer clock_sram_$index $tap_x $tap_y $run]
+    set run [run_buffer clock_sram_run_$index $mux_x $mux_y $tap_x $tap_y $sram_feed]
+    set output [run_buffer clock_sram_$index $tap_x $tap_y $x $y $run]
     foreach pin $group {
         [lindex $pin 2] connect $output
     }

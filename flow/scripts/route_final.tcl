@@ -10,17 +10,18 @@ set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
 file delete ${stem}_congestion_final.rpt ${stem}_congestion.rpt
 route_session ${stem}_upsized.odb ${stem}_congestion_final.rpt
 report_corners "global route after the upsizing"
+puts "pins over the slew limit after the upsizing: [expr {[llength [slew_violators]] / 2}]"
 
-# hold after the diodes and the upsizing
-# the second session's larger drivers make paths faster, and no later stage repaired hold before detailed
-# routing. Hold is repaired here, in a session of its own, since repair after repair_antennas in one session
-# stopped with EST-0104.
+# setup and hold on the fresh route
+# the fresh route reads a few paths below the setup margin that the second session's incremental routes
+# passed, and its larger drivers make paths faster, which no later stage repaired before detailed routing
+repair_timing -setup -setup_margin $route_setup_margin
 record_shift_hold_repair 5_1_global_route_final ${stem}_final.odb
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
 estimate_parasitics -global_routing
-report_corners "after hold repair"
+report_corners "after setup and hold repair"
 
 # last diodes
 # nets that the hold buffers split or moved get their diodes, and nets that diodes alone leave over the

@@ -3,6 +3,7 @@ source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) :
 source flow/scripts/slack_report.tcl
 source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
+source flow/scripts/antenna_split.tcl
 set ::clock_tree_built 1
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
 
@@ -59,9 +60,24 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
-puts "antenna violations on the global routes after upsizing: [check_antennas] nets"
+set antenna_nets [check_antennas -report_file ${stem}_antenna_upsized.rpt]
+puts "antenna violations on the global routes after upsizing: $antenna_nets nets"
 report_corners "after upsizing"
 puts "pins over the slew limit: [expr {[llength [slew_violators]] / 2}]"
+
+# buffers in place of diode clusters
+# The global routes of run r20b carried 12,849 diodes, and 308 single-load nets took ten or more.
+# Timing repair after this, in the same session, stops with EST-0104, so the third session repairs it.
+global_route -start_incremental
+split_antenna_nets ${stem}_antenna_upsized.rpt
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+puts "antenna violations on the global routes after the split: [check_antennas] nets"
+report_corners "after the antenna split"
+puts "pins over the slew limit after the split: [expr {[llength [slew_violators]] / 2}]"
 foreach {match name} [lrange [slew_violators] 0 29] {
     puts "  $match"
 }
