@@ -155,7 +155,8 @@ $(BACKEND)/5_1_global_route_upsized.odb: $(BACKEND)/5_1_global_route_diodes.odb 
 	ROUTE_GLOBAL_OUTPUT=$(BACKEND)/5_1_global_route.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_repair.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_repair.log
 
-KEY_INPUTS_5_1_global_route := flow/scripts/route_final.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+KEY_INPUTS_5_1_global_route := flow/scripts/route_final.tcl flow/scripts/antenna_split.tcl flow/scripts/slew_repair.tcl \
+	$(BACKEND_INPUTS)
 $(BACKEND)/5_1_global_route.odb: $(BACKEND)/5_1_global_route_upsized.odb $(KEYS)/5_1_global_route.sha $(SRAM_VIEWS)
 	ROUTE_GLOBAL_OUTPUT=$@ FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route_final.tcl 2>&1 | tee $(BACKEND)/5_1_global_route_final.log

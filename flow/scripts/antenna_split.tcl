@@ -148,3 +148,31 @@ proc split_antenna_nets {report} {
     puts "antenna split: [llength $chosen] nets buffered at their gates, $removed diodes removed"
     return [llength $chosen]
 }
+
+# A long net into a split buffer can stay over the rule after diodes and jumpers (a met3 side-area
+# ratio of 626 against 400 into a buf_8, run r21), so the buffers on the nets still over it take the
+# largest size of their type, which changes no connection.
+proc upsize_antenna_loads {report sizes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set upsized 0
+    foreach name [antenna_report_nets $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {![regexp {^(.*__buf)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+            foreach larger [lsort -integer -decreasing $sizes] {
+                if {$larger <= $size} break
+                set target [$db findMaster ${family}_$larger]
+                if {$target ne "NULL"} {
+                    $inst swapMaster $target
+                    incr upsized
+                    break
+                }
+            }
+        }
+    }
+    puts "$upsized buffers on nets over the antenna rule upsized"
+    return $upsized
+}

@@ -3,6 +3,7 @@ source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) :
 source flow/scripts/slack_report.tcl
 source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
+source flow/scripts/antenna_split.tcl
 set ::clock_tree_built 1
 set stem [file rootname $::env(ROUTE_GLOBAL_OUTPUT)]
 
@@ -35,6 +36,14 @@ if {$antenna_nets > 0} {
         -allow_congestion
     set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
     puts "antenna violations after jumpers and diodes: $antenna_nets nets"
+}
+if {$antenna_nets > 0} {
+    upsize_antenna_loads ${stem}_antenna.rpt $antenna_buffer_sizes
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+    set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
+    puts "antenna violations after upsizing their buffers: $antenna_nets nets"
 }
 check_placement -verbose
 
