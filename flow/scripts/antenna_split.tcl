@@ -26,7 +26,9 @@ proc net_loads {net} {
 }
 
 # The router names each new diode ANTENNA_ and a count, and with diodes removed the next name was already
-# taken, which crashed repair_antennas (signal 11 in setDiodeLoc). The diodes left are numbered again from 0.
+# taken, which crashed repair_antennas (signal 11 in setDiodeLoc). The diodes left are numbered again from 0,
+# outside an incremental route, since a rename inside one left the detailed router's pin access without an
+# instance (DRT-9419).
 proc renumber_diodes {} {
     set block [ord::get_db_block]
     set diodes {}
@@ -141,7 +143,6 @@ proc split_antenna_nets {report} {
             }
         }
     }
-    renumber_diodes
     dict for {reason count} $skipped {
         puts "  $count candidate nets left: $reason"
     }

@@ -73,6 +73,7 @@ split_antenna_nets ${stem}_antenna_upsized.rpt
 global_connect
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+renumber_diodes
 estimate_parasitics -global_routing
 check_placement -verbose
 puts "antenna violations on the global routes after the split: [check_antennas] nets"
