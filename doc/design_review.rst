@@ -410,22 +410,29 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
      - high
-     - Not yet fixed. The trunk now routes at the default width (D-3), and the clean build stops before the
-       final database that the clock report reads. The budget (mux 0.5, trunk 2.3, leaves 0.6 ns) stands.
-     - run r20b (finished by hand, trunk at the default width): ``make clock-report`` fails on clk_core at ss,
-       3.539 ns of insertion (mux 0.510, trunk 2.483, leaves 0.546 ns) with 0.539 ns of skew. Every other clock,
-       and clk_core at tt (1.946 ns) and ff (1.307 ns) and in shift, passes. The trunk is 0.18 ns over its
-       budget. Open
+     - Not yet fixed. The taps that set the latest arrival belong to the replay control's lane clock gate, whose
+       port-1 read-capture registers stand at the SRAM data pins down to the south corners, about 3.0 mm from the
+       clock mux; every other tap is matched to them with delay buffers. The trunk's taps reach their registers
+       about 0.9 ns earlier. Seven tree variants of the lane branch were tried at the tree stage (one level from
+       the gate, smaller groups, column quarters, repeaters, a spine with buffers among the registers and no leaf
+       tree), and none moved the latest tap by more than 0.022 ns. The budget (mux 0.5, trunk 2.3, leaves
+       0.6 ns) stands.
+     - run r20b: 3.539 ns at ss (mux 0.510, trunk 2.483, leaves 0.546 ns), skew 0.539 ns. Run r21 (split, by
+       hand on run r20's tree): 3.506 ns at ss (mux 0.507, trunk 2.135, leaves 0.864 ns), skew 0.461 ns; every
+       other clock, corner and mode passes, and the sign-off run's clocks check passes. Run r21t: the
+       variants, on placement parasitics, which predicted the routed figure below the mux within 0.02 ns. Open
    * - D-3
      - The trunk's double-width rule kept the routed repair and the antenna rounds out of the chain, since
        incremental routing redraws ruled wires at the default width.
      - high
      - The trunk routes at the default width (``trunk_width 0``). At 0.157 ohm/um an 800 um segment's own wire
-       adds about 10 ps, so the rule saved a few ps a segment.
-     - run r20b: with the rule off, detailed routing and the routed repair's routing and diode rounds left every
-       clock net whole (0 partly extracted drivers), and hold at ff is +0.072 ns extracted. The clock report
-       gives a trunk of 2.483 ns at ss, 0.18 ns over its budget, against 2.000 ns in run r19 with the rule, on
-       another tree and placement. Clock-net slew is not yet measured. Open
+       adds about 10 ps, so the rule saved a few ps a segment. Trunk and SRAM runs over 1,200 um take a repeater
+       at their middle, since they reached 0.51 to 0.66 ns of slew at ss on run r20b (``2f60d40``). The lane runs
+       take none, since a repeater there delays the latest taps.
+     - run r20b and run r21: with the rule off, detailed routing and the routed repair's routing and diode rounds
+       left every clock net whole (0 partly extracted drivers), and hold at ff is +0.072 ns extracted in both.
+       Run r21t: the repeaters leave the latest tap where it was. Open until the clean build's clock nets are
+       read after routing
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.
@@ -439,31 +446,37 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
      - run r20b, by hand on the second build's routed database: setup went from -0.609 to +0.241 ns at ss on
        extracted parasitics with 95 hold buffers and 55 upsized drivers and no new setup buffer, hold from
        +0.009 to +0.072 ns at ff, and three diode rounds took the antenna nets from 37 to 6 (the last round
-       lowered nothing). Routing left 0 violations, 0 unwired nets and 0 partly extracted drivers, and no clock
-       net or clock cell was changed. 2,219 pins stay over the slew limit, extracted. Not yet on a clean
-       build. Open
+       lowered nothing). Run r21 (split, by hand on run r20's tree): setup from +0.059 to +0.226 ns with 81
+       hold buffers and 67 resized cells (49 of them drivers over the slew limit), hold +0.072 ns at ff,
+       antenna nets from 40 to 9 in two rounds, 378 slew pins; its partial sign-off run (slack, clocks, routing
+       and parasitics pass) leaves antenna and electrical open. Routing left 0 violations, 0 unwired nets and
+       0 partly extracted drivers, and no clock net or clock cell was changed, in both. Open
    * - D-5
      - The global route stage counted antennas after its last upsizing but repaired none, and no hold repair
        followed the upsizing before detailed routing.
      - high
-     - A third global-route session routes the upsized block, repairs hold at all corners with the shift-output
-       allowance, places the last diodes and, where diodes leave a net over the rule, jumpers as well. Detailed
-       routing starts only with no overflow, no antenna net, hold met at each corner and setup met at ss.
-     - run r20: the third session met setup (+0.026 ns) and hold at each corner with no overflow, but two diode
-       rounds after its fresh route added about 2,300 diodes and took the slew pins from 785 to 2,601, and 6 nets
-       stayed over the rule (jumpers served one), so the stage failed and detailed routing did not start. The
-       second build ended with 2 nets. Diodes alone do not reach zero. Open
+     - A third global-route session routes the upsized block, repairs setup and hold at all corners (hold with
+       the shift-output allowance), places the last diodes and, where diodes leave a net over the rule, jumpers,
+       and then gives the buffer at the end of such a net the largest size of its type. Detailed routing starts
+       only with no overflow, no antenna net, hold met at each corner and setup met at ss. The three sessions
+       are make stages of their own.
+     - run r20: 6 nets stayed over the rule and the stage failed. Run r21 (after the split of D-6): 1 net was left
+       after jumpers, into a split ``buf_8``, and upsizing that buffer left none; the stage passed with setup
+       +0.257 ns, hold +0.081 ns at ff, 298 slew pins and no overflow. Detailed routing then still found 40 nets
+       over the rule, and the routed diode rounds left 9 (six on SRAM input pins). Open
    * - D-6
      - Long nets take clusters of diodes, since one diode lifts a gate's side-area ratio from 400 to about 2,770
        and each further one adds about 170, and about half of the slew misses are diode pins.
      - medium
-     - Measured, not yet fixed. Of the 361 nets with ten or more diodes in run r20b (8,244 of its 12,849
-       diodes), 308 are single-load data nets that a repair buffer drives over a median of 361 um into a gate of
-       0.144 to 0.159 um2 (``mux2_2`` data inputs, scan flop D pins). A ``buf_8`` (0.7425 um2) beside such a load
-       would cut the wire's ratio to about a fifth, so one diode or none would serve. The split is the next
-       attempt.
-     - run r20b: measured as above. A probe of the split stopped with EST-0104 on reading a pin's slack and then
-       on signal 8, so it is untested. Open
+     - At the end of the second global-route session, a net whose diodes outnumber its gates, or that breaks the
+       rule, takes a ``buf_8`` at its gates in place of its diodes, when the gates lie within 50 um of each other
+       and its paths keep the 0.25 ns setup margin (``2f60d40``). The diodes left are numbered again, since the
+       router names new diodes by a count and a taken name crashed it.
+     - run r21: 580 nets split and 7,852 diodes removed, with setup unchanged (+0.229 ns). Diodes at the global
+       route stage's end fell from 12,849 (r20b) to 3,956, and after the routed repair the extracted slew pins
+       from 2,219 to 378 and setup was +0.226 ns. Nets into SRAM input pins still break the rule after
+       detailed routing (ratios of 7,400 to 18,450 against the pins' 0.06 um2), and want a buffer at the pin.
+       Open
    * - D-7
      - The estimate table's read path, worst at ss since run r14, carries about 4.5 ns of wire buffers.
      - medium

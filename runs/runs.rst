@@ -244,3 +244,24 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - not recorded
      - ``r20_table_fence.rst``
+   * - r21
+     - by hand on run r20's first global-route session (tree of ``1d831a0``), flow of ``9e755a6`` from the second
+       session: buffers in place of diode clusters, then detailed routing, the routed repair, finish and a partial
+       sign-off run (antenna, electrical, slack, clocks, routing, parasitics)
+     - +0.257 ns (global routes); +0.059 ns extracted after detailed routing; +0.212 ns at sign-off
+     - 0
+     - +0.081 ns (ff, global routes); +0.071 ns at sign-off
+     - 0
+     - 0 router violations after detailed routing and after the routed repair; 9 antenna nets; 378 slew pins at
+       ss (sign-off)
+     - 3,177,000 (global routes)
+     - ``r21_antenna_split.rst``
+   * - r21t
+     - tree stage only, on run r20's placement: seven variants of the lane clock branch and repeaters on long runs
+     - latest tap at most 0.022 ns earlier than r20's (first round of the tap match)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - ``r21_lane_tree.rst``
