@@ -397,7 +397,7 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        bit-identical databases through placement repair, but their tree stages mirrored 32,960 and 32,959 cells
        and left 17 clock delay buffers in other orientations, so every later stage differed. The tree stage no
        longer mirrors. Every stage is keyed on the checksums of its committed inputs, the thread counts are fixed
-       in committed files (8, and 7 for detailed routing), and each stage from the tree on ends with exit checks
+       in committed files (8, and 12 for detailed routing from run r21 on, 7 before), and each stage from the tree on ends with exit checks
        and keeps a failed database under another name.
      - run r20: two builds from an empty ``build/`` gave bit-identical databases from synthesis through
        placement repair, and two tree stages of the fixed flow gave bit-identical databases (setup +0.057 ns at

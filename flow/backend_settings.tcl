@@ -52,6 +52,8 @@ set antenna_ratio_margin 50
 # a buffer beside its gates in place of its diodes when the gates lie within this many um of each other
 set antenna_split_buffer sky130_fd_sc_hd__buf_8
 set antenna_split_reach 50
+# a macro input pin whose driver stands farther than this, in um, takes a buffer at the pin
+set antenna_macro_reach 100
 # sizes that a buffer at the end of a net still over the rule may take
 set antenna_buffer_sizes {8 12 16}
 # rounds of diode repair on the routed wires, each followed by routing of what changed

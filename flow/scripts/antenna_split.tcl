@@ -62,7 +62,7 @@ proc worst_slack_through {iterm} {
 # gates in place of its diodes, so that the long wire ends on the buffer's larger gate. Nets whose paths
 # are within the setup margin are left to the diodes, since the buffer costs about 0.1 ns at ss.
 proc split_antenna_nets {report} {
-    global antenna_split_buffer antenna_split_reach route_setup_margin
+    global antenna_split_buffer antenna_split_reach antenna_macro_reach route_setup_margin
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $antenna_split_buffer]
 
@@ -82,6 +82,25 @@ proc split_antenna_nets {report} {
             lappend names $name
         }
     }
+
+    # nets into macro input pins from a driver farther than the reach
+    # an sram input pin has 0.06 um2 of gate area, so 350 um of wire gave a ratio of 8,000 after detailed
+    # routing, and the diodes that the router adds for such a pin stand at the macro's origin (run r21)
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $antenna_macro_reach * 1000} {
+                lappend names [$net getName]
+            }
+        }
+    }
+
     set chosen {}
     set skipped [dict create]
     foreach name [lsort -unique $names] {

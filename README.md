@@ -132,11 +132,12 @@ recipe calls make, so `make -n signoff` runs the sign-off as well.
 
 A stage runs again when the content of one of its committed inputs changes, and dates decide only between results
 in `build/`. Each stage from the clock trees on ends with its own checks and fails rather than pass a worse
-database on: the tree stage on setup and on hold at each corner, the global route stage on setup, hold at each
-corner, overflow and antenna nets on the global routes, detailed routing on routing violations, and the routed
+database on: the tree stage on setup and on hold at each corner, the last of the three global route stages on
+setup, hold at each corner, overflow and antenna nets on the global routes, detailed routing on routing violations, and the routed
 repair on routing violations, unwired or open nets, more antenna nets than it started with and slack made worse
 below zero. A failed stage keeps its database as `*_failed.odb`. Placement, repair and routing results depend on
-the thread count, so the Makefile fixes it at 8, and detailed routing at 7 (`flow/backend_settings.tcl`).
+the thread count, so the Makefile fixes it at 8, and detailed routing and the routed repair's routing at 12
+(`flow/backend_settings.tcl`).
 
 `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at ss, tt and ff, each written in a
 session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads the views back against the
