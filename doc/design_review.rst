@@ -404,8 +404,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        ss, hold met at each corner). Two runs of the first and second global-route sessions from that tree database
        gave identical logs, hold records, instances, placements, orientations and connections, but their
        databases differ in bytes outside those.
-       After each pull into the build's checkout, make ran again from the tree stage only. The clean build stops
-       at the global route stage's exit check (D-5), so its end is not reached. Open
+       After each pull into the build's checkout, make ran again from the tree stage only. Run r22: ``make final``
+       in that checkout at ``398b694`` passed every stage's exit checks to the final database (one key written by
+       hand, as its record states). The three global-route sessions are now make stages of their own. Open until
+       a full ``make signoff`` from an empty ``build/`` reaches its end
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
@@ -418,9 +420,11 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        tree), and none moved the latest tap by more than 0.022 ns. The budget (mux 0.5, trunk 2.3, leaves
        0.6 ns) stands.
      - run r20b: 3.539 ns at ss (mux 0.510, trunk 2.483, leaves 0.546 ns), skew 0.539 ns. Run r21 (split, by
-       hand on run r20's tree): 3.506 ns at ss (mux 0.507, trunk 2.135, leaves 0.864 ns), skew 0.461 ns; every
-       other clock, corner and mode passes, and the sign-off run's clocks check passes. Run r21t: the
-       variants, on placement parasitics, which predicted the routed figure below the mux within 0.02 ns. Open
+       hand on run r20's tree): 3.506 ns. Run r22 (clean build, trunk and SRAM runs with repeaters): 3.482 ns at
+       ss (mux 0.505, trunk 2.043, leaves 0.934 ns), skew 0.424 ns, and ``make clock-report`` passes every clock,
+       corner and mode; the sign-off run's clocks check passes. The margin is 18 ps. Run r21t: the lane variants,
+       on placement parasitics, which predicted the routed figure below the mux within 0.02 ns. Fixed by run r22,
+       with a thin margin
    * - D-3
      - The trunk's double-width rule kept the routed repair and the antenna rounds out of the chain, since
        incremental routing redraws ruled wires at the default width.
@@ -431,8 +435,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        take none, since a repeater there delays the latest taps.
      - run r20b and run r21: with the rule off, detailed routing and the routed repair's routing and diode rounds
        left every clock net whole (0 partly extracted drivers), and hold at ff is +0.072 ns extracted in both.
-       Run r21t: the repeaters leave the latest tap where it was. Open until the clean build's clock nets are
-       read after routing
+       Run r21t: the repeaters leave the latest tap where it was. Run r22: the clean build's routed clock nets
+       stay whole and the sign-off run's clocks check passes. At ss no trunk or SRAM-run pin is over 0.5 ns, but
+       43 lane-run pins (0.57 to 0.62 ns) and 12 pins of the clk_fwd root's branches (0.65 to 0.67 ns) are.
+       Open for those
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.
@@ -463,7 +469,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
      - run r20: 6 nets stayed over the rule and the stage failed. Run r21 (after the split of D-6): 1 net was left
        after jumpers, into a split ``buf_8``, and upsizing that buffer left none; the stage passed with setup
        +0.257 ns, hold +0.081 ns at ff, 298 slew pins and no overflow. Detailed routing then still found 40 nets
-       over the rule, and the routed diode rounds left 9 (six on SRAM input pins). Open
+       over the rule, and the routed diode rounds left 9 (six on SRAM input pins). Run r22 (clean build): the
+       third session left no antenna net, setup +0.129 ns, hold +0.081 ns and 183 slew pins, and passed; 38 nets
+       after detailed routing, 5 after the routed rounds. Fixed for the global routes by run r22; the nets after
+       detailed routing stay under D-6
    * - D-6
      - Long nets take clusters of diodes, since one diode lifts a gate's side-area ratio from 400 to about 2,770
        and each further one adds about 170, and about half of the slew misses are diode pins.
@@ -476,7 +485,9 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        route stage's end fell from 12,849 (r20b) to 3,956, and after the routed repair the extracted slew pins
        from 2,219 to 378 and setup was +0.226 ns. Nets into SRAM input pins still break the rule after
        detailed routing (ratios of 7,400 to 18,450 against the pins' 0.06 um2), and want a buffer at the pin.
-       Open
+       Run r22 (clean build): 607 nets split, 5 antenna nets and 273 slew pins at ss at sign-off. Since
+       ``b040b22`` an SRAM input pin whose driver stands over 100 um away takes a buffer at the pin (942 nets
+       split on run r20's tree, the third session passing with setup +0.249 ns); not yet routed. Open
    * - D-7
      - The estimate table's read path, worst at ss since run r14, carries about 4.5 ns of wire buffers.
      - medium

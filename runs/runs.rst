@@ -265,3 +265,15 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - not routed
      - not recorded
      - ``r21_lane_tree.rst``
+   * - r22
+     - clean build: ``make final`` at ``398b694`` in run r20's checkout (placement stages kept by their keys, the
+       tree stage's key written by hand once); every stage's exit checks passed to the final database; partial
+       sign-off run (antenna, electrical, slack, clocks, routing, parasitics) and ``make clock-report``
+     - +0.129 ns (global routes); -0.154 ns extracted after detailed routing; +0.156 ns after the routed repair
+     - 0
+     - +0.081 ns (ff, global routes); +0.052 ns (ff, extracted, after the routed repair)
+     - 0
+     - 0 router violations after detailed routing and after the routed repair; 5 antenna nets; 273 slew pins at
+       ss (sign-off)
+     - 3,177,996
+     - ``r22_clean_build.rst``

@@ -6,18 +6,19 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r19)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r22)](runs/layout.png)
 
-The design is not signed off, and a clean `make signoff` of the present flow does not yet reach a routed
-database. In run r20 (`runs/r20_clean_build.rst`), a build from an empty `build/` at commit `1d831a0` passes the
-exit checks of every stage through the clock trees, and two builds gave bit-identical databases through that
-stage. Its global route stage then stops on its own exit check with 6 nets over an antenna rule on the global
-routes, after repairs that met setup (+0.026 ns at ss) and hold at each corner but left 2,601 pins over the slew
-limit. The cause is diode clusters. In a second build of the same flow, 361 nets carry 8,244 of the 12,849 diodes,
-and most of them are single-load nets that a repair buffer drives for hundreds of microns into a small gate. On
-that second build's database, routed by hand, the routed repair of the chain met setup (+0.241 ns at ss) and hold
-at every corner on extracted parasitics and left every clock net whole, with 6 antenna nets and 2,219 slew pins
-left.
+The design is not signed off. In run r22 (`runs/r22_clean_build.rst`), `make final` at commit `398b694`, in the
+checkout of the clean build of run r20 with its placement stages kept by their content keys (one key was written
+by hand, as the record states), passed every stage's exit checks to the final database for the first time. Long
+nets now take a buffer beside their gates in place of their diode clusters, so the global route stages end with no
+net over an antenna rule, 183 slew pins by the flow's estimate and setup +0.129 ns at ss. After detailed routing
+(no violation) and the routed repair, a sign-off run of the timing and layout checks on that database passes
+slack (setup +0.151 ns at ss, hold +0.052 ns at ff, both modes), clocks, routing and parasitics, and leaves antenna
+(5 nets) and electrical (273 pins over the slew limit at ss, 13 at tt) open. `make clock-report` passes every clock
+there, clk_core at 3.482 ns of insertion at ss against the 3.5 ns limit. Two of the 5 antenna nets end on SRAM
+pins, which the flow from `b040b22` on buffers at the pin. The full `make signoff` and release 1.1 have not been
+run on this flow.
 
 Run r19 is the last routed database that had a sign-off run. It was assembled stage by stage on run r17's first
 global-route session, and its tree stage mirrored cells in an order that is not repeatable, so no build rebuilds
@@ -87,8 +88,8 @@ Since then the RTL (the estimate table's read entry) and the flow have changed. 
 `handoff/` at `d956546` are those of run r19's database. Its sign-off run,
 `make signoff SIGNOFF_ARGS="--record -j 12"` at `da8649f`, gave `SIGNOFF OPEN` with 28 checks passed and antenna
 and electrical open on the items of `signoff/pending` (`runs/r19_signoff_excerpt.txt`, figures in
-`runs/signoff.csv`). It is not a release. Release 1.1 has not been made, since a clean `make signoff` of the
-present flow stops at the global route stage (run r20).
+`runs/signoff.csv`). It is not a release. Release 1.1 has not been made: the clean build of run r22 reached the
+final database, but no full `make signoff` of the present flow has been run.
 
 ## Layout of the repository
 
