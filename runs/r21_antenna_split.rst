@@ -80,6 +80,17 @@ two of those are split nets whose buffer stood at the SRAM's origin rather than 
 buffers at the load instance's origin in this run; from ``2f60d40`` on it places them at the pins, which run r22
 uses. The other three are flop data pins with ratios of 433 to 446 against 400.
 
+SRAM pins buffered
+------------------
+
+From ``b040b22`` on, the split also takes every net into a macro input pin whose driver stands more than 100 um
+from the pin, and puts its buffer at the pin. Run again by hand from the same first-session database, the second
+session split 942 nets (580 before) with setup unchanged at +0.229 ns, and the third session passed its checks with
+no antenna net, setup +0.249 ns, hold +0.076 ns at ff, 231 slew pins and no overflow. Detailed routing (12 threads,
+30 minutes, no violation) then left 28 nets over the antenna rule, against 40 without it, and none of them on an
+SRAM pin: their gates are flop data pins (11), buffer inputs (12), and a few small gates. The routed repair on
+that database had not finished at the end of the session.
+
 Sign-off and clock report
 -------------------------
 
