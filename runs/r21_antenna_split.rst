@@ -5,9 +5,9 @@ Run r20's global route stage stopped on 6 antenna nets after its last diode roun
 taken the pins over the slew limit from 785 to 2,601. Most of its diodes stood in clusters on long single-load data
 nets into small gates (``r20_clean_build.rst``). This run replaces the clusters with a buffer beside the gates and
 takes the result through detailed routing, the routed repair and finish. It ran by hand in a scratch checkout, on
-the clean build's own first-session database of run r20 (tree of ``1d831a0``), with the flow scripts of ``9e755a6``
-from the second session on. Its figures are therefore not a clean build's. Run r22 is the clean build of the same
-flow.
+the clean build's own first-session database of run r20 (tree of ``1d831a0``), with the split as first written
+(buffers at the load instance's origin) in the second session and the scripts of ``9e755a6`` from the third session
+on. Its figures are therefore not a clean build's. Run r22 is the clean build of the flow.
 
 The split
 ---------
@@ -26,7 +26,7 @@ rule after diodes and jumpers takes the largest size of its type.
 ::
 
     second session   after upsizing: setup +0.229 ns, 785 slew pins, 7 antenna nets
-                     antenna split: 580 nets buffered at their gates, 7852 diodes removed (2,912 left)
+                     antenna split: 580 nets buffered at their gates, 7,852 diodes removed (2,912 left)
                      after the split: setup +0.229 ns, 248 slew pins, 76 antenna nets
     third session    fresh route: setup +0.226 ns, hold +0.065 ns (ff), 209 slew pins
                      setup repair (4 resized) and 4 hold buffers: +0.259 ns, +0.081 ns
