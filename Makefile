@@ -168,7 +168,7 @@ $(BACKEND)/5_route.odb: $(BACKEND)/5_1_global_route.odb $(KEYS)/5_route.sha $(SR
 
 # repair on the routed database with its extracted parasitics, then routing of what changed and the
 # antenna rounds, each in a session of its own
-KEY_INPUTS_5_2_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+KEY_INPUTS_5_2_eco := flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/antenna_split.tcl \
 	flow/scripts/antenna.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 $(BACKEND)/5_2_eco.odb: $(BACKEND)/5_route.odb $(KEYS)/5_2_eco.sha $(SRAM_VIEWS)
 	EXTRACT_INPUT=$< EXTRACT_OUTPUT=$(BACKEND)/5_route FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) flow/scripts/extract.tcl \

@@ -115,7 +115,9 @@ set apb_match_tolerance 0.5
 set apb_delay_limit 8
 
 # routed repair
-# sizes that a driver left over the slew limit may take
-set eco_driver_sizes {2 4 8}
+# sizes that a driver left over the slew limit may take, and the passes after the setup repair
+set eco_driver_sizes {2 4 8 12 16}
+set eco_slew_passes 3
+set eco_slew_buffer sky130_fd_sc_hd__buf_8
 set eco_setup_margin $route_setup_margin
 set eco_hold_margin $route_hold_margin

@@ -16,24 +16,57 @@ proc elapsed {step} {
     puts "$step: [expr {[clock seconds] - $started}] s into the stage"
 }
 
-# antennas on the routed wires
-# A diode goes only beside each gate that check_antennas reports, every other cell stays where it is, and
-# only the nets that take a diode lose their wires for the router. repair_antennas would also put diodes on
-# clock nets and move their neighbours.
-proc antenna_gates {report} {
+# the report escapes brackets in names, which the database may keep or not
+proc report_object {kind name} {
+    set block [ord::get_db_block]
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$block find$kind [string map {\\ ""} $name]]
+    }
+    if {$object eq "NULL"} {
+        error "antenna report names $name, which the block does not have"
+    }
+    return $object
+}
+
+# net, cell and pin of each gate in the report, or of each gate over a rule
+proc report_gates {report {violated_only 0}} {
     set handle [open $report]
     set gates {}
-    set net ""
+    set gate ""
     foreach line [split [read $handle] \n] {
-        if {[regexp {^Net: (\S+)} $line -> net]} continue
-        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst pin]} {
-            lappend gates [list $net $inst $pin]
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set net [report_object Net $net_name]
+            set gate ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin]} {
+            set gate [list $net [report_object Inst $inst_name] $pin]
+            if {!$violated_only} {
+                lappend gates $gate
+            }
+        } elseif {$violated_only && $gate ne "" && [string match *VIOLATED* $line] && $gate ni $gates} {
+            lappend gates $gate
         }
     }
     close $handle
     return $gates
 }
 
+# every placed cell is locked, so that legalization moves only the new ones
+proc lock_placed {block} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    return $placed
+}
+
+# antennas on the routed wires
+# A diode goes only beside each gate that check_antennas reports, every other cell stays where it is, and
+# only the nets that take a diode lose their wires for the router. repair_antennas would also put diodes on
+# clock nets and move their neighbours.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 # a round that does not lower the count of nets ends the rounds
 set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
@@ -42,29 +75,11 @@ puts "antenna violations on the routed wires: $antenna_nets nets"
 set previous [expr {$antenna_nets + 1}]
 for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0 && $antenna_nets < $previous} {incr round} {
     set previous $antenna_nets
-    set placed {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend placed $inst
-        }
-    }
+    set placed [lock_placed $block]
     set repaired {}
     set diodes 0
-    foreach gate [antenna_gates ${stem}_antenna.rpt] {
-        lassign $gate net_name inst_name pin_name
-        # the report escapes brackets in names, which the database may keep or not
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ ""} $net_name]]
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $inst_name]]
-        }
-        if {$net eq "NULL" || $inst eq "NULL"} {
-            error "antenna report names $net_name and $inst_name, which the block does not have"
-        }
+    foreach gate [report_gates ${stem}_antenna.rpt] {
+        lassign $gate net inst pin_name
         set diode [odb::dbInst_create $block $diode_master antenna_${round}_$diodes]
         $diode setLocation {*}[$inst getLocation]
         $diode setPlacementStatus PLACED
@@ -89,6 +104,67 @@ for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0 && $antenna_net
     elapsed "antenna round $round"
 }
 puts "antenna violations after $round rounds of repair: $antenna_nets nets"
+
+# buffers at the gates that the diodes left over the rule
+# The router joins a diode to its net by any branch, and a diode on another branch than a long met1 or
+# met2 run into a gate does not protect that gate (flop data pins at side-area ratios of 443 and 449
+# against 400, run r22). Such a gate gets a buffer beside it, so that the long wire ends on the buffer's
+# gate area, 4.7 times a flop input's for buf_8. A gate on a path within the setup margin by the
+# placement estimate keeps its diode alone.
+if {$antenna_nets > 0} {
+    source flow/scripts/antenna_split.tcl
+    estimate_parasitics -placement
+    set buffer_master [[ord::get_db] findMaster $antenna_split_buffer]
+    global_route -start_incremental
+    set placed [lock_placed $block]
+    set buffered {}
+    set index 0
+    foreach gate [report_gates ${stem}_antenna.rpt 1] {
+        lassign $gate net inst pin_name
+        set iterm [$inst findITerm $pin_name]
+        set gate_name [$inst getName]/$pin_name
+        if {[$net getSigType] ne "SIGNAL"} {
+            puts "  $gate_name left: [$net getSigType] net"
+            continue
+        }
+        set slack [worst_slack_through $iterm]
+        if {$slack < $route_setup_margin} {
+            puts [format "  %s left: %.3f ns of setup slack" $gate_name $slack]
+            continue
+        }
+        while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_buffer_net_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
+        set gate_net [odb::dbNet_create $block antenna_buffer_net_$index]
+        $iterm disconnect
+        $iterm connect $gate_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $gate_net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend buffered $gate_name
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    puts "[llength $buffered] gates buffered: $buffered"
+    if {[llength $buffered]} {
+        set drc_report ${stem}_drc.rpt
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $reroute_iterations
+        set antenna_nets [check_antennas -report_file ${stem}_antenna.rpt]
+    }
+    elapsed "antenna buffers"
+    puts "antenna violations after the buffers: $antenna_nets nets"
+}
 
 global_connect
 

@@ -157,6 +157,40 @@ upsize_slew_drivers $eco_driver_sizes
 # setup by sizing and pin swaps only, since buffers that it added here were timed on wire load models and
 # ended at -1.741 ns once routed (run r12). Hold buffers are short nets beside their loads.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# the setup repair sizes loads up, which put small drivers over the slew limit again (an xor2_1 at 1.10 ns,
+# run r22), and each larger driver loads the gate before it
+for {set pass 0} {$pass < $eco_slew_passes && [upsize_slew_drivers $eco_driver_sizes] > 0} {incr pass} {}
+
+# buffers after gates that have no larger size
+# Registers keep their size here, and a nor3_4 or a nand2_8 into a few gates and diodes still gave 0.7 to
+# 1.0 ns (run r22). Such a driver gets a buffer beside its output, which takes its loads, unless its
+# paths are within the setup margin. A buffer or inverter at its largest size drives a long wire, which a
+# buffer at its output would not shorten.
+source flow/scripts/antenna_split.tcl
+set buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
+set slew_buffers 0
+set slew_drivers {}
+foreach {match name} [slew_violators] {
+    set iterm [find_pin $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] in $slew_drivers || [[$driver getInst] isDoNotTouch]} continue
+    if {[regexp {__(clk)?(buf|inv)_} [[[$driver getInst] getMaster] getName]] || [[[$driver getInst] getMaster] isBlock]} continue
+    lappend slew_drivers [$driver getInst]
+    if {[worst_slack_through $driver] < $eco_setup_margin} {
+        puts "  [$net getName]: driver within the setup margin, left"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
+        -buffer_cell [$buffer_master getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_net_$slew_buffers
+    incr slew_buffers
+}
+puts "$slew_buffers drivers over the slew limit buffered"
 record_hold_repair 5_2_eco $output -hold_margin $eco_hold_margin
 report_corners "after repair"
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3

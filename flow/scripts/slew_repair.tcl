@@ -3,18 +3,43 @@ proc slew_violators {} {
     return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report]
 }
 
+# the timer names an instance inside a generate block without the escapes that the database keeps
+# before its brackets (g_lane\[0\].u_farrow_lane), and such drivers were skipped before run r23
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# instance pin that the timer names, or NULL for a port or a pin without a net
+proc find_pin {name} {
+    set split [string last / $name]
+    if {$split < 0} {
+        return NULL
+    }
+    set inst [find_instance [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    return $iterm
+}
+
 # each driver of a net over the slew limit takes the largest size of its type up to the stated one
 proc upsize_slew_drivers {sizes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set upsized {}
     foreach {match name} [slew_violators] {
-        set split [string last / $name]
-        if {$split < 0} continue
-        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set iterm [find_pin $name]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
         if {![$iterm isOutputSignal]} {
             set driver NULL
             foreach candidate [[$iterm getNet] getITerms] {
