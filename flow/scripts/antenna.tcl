@@ -112,7 +112,6 @@ puts "antenna violations after $round rounds of repair: $antenna_nets nets"
 # gate area, 4.7 times a flop input's for buf_8. A gate on a path within the setup margin by the
 # placement estimate keeps its diode alone.
 if {$antenna_nets > 0} {
-    source flow/scripts/antenna_split.tcl
     estimate_parasitics -placement
     set buffer_master [[ord::get_db] findMaster $antenna_split_buffer]
     global_route -start_incremental
@@ -127,8 +126,9 @@ if {$antenna_nets > 0} {
             puts "  $gate_name left: [$net getSigType] net"
             continue
         }
-        set slack [worst_slack_through $iterm]
-        if {$slack < $route_setup_margin} {
+        # the pin's own slack, since a search through each pin took over half an hour here
+        set slack [get_property [sta::find_pin $gate_name] slack_max]
+        if {[string is double -strict $slack] && $slack < $route_setup_margin} {
             puts [format "  %s left: %.3f ns of setup slack" $gate_name $slack]
             continue
         }
