@@ -156,7 +156,7 @@ if {$antenna_nets > 0} {
     foreach inst $placed {
         $inst setPlacementStatus PLACED
     }
-    puts "[llength $buffered] gates buffered: $buffered"
+    puts "[llength $buffered] gates buffered: [join $buffered {, }]"
     if {[llength $buffered]} {
         set drc_report ${stem}_drc.rpt
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $reroute_iterations
