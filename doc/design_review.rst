@@ -406,8 +406,11 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        databases differ in bytes outside those.
        After each pull into the build's checkout, make ran again from the tree stage only. Run r22: ``make final``
        in that checkout at ``398b694`` passed every stage's exit checks to the final database (one key written by
-       hand, as its record states). The three global-route sessions are now make stages of their own. Open until
-       a full ``make signoff`` from an empty ``build/`` reaches its end
+       hand, as its record states). The three global-route sessions are now make stages of their own. Run r23:
+       ``make signoff`` in a new clone with an empty ``build/``, whose checkout was moved forward to the
+       routed repair's changes before its tree stage began. Its tree database is bit-identical to run r22's,
+       and its three global-route sessions gave the same figures as a run of the same sessions by hand on that
+       database. Open until a full ``make signoff`` from an empty ``build/`` reaches its end
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
@@ -438,7 +441,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        Run r21t: the repeaters leave the latest tap where it was. Run r22: the clean build's routed clock nets
        stay whole and the sign-off run's clocks check passes. At ss no trunk or SRAM-run pin is over 0.5 ns, but
        43 lane-run pins (0.57 to 0.62 ns) and 12 pins of the clk_fwd root's branches (0.65 to 0.67 ns) are.
-       Open for those
+       Each lane run drives 8 to 15 ``clkbuf_16`` about 1,000 to 1,700 um from the gate. With those taken as
+       ``clkbuf_8`` on run r22's extracted parasitics, two of the three runs fell under the limit (0.574 to
+       0.484 ns) and the third did not (0.618 to 0.569 ns), while clk_core's latest register went from 3.483 to
+       3.589 ns, over the insertion limit (run r22e). Open for those
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.
@@ -456,7 +462,11 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        hold buffers and 67 resized cells (49 of them drivers over the slew limit), hold +0.072 ns at ff,
        antenna nets from 40 to 9 in two rounds, 378 slew pins; its partial sign-off run (slack, clocks, routing
        and parasitics pass) leaves antenna and electrical open. Routing left 0 violations, 0 unwired nets and
-       0 partly extracted drivers, and no clock net or clock cell was changed, in both. Open
+       0 partly extracted drivers, and no clock net or clock cell was changed, in both. The repair now upsizes
+       drivers over the slew limit again after its setup repair (up to size 16, three passes) and puts a
+       ``buf_8`` after a gate with no larger size, and the upsizing finds the lane's instances, whose names it had
+       skipped (``e229fa9``). Run r22e, by hand on run r22's routed database: the extracted slew pins after the
+       stage fell from 273 to 106, setup +0.086 ns at ss and hold +0.052 ns at ff. Open
    * - D-5
      - The global route stage counted antennas after its last upsizing but repaired none, and no hold repair
        followed the upsizing before detailed routing.
@@ -487,7 +497,12 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        detailed routing (ratios of 7,400 to 18,450 against the pins' 0.06 um2), and want a buffer at the pin.
        Run r22 (clean build): 607 nets split, 5 antenna nets and 273 slew pins at ss at sign-off. Since
        ``b040b22`` an SRAM input pin whose driver stands over 100 um away takes a buffer at the pin (942 nets
-       split on run r20's tree, the third session passing with setup +0.249 ns); not yet routed. Open
+       split on run r20's tree, the third session passing with setup +0.249 ns); not yet routed. After the
+       routed diode rounds, a gate still over the rule takes a ``buf_8`` beside it when its pin keeps the setup
+       margin (``e229fa9``), since a diode that the router joins on another branch does not protect a long met1
+       run into the gate. Run r22e, on run r22's routed database: 39 nets after routing, 3 after three diode
+       rounds (two SRAM pins and a flop's scan input), 0 after their buffers, with 0 routing violations. Open
+       until a build's sign-off run shows it
    * - D-7
      - The estimate table's read path, worst at ss since run r14, carries about 4.5 ns of wire buffers.
      - medium

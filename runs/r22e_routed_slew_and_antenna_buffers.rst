@@ -85,6 +85,21 @@ upsized 19 drivers against 18 and split 966 nets, with setup +0.234 ns and hold 
 passed its exit checks with setup +0.234 ns, hold +0.084 ns at ff, 169 slew pins, no antenna net and no
 overflow (r22: +0.129 ns, 183 pins).
 
+Lane runs, a timing what-if
+---------------------------
+
+Each lane run of the replay control's gate drives 8 to 15 ``clkbuf_16`` that stand together about 1,000 to
+1,700 um from the gate, beside the clock mux. On r22's final database with the sign-off run's ss parasitics and
+constraints, those buffers were swapped to ``clkbuf_8`` in the timer alone (no placement or routing change)::
+
+    pin                      clkbuf_16 (rise)    clkbuf_8 (rise)
+    clock_lane_0_1_3/A       0.574 ns            0.484 ns
+    clock_lane_1_0_3/A       0.618 ns            0.569 ns
+    clk_core latest register 3.483 ns            3.589 ns
+
+The smaller inputs bring two of the three runs under the limit, but the weaker buffers put the lane taps, which
+set clk_core's latest arrival, over the 3.5 ns insertion limit. The lane runs need another structure.
+
 What failed or was not checked
 ------------------------------
 

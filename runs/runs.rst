@@ -277,3 +277,15 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
        ss (sign-off)
      - 3,177,996
      - ``r22_clean_build.rst``
+   * - r22e
+     - routed repair and antenna stage by hand on run r22's routed database: second upsizing passes, buffers
+       after gates at their largest size, the lane name lookup, and buffers at gates that the diode rounds leave
+       over the rule
+     - +0.104 ns after the repair; +0.086 ns extracted at the stage end
+     - 0
+     - +0.052 ns (ff, extracted)
+     - 0
+     - 0 router violations; 0 antenna nets (3 after the diode rounds); 106 slew pins extracted (flow
+       constraints, 273 in r22)
+     - not recorded
+     - ``r22e_routed_slew_and_antenna_buffers.rst``
