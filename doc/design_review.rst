@@ -410,7 +410,9 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        ``make signoff`` in a new clone with an empty ``build/``, whose checkout was moved forward to the
        routed repair's changes before its tree stage began. Its tree database is bit-identical to run r22's,
        and its three global-route sessions gave the same figures as a run of the same sessions by hand on that
-       database. Open until a full ``make signoff`` from an empty ``build/`` reaches its end
+       database, and its routed database is bit-identical to theirs. Every stage passed its exit checks to the final
+       database, and the run was stopped during its sign-off run, after the hand-off views. Open until a full ``make signoff``
+       from an empty ``build/`` reaches its end
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.
@@ -466,7 +468,9 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        drivers over the slew limit again after its setup repair (up to size 16, three passes) and puts a
        ``buf_8`` after a gate with no larger size, and the upsizing finds the lane's instances, whose names it had
        skipped (``e229fa9``). Run r22e, by hand on run r22's routed database: the extracted slew pins after the
-       stage fell from 273 to 106, setup +0.086 ns at ss and hold +0.052 ns at ff. Open
+       stage fell from 273 to 106, setup +0.086 ns at ss and hold +0.052 ns at ff. Run r23 (clean build): setup
+       from -0.142 to +0.177 ns and hold +0.066 ns at ff, extracted; a sign-off run on its final database passes
+       slack and counts 101 slew pins at ss (56 of them clock pins) and none at tt. Open for the slew pins
    * - D-5
      - The global route stage counted antennas after its last upsizing but repaired none, and no hold repair
        followed the upsizing before detailed routing.
@@ -501,8 +505,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        routed diode rounds, a gate still over the rule takes a ``buf_8`` beside it when its pin keeps the setup
        margin (``e229fa9``), since a diode that the router joins on another branch does not protect a long met1
        run into the gate. Run r22e, on run r22's routed database: 39 nets after routing, 3 after three diode
-       rounds (two SRAM pins and a flop's scan input), 0 after their buffers, with 0 routing violations. Open
-       until a build's sign-off run shows it
+       rounds (two SRAM pins and a flop's scan input), 0 after their buffers, with 0 routing violations. Run r23
+       (clean build): 32 nets after detailed routing, 3 after the diode rounds (flops' scan inputs), 0 after
+       their buffers, and the sign-off run's antenna check finds no net over a rule. Fixed by run r23 for
+       antennas; the slew pins stay under D-4
    * - D-7
      - The estimate table's read path, worst at ss since run r14, carries about 4.5 ns of wire buffers.
      - medium

@@ -289,3 +289,16 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
        constraints, 273 in r22)
      - not recorded
      - ``r22e_routed_slew_and_antenna_buffers.rst``
+   * - r23
+     - clean build: ``make signoff SIGNOFF_ARGS=--record`` in a new clone with an empty ``build/`` (moved forward to
+       ``e229fa9`` before the tree stage); every stage's exit checks passed to the final database; stopped in the
+       hand-off views at the end of the session; partial sign-off run (antenna, electrical, slack, parasitics) and
+       the clock report's script
+     - +0.234 ns (global routes); -0.142 ns extracted after detailed routing; +0.177 ns after the routed repair
+     - 0
+     - +0.084 ns (ff, global routes); +0.066 ns (ff, extracted, after the routed repair)
+     - 0
+     - 0 router violations after detailed routing and after the routed repair; 0 antenna nets; 101 slew pins at
+       ss, none at tt (sign-off)
+     - 3,181,841 (global routes)
+     - ``r23_clean_signoff_build.rst``

@@ -1,0 +1,83 @@
+Clean build from an empty build folder
+======================================
+
+This run is ``make signoff SIGNOFF_ARGS=--record`` in a new clone of ``c1d4a20`` with an empty ``build/``, 8 threads
+and 12 for detailed routing, as the Makefile and the backend settings fix them. While placement repair ran, the
+clone was moved forward to ``e229fa9``, so that every stage from the tree on ran with the routed repair's new slew
+passes and buffers, the antenna stage's buffer round and the upsizing's name lookup. Neither commit changes an
+input of synthesis or the placement stages. Two later commits (``701ceec``, the antenna stage's slack lookup, and
+``1b64fe2``, which only changes how it prints its buffered gates) were pulled during the global routes and
+detailed routing, before the routed repair's key was taken. The Makefile that make had read at the start lacks ``antenna_split.tcl`` in that
+stage's key, which ``e229fa9`` added; the file is the same in every commit of the run.
+
+Stages
+------
+
+::
+
+    placement repair    100 minutes (70 in run r22): design area 3,103,773 um2, 50%
+    tree stage          14 minutes; database bit-identical to run r22's 4_cts.odb
+                        setup +0.088 ns at ss, hold +0.080 ns (ff); exit checks passed
+    global route 1      repair_design: 210 slew pins; setup +0.065 ns, hold +0.075 ns (ff); diodes: 7 antenna nets
+    global route 2      19 drivers upsized; antenna split: 966 nets buffered at their gates, 8,017 diodes removed;
+                        setup +0.234 ns, 208 slew pins
+    global route 3      0 antenna nets after the last diodes; setup +0.234 ns, hold +0.084 ns (ff), +0.180 ns (tt);
+                        169 slew pins; overflow 0; design area 3,181,841 um2; exit checks passed
+    detailed route      12 threads: 0 violations; exit checks passed
+    routed repair       extracted at the start: setup -0.142 ns (1 endpoint), hold +0.020 ns (ff)
+                        upsizing before the setup repair: 55 drivers; after it: 22, 10 and 1
+                        30 gates buffered; 62 hold cells; 92 cells added, 124 resized, 16 moved, 0 clock
+                        cells changed; 69 slew pins by the flow's estimate (249 in r22)
+                        routing of what changed: 0 violations
+                        antenna: 32 nets on the routed wires; rounds of 88, 12 and 11 diodes: 3 nets, three
+                        flops' scan inputs (u_capture/om_word_data\[5\], row_write_data\[69\],
+                        admit_blocks\[5\]); 3 buffers: 0 nets; 0 routing violations, 0 unwired nets
+                        stage end, extracted: setup +0.177 ns, hold +0.066 ns (ff), +0.168 ns (tt),
+                        +0.415 ns (ss); 101 slew pins (flow constraints, 273 in r22); 0 partly extracted
+                        drivers
+
+The three global-route sessions and detailed routing were also run by hand on run r22's tree database, at the
+same thread counts, while this build ran (run r22e). Their logs equal this build's but for the router's
+run-time line, their hold records are identical, and the routed databases are bit-identical.
+
+The finish stage wrote the final database and GDS, make wrote the hand-off views, and the sign-off run of
+``make signoff`` began.
+
+Sign-off and clock report
+-------------------------
+
+While make wrote the views, a sign-off run with ``--only antenna,electrical,slack,clocks,routing,parasitics`` and
+its own output folder was started on the final database (``runs/r23_signoff_excerpt.txt``)::
+
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row azurite_bdm:antenna: remove the row
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 101 pins over; worst clkbuf_4_6__f_clk_fwd_root_split_0/A 0.6724 ns
+            fail slew/shift/ss_100C_1v60: 101 pins over
+    PASS  slack        48 of 48 items passed
+
+The antenna check itself passes: no net breaks a rule, and the only failing item is the pending row, which this
+run removes. At tt no pin is over the slew limit (13 in run r22). Of the 101 pins at ss, 56 are clock pins of the
+clk_fwd root's second level and the lane runs, and 13 are diode pins.
+
+The clock report's script on the same database passes every clock, corner and mode::
+
+    func   ss     clk_core                       3.478     0.427  pass
+    func   ss     clk_smp                        3.275     0.154  pass
+    func   ss     clk_fwd                        2.605     0.437  pass
+    func   ss     clk_apb                        3.101     0.185  pass
+    func   ss     clk_smp-clk_core                   -     0.280  pass
+    ss     clk_core     0.505   2.031   0.941  over mux, leaves u_result_fifo/storage_q[3][48]$_DFFE_PP_/CLK
+
+What failed or was not checked
+------------------------------
+
+- The run was stopped during the sign-off run at the end of ``make signoff``, after the hand-off views, so the
+  full sign-off run, the project's own checks in ``make signoff`` and ``--record`` did not end. The build folder
+  was kept, so ``make signoff`` in the same clone resumes at the sign-off run.
+- The partial sign-off run was stopped before its clocks and routing checks ended, to leave the machine to the
+  full run.
+- The Makefile that make read at the start is that of ``c1d4a20``; the routed repair's key therefore lacks
+  ``antenna_split.tcl``, whose content is the same in every commit of the run.
+- 101 slew pins at ss are left, so electrical stays open.

@@ -6,19 +6,21 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r22)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r23)](runs/layout.png)
 
-The design is not signed off. In run r22 (`runs/r22_clean_build.rst`), `make final` at commit `398b694`, in the
-checkout of the clean build of run r20 with its placement stages kept by their content keys (one key was written
-by hand, as the record states), passed every stage's exit checks to the final database for the first time. Long
-nets now take a buffer beside their gates in place of their diode clusters, so the global route stages end with no
-net over an antenna rule, 183 slew pins by the flow's estimate and setup +0.129 ns at ss. After detailed routing
-(no violation) and the routed repair, a sign-off run of the timing and layout checks on that database passes
-slack (setup +0.151 ns at ss, hold +0.052 ns at ff, both modes), clocks, routing and parasitics, and leaves antenna
-(5 nets) and electrical (273 pins over the slew limit at ss, 13 at tt) open. `make clock-report` passes every clock
-there, clk_core at 3.482 ns of insertion at ss against the 3.5 ns limit. Two of the 5 antenna nets end on SRAM
-pins, which the flow from `b040b22` on buffers at the pin. The full `make signoff` and release 1.1 have not been
-run on this flow.
+The design is not signed off. Run r23 (`runs/r23_clean_signoff_build.rst`) is `make signoff` from an empty `build/`
+in a new clone, moved forward to the present routed repair before its tree stage began. Its tree database is
+bit-identical to run r22's, and its global routes and detailed routing equal a run of the same stages by hand,
+bit for bit. Every stage passed its exit checks to the final database: the global routes end with no antenna net,
+setup +0.234 ns at ss and 169 slew pins by the flow's estimate, detailed routing with no violation, and the routed
+repair with no antenna net (5 in run r22), setup +0.177 ns at ss and hold +0.066 ns at ff on extracted parasitics,
+and 101 extracted slew pins by the flow's constraints (273 in run r22). The run was stopped during the sign-off run
+at the end of `make signoff`, after the hand-off views, so no full sign-off run has ended on it. A sign-off run of the timing and layout checks on its
+final database passes antenna (no net over a rule), slack and parasitics, and leaves electrical open with 101 pins
+over the slew limit at ss and none at tt (`runs/r23_signoff_excerpt.txt`). The clock report passes every clock,
+clk_core at 3.478 ns of insertion at ss against the 3.5 ns limit. The pins still over the slew
+limit are mostly clock pins on the lane runs and the clk_fwd root's branches, which are tree-stage work
+(`doc/design_review.rst`, D-3). Release 1.1 has not been made.
 
 Run r19 is the last routed database that had a sign-off run. It was assembled stage by stage on run r17's first
 global-route session, and its tree stage mirrored cells in an order that is not repeatable, so no build rebuilds
@@ -88,8 +90,8 @@ Since then the RTL (the estimate table's read entry) and the flow have changed. 
 `handoff/` at `d956546` are those of run r19's database. Its sign-off run,
 `make signoff SIGNOFF_ARGS="--record -j 12"` at `da8649f`, gave `SIGNOFF OPEN` with 28 checks passed and antenna
 and electrical open on the items of `signoff/pending` (`runs/r19_signoff_excerpt.txt`, figures in
-`runs/signoff.csv`). It is not a release. Release 1.1 has not been made: the clean build of run r22 reached the
-final database, but no full `make signoff` of the present flow has been run.
+`runs/signoff.csv`). It is not a release. Release 1.1 has not been made: the clean build of run r23 reached the
+final database, but its full `make signoff` had not ended when the run was stopped.
 
 ## Layout of the repository
 
