@@ -61,6 +61,13 @@ The antenna check itself passes: no net breaks a rule, and the only failing item
 run removes. At tt no pin is over the slew limit (13 in run r22). Of the 101 pins at ss, 56 are clock pins of the
 clk_fwd root's second level and the lane runs, and 13 are diode pins.
 
+The full sign-off run of ``make signoff`` (``--record``) had ended these checks when the run was stopped, in the
+clone's checkout, whose pending list still held the antenna row (``runs/r23_signoff_excerpt.txt``): design,
+size, bench, coverage, structure, equiv, mutants, crossings, gatesim, placement, grid, rtl, power, parasitics,
+macros, slack, corners, ir, clocks, constrained, exceptions, sdc, routing and lvs pass; rebuilt fails, since the
+committed views are still run r19's (5 of 6 items differ); antenna fails only on that pending row; electrical is
+open on the slew row. DRC, the record and the verdict had not ended.
+
 The clock report's script on the same database passes every clock, corner and mode::
 
     func   ss     clk_core                       3.478     0.427  pass
@@ -77,7 +84,8 @@ What failed or was not checked
   full sign-off run, the project's own checks in ``make signoff`` and ``--record`` did not end. The build folder
   was kept, so ``make signoff`` in the same clone resumes at the sign-off run.
 - The partial sign-off run was stopped before its clocks and routing checks ended, to leave the machine to the
-  full run.
+  full run, whose clocks and routing checks then passed.
+- DRC did not end, and the committed hand-off views are not yet this build's.
 - The Makefile that make read at the start is that of ``c1d4a20``; the routed repair's key therefore lacks
   ``antenna_split.tcl``, whose content is the same in every commit of the run.
 - 101 slew pins at ss are left, so electrical stays open.
