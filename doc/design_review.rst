@@ -411,8 +411,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        routed repair's changes before its tree stage began. Its tree database is bit-identical to run r22's,
        and its three global-route sessions gave the same figures as a run of the same sessions by hand on that
        database, and its routed database is bit-identical to theirs. Every stage passed its exit checks to the final
-       database, and the run was stopped during its sign-off run, after the hand-off views. Open until a full ``make signoff``
-       from an empty ``build/`` reaches its end
+       database, and the run was stopped during its sign-off run, after the hand-off views. That sign-off run and the
+       own checks were then run by their commands in the same clone: ``SIGNOFF OPEN``, 28 checks passed, only
+       electrical open, and every own check passes; the views of this build are committed. Open until a full
+       ``make signoff`` from an empty ``build/`` reaches its end without a stop
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.

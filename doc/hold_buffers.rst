@@ -2,7 +2,7 @@ Hold-fix buffers by cause
 =========================
 
 This table is written by scripts/hold_buffers.tcl (``make hold-buffers``) from 6_final.odb and
-the hold repair records of its stages (3_4_repair_hold.txt, 4_cts_hold.txt, 5_1_global_route_hold.txt, 5_1_global_route_repair_hold.txt).
+the hold repair records of its stages (3_4_repair_hold.txt, 4_cts_hold.txt, 5_1_global_route_hold.txt, 5_1_global_route_repair_hold.txt, 5_1_global_route_final_hold.txt, 5_2_eco_hold.txt).
 It is rewritten on every run, so it is not edited by hand.
 
 Each buffer that hold repair inserted and that is still in the database is classed by the paths
@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                  107     1071.0    0.127
+scan                                  110     1101.1    0.131
 SRAM pins                               0        0.0    0.000
 pass-through                          134     1341.3    0.159
-domain crossing                        42      420.4    0.050
+domain crossing                        22      220.2    0.026
 reset release                           1       10.0    0.001
-input ports                            64      644.4    0.076
-output ports                           22      220.2    0.026
-register to register in one clock      12      120.1    0.014
+input ports                            67      674.4    0.080
+output ports                            0        0.0    0.000
+register to register in one clock      24      240.2    0.029
 ================================= ======= ========== ========
-total                                 382     3827.4    0.453
+total                                 358     3587.2    0.426
 ================================= ======= ========== ========
 
-The standard-cell area is 845129.3 um2, and the limit is 8.0% of it.
+The standard-cell area is 841721.0 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.2941
-func   tt_025C_1v80       0.0834
-func   ff_n40C_1v95       0.0133
-shift  ss_100C_1v60       0.2941
-shift  tt_025C_1v80       0.0834
-shift  ff_n40C_1v95       0.0133
+func   ss_100C_1v60       0.4151
+func   tt_025C_1v80       0.1681
+func   ff_n40C_1v95       0.0668
+shift  ss_100C_1v60       0.4151
+shift  tt_025C_1v80       0.1681
+shift  ff_n40C_1v95       0.0668
 ====== ============== ==========

@@ -10,9 +10,8 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r19 (``build/backend/6_final.odb`` of that run), which is not signed off. The committed views are those
-of run r19. A clean ``make`` of the present flow builds another database, and its views replace these once it has
-been signed off or its misses are listed.
+from run r23 (``build/backend/6_final.odb`` of that run), which is ``make signoff`` from an empty ``build/`` and is
+not signed off. The committed views are those of run r23.
 
 Views
 -----
@@ -50,8 +49,8 @@ attribute stands for the block's output net and is part of the load that its tab
 timed at chip level on the netlist and SPEF with the shift SDC.
 
 ``make check-views`` compares every setup, hold and clock-to-output arc of each Liberty file with the block timed
-the same way on the final database and that corner's SPEF. In run r19 the input arcs agree to within 1 ps and the
-output arcs to within 0.075 ns at ss, 0.045 ns at tt and 0.033 ns at ff, the difference that lumping the output net
+the same way on the final database and that corner's SPEF. In run r23 the input arcs agree to within 1 ps and the
+output arcs to within 0.074 ns at ss, 0.045 ns at tt and 0.033 ns at ff, the difference that lumping the output net
 into one capacitance makes. Arcs whose paths pass an SRAM rest
 on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 
@@ -128,9 +127,9 @@ but the grid is designed to be fed at the met5 strap ends on the west and east e
 on VSS. These are the feed points of the sign-off IR check, listed in ``signoff/power_sources.toml`` and
 regenerated from the power grid stage by ``make power-sources`` (``scripts/power_sources.tcl``).
 
-The block's static drop, with every strap end held at the supply, is 0.42% of 1.8 V on VDD (7.5 mV) and 0.40% on
-VSS (7.3 mV), at tt on the testbench's workload run at 194.1 mW, with each SRAM taken at 8 mW (run r19 sign-off run).
-The block thus uses 0.42% of the 3% limit, and the chip grid may drop at most 2.58% (46.5 mV) on each rail
+The block's static drop, with every strap end held at the supply, is 0.40% of 1.8 V on VDD (7.2 mV) and 0.40% on
+VSS (7.3 mV), at tt on the testbench's workload run at 194.7 mW, with each SRAM taken at 8 mW (run r23 sign-off run).
+The block thus uses 0.40% of the 3% limit, and the chip grid may drop at most 2.60% (46.7 mV) on each rail
 between its supply and the strap ends. A copy fed at fewer strap ends has a larger drop of its own, which
 has not been measured.
 
@@ -172,11 +171,11 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 
 ``clk_smp`` is ``clk_core`` divided by two, and the block times the paths between them in both directions as one
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
-between the two trees at the crossing flops is at most 0.291 ns at ss, 0.181 ns at tt and 0.127 ns at ff against
-the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.309 ns
-at ss, 0.419 ns at tt and 0.473 ns at ff.
+between the two trees at the crossing flops is at most 0.280 ns at ss, 0.175 ns at tt and 0.116 ns at ff against
+the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.320 ns
+at ss, 0.425 ns at tt and 0.484 ns at ff.
 
-Insertion delay for clock balancing, functional mode, run r19. The first figure of each cell is the late arrival
+Insertion delay for clock balancing, functional mode, run r23. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
 ``scripts/clock_report.tcl`` (``make clock-report``). The second is the Liberty's ``max_clock_tree_path`` and the
 third its ``min_clock_tree_path`` (rising edge, without derate), which chip timing reads from the model.
@@ -189,27 +188,27 @@ third its ``min_clock_tree_path`` (rising edge, without derate), which chip timi
      - tt 1.80 V 25 C (ns)
      - ff 1.95 V -40 C (ns)
    * - ``clk_core``
-     - 3.430, 3.207, 2.768
-     - 1.912, 1.790, 1.537
-     - 1.287, 1.206, 1.028
+     - 3.478, 3.253, 2.844
+     - 1.942, 1.818, 1.574
+     - 1.303, 1.221, 1.050
    * - ``clk_smp``
-     - 3.201, 2.987, 2.859
-     - 1.768, 1.652, 1.582
-     - 1.186, 1.109, 1.066
+     - 3.275, 3.059, 2.909
+     - 1.821, 1.702, 1.616
+     - 1.214, 1.135, 1.085
    * - ``clk_fwd``
-     - 2.504, 2.310, 1.941
-     - 1.393, 1.287, 1.101
-     - 0.919, 0.850, 0.732
+     - 2.605, 2.410, 1.992
+     - 1.458, 1.351, 1.123
+     - 0.951, 0.881, 0.742
    * - ``clk_apb``
-     - 3.035, 2.818, 2.634
-     - 1.685, 1.566, 1.464
-     - 1.120, 1.042, 0.976
+     - 3.101, 2.884, 2.707
+     - 1.722, 1.603, 1.505
+     - 1.139, 1.061, 0.998
 
-Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.459 ns at ss).
+Every clock is within the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.427 ns at ss).
 clk_apb's root carries a delay cell, which brings its registers near clk_core's in scan shift.
 
 In scan shift ``scan_clk`` drives all four trees through the muxes. The clock report gives the skew within each
-tree in shift (the same as in functional mode, 0.459 ns at most on clk_core at ss) but not the insertion from
+tree in shift (the same as in functional mode, 0.437 ns at most, on clk_fwd at ss) but not the insertion from
 ``scan_clk``, which has not been measured. The chip's scan timing must therefore be taken from the netlist and
 SPEF with the shift SDC, not from the Liberty models.
 
@@ -306,8 +305,8 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r19 every port meets its setup and hold budgets in both modes at every corner
-(worst output hold +0.231 ns, in shift at ff).
+``clk_fwd`` edges later. In run r23 every port meets its setup and hold budgets in both modes at every corner
+(worst output hold +0.196 ns, in shift at ff).
 
 Scan
 ----
@@ -332,7 +331,7 @@ Scan
      - 1,253, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r19 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r23 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
 edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
@@ -357,7 +356,7 @@ Known risks
 
    * - risk in the requirements
      - how the design meets it
-     - status in run r19
+     - status in run r23
    * - sample words enter ``clk_core`` on a single-cycle path through at most a two-input mux
      - capture registers each tagged word from the sample domain through at most one two-input mux, and a toggle
        bit marks each new word
@@ -365,7 +364,7 @@ Known risks
    * - the light clk_smp tree sets ss setup against ff hold at the crossing
      - clk_smp's root is delayed with clock buffers until its mean arrival at the crossing flops is within 0.15 ns
        of clk_core's at ss
-     - 0.290, 0.180 and 0.126 ns of skew at ss, tt and ff, within 0.6 ns
+     - 0.280, 0.175 and 0.116 ns of skew at ss, tt and ff, within 0.6 ns
    * - SRAM read data after the falling edge leaves 5.9 ns to the capture register at ss
      - every read lands in a register with no logic in front of it, placed within about 120 um of the SRAM pins
      - no setup miss on an SRAM read path at ss, and no capacitance miss on ``dout``
@@ -385,27 +384,25 @@ Known risks
 Hold-fix buffers
 ----------------
 
-Hold repair inserted 382 buffers (3,827 um2, 0.45% of the standard-cell area against the 8% limit) over all
-corners and both modes in run r19. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
-the path that each sits on: 107 on scan paths, 134 on the pass-through bus, 42 on domain crossings, 1 on a reset
-release, 64 behind input ports, 22 ahead of output ports, 12 between registers of one clock and none at the SRAM
+Hold repair inserted 358 buffers (3,587 um2, 0.43% of the standard-cell area against the 8% limit) over all
+corners and both modes in run r23. ``doc/hold_buffers.rst``, written by ``make hold-buffers``, classes them by
+the path that each sits on: 110 on scan paths, 134 on the pass-through bus, 22 on domain crossings, 1 on a reset
+release, 67 behind input ports, none ahead of output ports, 24 between registers of one clock and none at the SRAM
 pins.
 
 Open items
 ----------
 
-The block is not signed off. The sign-off run on run r19 ends in ``SIGNOFF OPEN``, with every miss listed in
-``signoff/pending``. The ones that reach integration are these.
+The block is not signed off. The sign-off run on run r23 ends in ``SIGNOFF OPEN``, with its only miss listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure in run r19
+     - figure in run r23
      - effect on integration
-   * - antenna rule breaks
-     - 35 nets
-     - the GDS is not yet clean for tape-out
    * - slew limit
-     - 735 pins over 0.5 ns at ss
-     - none at the ports
+     - 101 pins over 0.5 ns at ss, worst 0.672 ns, none at tt or ff; 56 of them on the clk_fwd and lane clock
+       branches
+     - none at the ports; the insertion and skew figures above include the slow edges

@@ -61,13 +61,6 @@ The antenna check itself passes: no net breaks a rule, and the only failing item
 run removes. At tt no pin is over the slew limit (13 in run r22). Of the 101 pins at ss, 56 are clock pins of the
 clk_fwd root's second level and the lane runs, and 13 are diode pins.
 
-The full sign-off run of ``make signoff`` (``--record``) had ended these checks when the run was stopped, in the
-clone's checkout, whose pending list still held the antenna row (``runs/r23_signoff_excerpt.txt``): design,
-size, bench, coverage, structure, equiv, mutants, crossings, gatesim, placement, grid, rtl, power, parasitics,
-macros, slack, corners, ir, clocks, constrained, exceptions, sdc, routing and lvs pass; rebuilt fails, since the
-committed views are still run r19's (5 of 6 items differ); antenna fails only on that pending row; electrical is
-open on the slew row. DRC, the record and the verdict had not ended.
-
 The clock report's script on the same database passes every clock, corner and mode::
 
     func   ss     clk_core                       3.478     0.427  pass
@@ -77,15 +70,56 @@ The clock report's script on the same database passes every clock, corner and mo
     func   ss     clk_smp-clk_core                   -     0.280  pass
     ss     clk_core     0.505   2.031   0.941  over mux, leaves u_result_fifo/storage_q[3][48]$_DFFE_PP_/CLK
 
+Sign-off run, taken up after the stop
+--------------------------------------
+
+The run was stopped during the sign-off run at the end of ``make signoff``. It was taken up in the same clone,
+moved forward to ``1936ad1`` (pending list, run records and documents only), with the commands of the
+``signoff`` recipe run one by one rather than through make: make would have redone the routed repair, because its
+key, written by the Makefile of ``c1d4a20``, lacks ``antenna_split.tcl``. The commands were ``check-views``'s
+read-back (``check_views: PASS``, every arc within the tolerance), ``make handoff``'s copy of the text views into
+``handoff/``, ``signoff run signoff/azurite_bdm.toml --out build/signoff/azurite_bdm --record -j 6`` and then the
+project's own checks with the Makefile's arguments. The sign-off run (``runs/r23_signoff_excerpt.txt``)::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  antenna      1 of 1 items passed, 564 s
+    OPEN  electrical   17 of 19 items passed, 832 s
+            fail slew/func/ss_100C_1v60: 101 pins over; worst clkbuf_4_6__f_clk_fwd_root_split_0/A 0.6724 ns
+    PASS  slack        48 of 48 items passed, 838 s
+    PASS  clocks       19 of 19 items passed, 1181 s
+    PASS  routing      6 of 6 items passed, 1303 s
+    PASS  lvs          10 of 10 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 2749 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN azurite_bdm (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, levels, faults, record
+
+Setup is +0.175 ns at ss (estimate table ``read_entry_q`` to ``read_timing_q``), hold +0.067 ns at ff in both
+modes, and the worst output hold +0.196 ns in shift at ff. The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, final netlist
+     - ``SCAN SHIFT PASS``, eight chains of 1,253 and 1,254 flops, three lockup latches on chain 0
+   * - four-state reset
+     - ``RESET FOUR-STATE PASS``
+   * - lane idle check
+     - ``LANE IDLE CHECK PASS``: 3 of 3 runs pass on the design, 0 of 3 with the gate enable held at 1
+   * - clock report
+     - ``clock_report: PASS``, clk_core 3.478 ns at ss
+   * - hold-buffer table
+     - ``hold_buffers: PASS``, 358 buffers, 3,587 um2, 0.426% of the cell area
+
+The hand-off views, ``runs/signoff.csv`` and ``doc/hold_buffers.rst`` of this database are committed.
+
 What failed or was not checked
 ------------------------------
 
-- The run was stopped during the sign-off run at the end of ``make signoff``, after the hand-off views, so the
-  full sign-off run, the project's own checks in ``make signoff`` and ``--record`` did not end. The build folder
-  was kept, so ``make signoff`` in the same clone resumes at the sign-off run.
-- The partial sign-off run was stopped before its clocks and routing checks ended, to leave the machine to the
-  full run, whose clocks and routing checks then passed.
-- DRC did not end, and the committed hand-off views are not yet this build's.
+- The sign-off run and the own checks were not run through make but by their commands, as above.
+- The lock was not compared in this run, since no locked copy stands beside the clone; CI compares it on every
+  landing.
 - The Makefile that make read at the start is that of ``c1d4a20``; the routed repair's key therefore lacks
   ``antenna_split.tcl``, whose content is the same in every commit of the run.
 - 101 slew pins at ss are left, so electrical stays open.

@@ -291,9 +291,9 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r22e_routed_slew_and_antenna_buffers.rst``
    * - r23
      - clean build: ``make signoff SIGNOFF_ARGS=--record`` in a new clone with an empty ``build/`` (moved forward to
-       ``e229fa9`` before the tree stage); every stage's exit checks passed to the final database; stopped in the
-       hand-off views at the end of the session; partial sign-off run (antenna, electrical, slack, parasitics) and
-       the clock report's script
+       ``e229fa9`` before the tree stage); every stage's exit checks passed to the final database; stopped during
+       its sign-off run, which was then taken up by hand with ``--record``: ``SIGNOFF OPEN``, 28 checks passed,
+       electrical open; own checks pass
      - +0.234 ns (global routes); -0.142 ns extracted after detailed routing; +0.177 ns after the routed repair
      - 0
      - +0.084 ns (ff, global routes); +0.066 ns (ff, extracted, after the routed repair)
