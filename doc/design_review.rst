@@ -448,7 +448,13 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        Each lane run drives 8 to 15 ``clkbuf_16`` about 1,000 to 1,700 um from the gate. With those taken as
        ``clkbuf_8`` on run r22's extracted parasitics, two of the three runs fell under the limit (0.574 to
        0.484 ns) and the third did not (0.618 to 0.569 ns), while clk_core's latest register went from 3.483 to
-       3.589 ns, over the insertion limit (run r22e). Open for those
+       3.589 ns, over the insertion limit (run r22e). Run r25c, the tree stage by hand on run r23's placement:
+       the clk_fwd synchronizer and lockup latch, placed mid-die, stand beside rank 1, and the clk_fwd mux drives
+       a branch of its own to each rank, with a repeater at its middle. By the stage's estimate no clk_fwd pin
+       is over the limit and clk_fwd's spread falls from 0.453 to 0.017 ns, with clk_core unchanged. Four runs
+       per lane gate (run r25a), a repeater on each lane run (0.21 ns later at every lane register) and a second
+       driver on each (0.615 ns at the far end) all missed (run r25). Open for the lane runs; the clk_fwd change
+       is not yet built clean
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.

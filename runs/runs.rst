@@ -302,3 +302,14 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
        ss, none at tt (sign-off)
      - 3,181,841 (global routes)
      - ``r23_clean_signoff_build.rst``
+   * - r25
+     - tree stage by hand on run r23's placement: four lane runs per gate (r25a), the clk_fwd synchronizer
+       below its mux (r25b), the synchronizer beside rank 1 and two clk_fwd branches (r25c); what-ifs on the
+       lane runs on run r23's final database
+     - +0.088 ns (r25c)
+     - 0
+     - +0.080 ns (r25c)
+     -
+     -
+     - 3,139,244 (r25c)
+     - ``r25_tree_stage_clock_runs.rst``

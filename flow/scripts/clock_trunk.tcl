@@ -15,6 +15,39 @@ foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     $mux setPlacementStatus PLACED
 }
 set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+
+# clk_fwd registers outside the ranks beside rank 1
+# the reset synchronizer of clk_fwd and the lockup latch after the ranks on chain 0 belong to no fence and were
+# placed mid-die, 1.3 mm from the ranks, where the tree builder fed them from the ranks' second level over runs
+# with 0.67 ns of slew at ss (run r23). They are set beside rank 1, so that they share its leaves.
+set fwd_mux [[lindex [[[$block findBTerm clk_fwd] getNet] getITerms] 0] getInst]
+set fwd_root [[$fwd_mux findITerm X] getNet]
+lassign [$fwd_mux getLocation] fwd_x fwd_y
+set west_ranks {}
+set others {}
+foreach iterm [$fwd_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match u_fwd_passthrough/* [$inst getName]]} {
+        lappend others $inst
+    } elseif {[lindex [$inst getLocation] 0] < $fwd_x} {
+        lappend west_ranks $inst
+    }
+}
+set rank_x [expr {[tcl::mathop::+ {*}[lmap inst $west_ranks {lindex [$inst getLocation] 0}]] / [llength $west_ranks]}]
+set rank_y [expr {[tcl::mathop::+ {*}[lmap inst $west_ranks {lindex [$inst getLocation] 1}]] / [llength $west_ranks]}]
+foreach inst $others {
+    $inst setLocation $rank_x $rank_y
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getMaster] eq $tie_master} {
+            [$driver getInst] setLocation $rank_x $rank_y
+        }
+    }
+}
+puts "[llength $others] clk_fwd registers outside the ranks set beside rank 1"
 set core_root [[$core_mux findITerm X] getNet]
 
 # sram clock pins off the root
@@ -282,11 +315,36 @@ foreach group $sram_groups {
 }
 detailed_placement
 
+# clk_fwd branches
+# the mux drives one buffer beside it for each rank, each with its own run, since the tree builder's root
+# stood mid-die and drove the runs to both ranks (0.46 ns of slew at ss in run r23, 0.62 ns by the placement
+# estimate of run r25b)
+set fwd_sinks {}
+foreach iterm [$fwd_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] -> x y
+    lappend fwd_sinks [list $iterm $x $y]
+}
+set fwd_taps {}
+set index 0
+foreach part [split_gap $fwd_sinks 1] {
+    lassign [centroid $part] part_x part_y
+    set output [run_buffer clock_fwd_$index $fwd_x $fwd_y $part_x $part_y $fwd_root]
+    foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $output
+    }
+    lappend fwd_taps [$output getName]
+    incr index
+}
+puts "clk_fwd taps: [join $fwd_taps { }]"
+detailed_placement
+
 # leaf trees under the taps and the other clock roots
-set clock_nets $tap_nets
+set clock_nets [concat $tap_nets $fwd_taps]
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
     set net [[[$iterm getInst] findITerm X] getNet]
-    if {$net ne $core_root} {
+    if {$net ne $core_root && $net ne $fwd_root} {
         lappend clock_nets [$net getName]
     }
 }

@@ -220,6 +220,24 @@ report_corners "after the second setup repair"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 
+# clock pins over the slew limit at the slow corner
+# a report and not an exit check, since the placement estimate reads the long runs 10 to 25% slower than their
+# extracted wires (run r23), and the lane runs are still over the limit
+tee -quiet -variable slew_report {report_check_types -max_slew -violators -corner slow -digits 3}
+set slow_clock_pins [dict create]
+foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $slew_report] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set slow_clock_pins $name $slew
+    }
+}
+puts "[dict size $slow_clock_pins] clock pins over the slew limit at ss by the placement estimate"
+foreach {name slew} [lrange [lsort -stride 2 -index 1 -real -decreasing $slow_clock_pins] 0 19] {
+    puts "  $name $slew"
+}
+
 foreach clock {clk_core clk_smp clk_fwd clk_apb scan_clk} {
     puts "slow setup $clock: [slack_summary slow max -path_group $clock]"
 }

@@ -18,6 +18,12 @@ report (clk_core at 3.478 ns of insertion at ss against the 3.5 ns limit) and th
 pins still over the slew limit are clock pins on the lane runs and the clk_fwd root's branches, which are
 tree-stage work (`doc/design_review.rst`, D-3).
 
+The tree stage has changed since run r23: the clk_fwd synchronizer stands beside rank 1, and the clk_fwd mux
+drives a branch of its own to each rank, which takes every clk_fwd pin under the slew limit by the stage's
+placement estimate (run r25c, `runs/r25_tree_stage_clock_runs.rst`). `make` therefore builds a database that
+differs from run r23's from the tree stage on, and no clean build of it has been made yet, so the committed views
+and `runs/signoff.csv` are still run r23's.
+
 ## Targets and results
 
 Figures are from run r23's final database and its sign-off run unless another source is named. Those that involve
