@@ -413,8 +413,10 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        database, and its routed database is bit-identical to theirs. Every stage passed its exit checks to the final
        database, and the run was stopped during its sign-off run, after the hand-off views. That sign-off run and the
        own checks were then run by their commands in the same clone: ``SIGNOFF OPEN``, 28 checks passed, only
-       electrical open, and every own check passes; the views of this build are committed. Open until a full
-       ``make signoff`` from an empty ``build/`` reaches its end without a stop
+       electrical open, and every own check passes; the views of this build are committed. Run r24, the release
+       run of release 1.1, is a full ``make signoff`` from an empty ``build/`` without a stop: every stage from
+       placement repair to the final database rebuilt run r23's database bit for bit, and the sign-off run passed
+       rebuilt and record against the committed views and figures. Fixed by run r24
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose
        log matched run r15's (3.456 ns), and ``clock_trunk_2_0/A`` had 0.587 ns of slew at ff.

@@ -302,6 +302,17 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
        ss, none at tt (sign-off)
      - 3,181,841 (global routes)
      - ``r23_clean_signoff_build.rst``
+   * - r24
+     - release 1.1: ``make signoff SIGNOFF_ARGS="--release -j 12"`` in a clean clone with an empty ``build/`` at
+       ``7be1f33``; every stage's database from placement repair on bit-identical to run r23's; ``SIGNOFF FAIL``
+       on the release bars, 30 checks passed, electrical failed on the slew row; own checks pass
+     - +0.175 ns (sign-off, extracted)
+     - 0
+     - +0.067 ns (ff, sign-off)
+     - 0
+     - 0 DRC violations; 101 slew pins at ss
+     - 3,181,841 (global routes, as r23)
+     - ``r24_release_1_1.rst``
    * - r25
      - tree stage by hand on run r23's placement: four lane runs per gate (r25a), the clk_fwd synchronizer
        below its mux (r25b), the synchronizer beside rank 1 and two clk_fwd branches (r25c); what-ifs on the

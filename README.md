@@ -10,7 +10,7 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
 The design is not signed off. Run r23 (`runs/r23_clean_signoff_build.rst`) is `make signoff` from an empty
 `build/` in a new clone, and the hand-off views in `handoff/`, the hold-buffer table and `runs/signoff.csv` are
-those of its final database. Its sign-off run ended in `SIGNOFF OPEN` with 28 checks passed and only electrical
+those of its final database, which the release run of release 1.1 (run r24) rebuilt bit for bit. Its sign-off run ended in `SIGNOFF OPEN` with 28 checks passed and only electrical
 open: 101 pins over the 0.5 ns slew limit at ss and none at tt or ff (`runs/r23_signoff_excerpt.txt`), the one
 item of `signoff/pending`. Antenna, slack, clocks, DRC and LVS pass. The project's own checks pass on the same
 database: scan shift through all eight chains, the four-state reset simulation, the lane idle check, the clock
@@ -82,9 +82,14 @@ bars: 27 checks passed, and antenna, slack, clocks and electrical failed, each o
 eight chains, four-state reset PASS, clock report FAIL (clk_core insertion and skew at ss, as above), hold-buffer
 table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is therefore not signed off.
 
-Since then the RTL (the estimate table's read entry) and the flow have changed. The hand-off views in `handoff/`
-and `runs/signoff.csv` are now those of run r23's database (its sign-off run with `--record`). Release 1.1 has not
-been made.
+Release 1.1 is commit `7be1f33`. The release run (run r24, `runs/r24_release_1_1.rst`) is
+`make signoff SIGNOFF_ARGS="--release -j 12"` in a clean clone with an empty `build/`, moved to `7be1f33` during
+placement repair (that commit changes no stage input). Every stage from placement repair to the final database
+rebuilt run r23's database bit for bit. On the release bars it gave `SIGNOFF FAIL` with 30 checks passed and
+electrical failed on the slew row of `signoff/pending` (101 pins at ss, none at tt or ff); lock, rebuilt (the
+committed views), record, DRC, LVS, antenna, slack and clocks pass (`runs/r24_release_excerpt.txt`). Its own checks
+all pass: scan shift, four-state reset, lane idle check, clock report (clk_core 3.478 ns at ss) and the hold-buffer
+table. Release 1.1 is therefore not signed off. The tree stage has changed since (run r25c).
 
 ## Layout of the repository
 
