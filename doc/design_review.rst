@@ -414,8 +414,8 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        database, and the run was stopped during its sign-off run, after the hand-off views. That sign-off run and the
        own checks were then run by their commands in the same clone: ``SIGNOFF OPEN``, 28 checks passed, only
        electrical open, and every own check passes; the views of this build are committed. Run r24, the release
-       run of release 1.1, is a full ``make signoff`` from an empty ``build/`` without a stop: every stage from
-       placement repair to the final database rebuilt run r23's database bit for bit, and the sign-off run passed
+       run of release 1.1, is a full ``make signoff`` from an empty ``build/`` without a stop: its databases from
+       placement repair to the final one are bit-identical to run r23's but for the first global-route session's, and the sign-off run passed
        rebuilt and record against the committed views and figures. Fixed by run r24
    * - D-2
      - clk_core had 3.804 ns of insertion and 0.840 ns of skew at ss in the clean build, from a tree stage whose

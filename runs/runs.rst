@@ -304,7 +304,8 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - ``r23_clean_signoff_build.rst``
    * - r24
      - release 1.1: ``make signoff SIGNOFF_ARGS="--release -j 12"`` in a clean clone with an empty ``build/`` at
-       ``7be1f33``; every stage's database from placement repair on bit-identical to run r23's; ``SIGNOFF FAIL``
+       ``7be1f33``; its databases from placement repair on bit-identical to run r23's but for the first global-route
+       session's; ``SIGNOFF FAIL``
        on the release bars, 30 checks passed, electrical failed on the slew row; own checks pass
      - +0.175 ns (sign-off, extracted)
      - 0

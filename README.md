@@ -84,8 +84,9 @@ table PASS (309 buffers, 0.38% of the standard-cell area). Release 1.0 is theref
 
 Release 1.1 is commit `7be1f33`. The release run (run r24, `runs/r24_release_1_1.rst`) is
 `make signoff SIGNOFF_ARGS="--release -j 12"` in a clean clone with an empty `build/`, moved to `7be1f33` during
-placement repair (that commit changes no stage input). Every stage from placement repair to the final database
-rebuilt run r23's database bit for bit. On the release bars it gave `SIGNOFF FAIL` with 30 checks passed and
+placement repair (that commit changes no stage input). Its databases from placement repair to the final one are
+bit-identical to run r23's, but for the first global-route session's, which differs in bytes outside its cells
+and connections. On the release bars it gave `SIGNOFF FAIL` with 30 checks passed and
 electrical failed on the slew row of `signoff/pending` (101 pins at ss, none at tt or ff); lock, rebuilt (the
 committed views), record, DRC, LVS, antenna, slack and clocks pass (`runs/r24_release_excerpt.txt`). Its own checks
 all pass: scan shift, four-state reset, lane idle check, clock report (clk_core 3.478 ns at ss) and the hold-buffer
