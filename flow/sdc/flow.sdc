@@ -8,6 +8,13 @@ create_clock -name clk_apb -period 40.0 [get_ports clk_apb]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# the chip may deliver clk_smp and clk_core to their pins up to 0.484 ns apart (the integration notes'
+# allowance at ff, the largest of the three corners), and chip timing cannot see the crossings inside the
+# block, so the allowance is added to the uncertainty of the crossings in both directions at every corner
+set_clock_uncertainty -from [get_clocks clk_smp] -to [get_clocks clk_core] -setup [expr {0.35 + 0.484}]
+set_clock_uncertainty -from [get_clocks clk_smp] -to [get_clocks clk_core] -hold [expr {0.05 + 0.484}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_smp] -setup [expr {0.35 + 0.484}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_smp] -hold [expr {0.05 + 0.484}]
 
 # scan_mode and scan_en are left free, so that repair sees functional and shift paths in one session.
 # scan_clk then reaches every register beside its functional clock, but the clock muxes pass only one
