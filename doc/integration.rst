@@ -173,7 +173,9 @@ clocks are stopped or the block is in reset, to avoid a short pulse on the trees
 clock system. The chip must deliver the two clocks to their pins with rising edges aligned. The block's skew
 between the two trees at the crossing flops is at most 0.280 ns at ss, 0.175 ns at tt and 0.116 ns at ff against
 the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.320 ns
-at ss, 0.425 ns at tt and 0.484 ns at ff.
+at ss, 0.425 ns at tt and 0.484 ns at ff. Chip timing cannot see the crossings inside the block, so the block's SDC
+adds 0.484 ns, the largest of these figures, to the setup and hold uncertainty of every path between the two clocks,
+in both directions and at every corner.
 
 Insertion delay for clock balancing, functional mode, run r23. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from

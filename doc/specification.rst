@@ -393,6 +393,10 @@ Clock domains and crossings
    * - ``clk_fwd``
      - none. The pass-through has no path to another domain
 
+The timed crossings between ``clk_smp`` and ``clk_core`` carry, in both directions, an uncertainty of 0.834 ns for
+setup and 0.534 ns for hold, which is the 0.35 ns and 0.05 ns of every clock plus 0.484 ns for the skew that the
+chip may leave between the two clock pins (Integration notes, Clocks).
+
 A reset of either ``clk_core`` or ``clk_apb`` clears both halves of ``result_fifo`` and of both ``config_sync``
 instances. Each half takes the other domain's reset through a ``sync_2ff`` in its own domain and applies it as a
 synchronous clear, in addition to its own reset.
