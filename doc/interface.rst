@@ -144,20 +144,30 @@ words with times ``S`` to ``S + 2N - 1``, counted across a return to 0 and acros
 nominal centre is the first sample of word ``S + 1``, so that the true position of symbol 0 may lie anywhere from
 two samples before it to two samples after it (the timing range 0 to 4 samples of the specification).
 
-The head of the queue is armed for capture. Descriptors are served strictly in order. The armed descriptor is
-dropped as late, and counted in ``DESC_LATE``, when its start falls on a word of the burst being captured, or,
-with no burst in capture, when a word arrives whose time lies from 1 to ``F / 2`` words after ``S`` (modulo
-``F = FRAME_LAST + 1``). ``FRAME_LAST`` takes effect at the next word with ``smp_sync``. A start that lies more than ``F / 2`` words behind the current
-time belongs to the next frame and is waited for. The next descriptor is armed while the current burst is being
-captured, so that a burst may start at the word after the last word of the previous one.
+The head of the queue moves into the armed descriptor, which is compared with the sample words, and four more
+descriptors can wait in the queue behind it, so up to five descriptors can be waiting for their start at once.
+Descriptors are served strictly in order. A descriptor that finds no descriptor queued or armed is compared with
+every word taken at the port from the ``clk_core`` edge of its transfer on. The armed descriptor is dropped as
+late, and counted in ``DESC_LATE``, when its start falls on a word of the burst being captured, or, with no burst
+in capture, when a word arrives whose time lies from 1 to ``F / 2`` words after ``S`` (modulo
+``F = FRAME_LAST + 1``). A start that lies more than ``F / 2`` words behind the current time belongs to the next
+frame and is waited for. The next descriptor is armed while the current burst is being captured, so that a burst
+may start at the word after the last word of the previous one.
+
+``FRAME_LAST`` takes effect at the next word with ``smp_sync``. Until then, a descriptor whose start lies above the
+old ``FRAME_LAST`` passes the field rule but is compared with the old frame, in which its start never comes. It is
+dropped as late at the latest at the word with ``smp_sync``, because that word is still compared with the old
+frame. It is compared with the new frame instead when it is armed only after that word, or when a burst is being
+captured at that word.
 
 A burst that finds no room when its first word arrives is dropped whole and counted in ``BURSTS_DROPPED``. Room means
 a free burst slot (eight bursts in the block at once), enough free estimate entries for its blocks, and at most two
 queued timing requests. A burst whose capture would overwrite words that replay still needs is abandoned at that
-word and counted in ``BURSTS_DROPPED``. No output is produced for a dropped burst.
+word and counted in ``BURSTS_DROPPED``. No output is produced for a dropped burst. A burst that the core drops or
+abandons still counts as the burst being captured for the late rule, up to its last word.
 
 ``desc_ready`` is high when the queue has a free entry, ``CONTROL.ACCEPT`` is 1, the core and sample domains are out
-of reset, and the configuration has been reloaded after the last core reset.
+of reset, and the configuration has been reloaded after the last ``rst_core_n`` or ``apb_presetn``.
 
 The channelizer's gain control is expected to hold the symbol amplitude between 64 and 127 at the pulse peak,
 where the carrier phase estimate has its stated accuracy (Azurite-BDM specification, Phase estimate).
@@ -192,10 +202,10 @@ processing chain, and the bit-exact reference model gives them.
 Forward-link pass-through
 -------------------------
 
-``fwd_out`` is ``fwd_in`` delayed by exactly two rising edges of ``clk_fwd``. While ``rst_fwd_n`` is asserted, and
-for four ``clk_fwd`` edges after it is released (two of the reset synchronizer and two of the ranks), ``fwd_out``
-is 0. It follows ``fwd_in`` from the sixth edge, and at the fifth it is 0 or follows ``fwd_in``, depending on the
-synchronizer.
+``fwd_out`` is ``fwd_in`` delayed by exactly two rising edges of ``clk_fwd``, and it is 0 while ``rst_fwd_n`` is
+asserted. Counting ``clk_fwd`` edges from the release, ``fwd_out`` is 0 just after the first three edges. From just
+after the fourth edge, or the fifth when the release meets the synchronizer, it carries the ``fwd_in`` taken at the
+edge before.
 
 Registers
 ---------
@@ -204,6 +214,7 @@ The APB4 completer has no wait states: ``apb_pready`` is high in the access phas
 phase ends at the third ``clk_apb`` edge after ``apb_presetn`` is released or later, and low while it is asserted.
 A transfer whose setup phase ends earlier gets one or two wait states and then completes. Addresses are byte addresses of 32-bit registers;
 ``apb_paddr[1:0]`` are ignored. ``apb_pstrb`` selects the bytes that a write changes. ``apb_pprot`` is not used.
+Bits that the table does not name read as 0, and writes to them are ignored.
 An access to an address that the table does not name, or a write to a read-only register, completes with
 ``apb_pslverr`` high and changes nothing. While the core is in reset, an access to a register marked core-side
 completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
@@ -248,7 +259,11 @@ completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
      - APB
      - 0x0
      - [0] ``CORE_READY``: core out of reset with its configuration loaded. [1] ``SMP_READY``: sample domain
-       out of reset and time known. [7:4] ``RESULTS``: entries in the result FIFO (0 to 8)
+       out of reset and time known. [7:4] ``RESULTS``: entries in the result FIFO (0 to 8). After
+       ``apb_presetn`` the flags read 0 until the status crossing has delivered, and ``CORE_READY`` is 0 while
+       the configuration is reloaded. While the APB side sees the core in reset, and until the status crossing
+       has delivered after its release, ``STATUS`` reads 0, ``SMP_READY`` included, although the sample domain
+       may be ready
    * - 0x014
      - ``BURSTS_DONE``
      - RO
@@ -285,7 +300,7 @@ completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
      - core
      - 0x0
      - head of the result FIFO without removing it: [12:0] burst id, [23:13] ``N``, [28:24] blocks minus 1,
-       [29] kind, [30] ``PSK8``, [31] 1 when the FIFO holds a result
+       [29] kind, [30] ``PSK8``, [31] 1 when the FIFO holds a result. An empty FIFO reads as 0
    * - 0x034
      - ``RESULT1``
      - RO
@@ -297,8 +312,9 @@ completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
 Write ``MODE.BLOCK`` = 3 completes with ``apb_pslverr`` high and leaves ``MODE`` unchanged. Counters saturate at
 0xFFFF and are cleared by ``rst_core_n`` only; ``apb_presetn`` leaves them counting. Register changes reach the core through a handshake. A descriptor
 transferred 1 us or more after the write's access phase uses the new ``MODE``, and one transferred earlier may use
-the old or the new. ``FRAME_LAST`` follows the same rule for the sample-time compare. ``STATUS`` and the counters are
-refreshed from the core at least every 1 us, so a read returns a value that was true at most 1 us earlier.
+the old or the new. ``FRAME_LAST`` follows the same rule for the sample-time compare. ``CONTROL.ACCEPT`` follows the
+same rule for ``desc_ready``. ``STATUS`` and the counters are refreshed from the core at least every 1 us, so a read
+returns a value that was true at most 1 us earlier, except for the ``STATUS`` flags around a reset (see its row).
 
 Requests that meet
 ------------------
@@ -323,10 +339,14 @@ Requests that meet
        reloaded, so no descriptor is taken. A reset of the sample domain flushes the queue; each flushed descriptor
        is counted in ``BURSTS_DROPPED``.
    * - APB access and a core reset
-     - The APB side sees ``rst_core_n`` through a two-flop synchronizer, two or three ``clk_apb`` edges after it is
-       asserted and after it is released. A core-side access completes with ``apb_pslverr`` from then until the
-       same delay after release. An access in the window at assertion completes normally and may return a value from
-       before the reset or the cleared value. The first access after the window at release returns the register.
+     - ``rst_core_n`` passes the core's own two-flop synchronizer and then the APB side's, and each answer
+       is registered at the end of the setup phase. Counting ``clk_apb`` edges from the assertion, a core-side read
+       that completes at the third edge or earlier completes normally, one that completes at the fourth edge
+       either completes normally or gets ``apb_pslverr``, and from the fifth edge every read gets
+       ``apb_pslverr``. A read that completes normally may return a value from before the reset or the cleared
+       value. Counting from the release, a read that completes at the third edge or earlier still gets
+       ``apb_pslverr``, one at the fourth edge may go either way, and from the fifth edge every read returns the
+       register.
    * - ``MODE`` write and a descriptor transfer in the same 1 us
      - The burst uses either the old or the new ``MODE`` in full, never a mixture.
 
@@ -363,7 +383,9 @@ synchronous resets of their domains, so that the other of these two timed-togeth
        crossings. Core-side registers answer with ``apb_pslverr`` until the status crossing has delivered a fresh
        value, at most 300 ns after release, so a read never returns a count from before the reset. A result
        pushed while either half of the result FIFO is cleared is counted in ``RESULTS_LOST``. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
-       uses it from the next descriptor.
+       uses it from the next descriptor. ``desc_ready`` is low from at most four ``clk_core`` periods after the
+       assertion until the reload is done, at most three ``clk_apb`` and four ``clk_core`` periods (167 ns) after
+       release.
    * - ``rst_fwd_n``
      - 50 ns (four ``clk_fwd`` periods)
      - Clears both pass-through ranks.

@@ -41,7 +41,7 @@ smoothed phase of their block is known, derotates them, and the symbol output ro
      - takes tagged words, admits or drops bursts, writes rows of four words
    * - ``descriptor_queue``
      - ``clk_core``
-     - four-entry queue, field rules, ``MODE`` snapshot, arming
+     - armed descriptor and a four-entry queue behind it, field rules, ``MODE`` snapshot
    * - ``buffer_control``
      - ``clk_core``
      - ring of rows and estimate entries, list of bursts in the block
