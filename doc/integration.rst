@@ -253,8 +253,13 @@ mode every reset port drives its domain directly, and the resets are held high w
 Port budgets
 ------------
 
-The budgets are the SDC's input and output delays, relative to the clock at the block's pin. Minimum input and
-output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf_4, and each output drives 20 fF.
+The budgets are the SDC's input and output delays. Each counts from the mean arrival of its clock at the block's
+registers (the SDC sets a reference pin inside the tree), not from the clock pin, and sign-off measures them the same
+way. Chip timing must therefore time these ports on the Liberty arcs, which run from the clock pin and include the
+block's clock latency, and not take the budgets as counted from the pin. At ss the Liberty puts ``sym_valid`` about
+8.2 ns and ``desc_ready`` about 7.4 ns after the ``clk_core`` pin, later than the 5.86 ns and 6.46 ns that budgets
+counted from the pin would leave. Minimum input and output delays are 0 ns. Each input is modelled as driven by
+sky130_fd_sc_hd__buf_4, and each output drives 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +310,8 @@ output delays are 0 ns. Each input is modelled as driven by sky130_fd_sc_hd__buf
      - input 10.0, output 10.0
 
 The forward-link bus has exactly two ``clk_fwd`` ranks from pin to pin, so ``fwd_out`` follows ``fwd_in`` two
-``clk_fwd`` edges later. In run r23 every port meets its setup and hold budgets in both modes at every corner
-(worst output hold +0.196 ns, in shift at ff).
+``clk_fwd`` edges later. In run r23 every port meets its setup and hold budgets, counted from the mean register
+clock arrival, in both modes at every corner (worst output hold +0.196 ns, in shift at ff).
 
 Scan
 ----
