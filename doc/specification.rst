@@ -494,26 +494,32 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   beside the nearest tap parent, driven by a run buffer of its own beside a feed buffer at the mux, so that the
   feed net stays short. Delay buffers beside the pins bring them within 0.1 ns of the registers' median arrival
   at ss.
-* The tree builder builds the leaf trees under the tap nets and the other three roots, in clusters of at most 28
-  registers within 150 um, with the trunk buffers and muxes held in place. Clusters of 40 within 200 um gave 150 to
-  170 ps of slew at tt.
+* The tree builder builds the leaf trees under the tap nets, the two clk_fwd branches and the clk_smp and clk_apb
+  roots, in clusters of at most 28 registers within 150 um, with the trunk buffers and muxes held in place. Clusters
+  of 40 within 200 um gave 150 to 170 ps of slew at tt.
 * The tree builder sets each leaf buffer at a branch point of its tree, which put the pass-through ranks' leaf
   buffers 840 to 1,020 um from their registers (run r14). The leaves of clk_fwd, clk_smp and clk_apb are therefore
   set at the centre of their registers, and a leaf whose registers span more than 300 um (width plus height) is
   split at its widest gaps, with a copy of the leaf buffer, fed from the same input, for each further group.
 * A tap whose registers see the clock more than 0.2 ns before the latest tap's gets a delay buffer at the far end
   of its run.
-* Clock nets that feed only other clock buffers are routed on met3 and met4 with a rule of double width and
-  double spacing.
+* A trunk, SRAM or clk_fwd run longer than 1,200 um takes a repeater at its middle. Lane runs take none, because
+  the lanes set the latest arrival.
+* Clock nets route on the default width and spacing. Incremental routing in the routed repair redraws the wires of a
+  wider rule at the default width and breaks the nets, and a double-width rule would save only a few picoseconds on
+  an 800 um run.
 
 clk_smp's tree is delayed at its root, one clkbuf_8 at a time, until the mean difference between the clk_core and
-clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. clk_fwd and
-clk_apb get plain trees from the tree builder. ``scan_clk`` is buffered by a clkbuf_8 inside the core edge below its
-pin. In shift every tree runs from ``scan_clk``, and the clk_apb tree is the shortest, so its root is delayed by
-clkdlybuf4s50_2 cells beside its first buffer until its latest register is within 0.5 ns of clk_core's median
-register at ss. Without them the clk_apb registers were 1.384 ns early against the mean of the port registers in
-shift (run r11), over the 1.2 ns allowed. ``scripts/clock_report.tcl`` measures insertion delay and skew per
-clock and the clk_smp to clk_core skew at the crossing flops, in both modes at the three corners.
+clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. The clk_fwd mux
+drives one clkbuf_16 beside it for each rank, and each drives its own run, through a repeater at its middle, to the
+centre of that rank's registers. The clk_fwd reset synchronizer and the chain-0 lockup latch that clk_fwd clocks are
+set beside rank 1, so that they share its leaves. clk_apb gets a plain tree from the tree builder. ``scan_clk`` is
+buffered by a clkbuf_8 inside the core edge below its pin. In shift every tree runs from ``scan_clk``, and the clk_apb
+tree is the shortest, so its root is delayed by clkdlybuf4s50_2 cells beside its first buffer until its latest
+register is within 0.5 ns of clk_core's median register at ss. Without them the clk_apb registers were 1.384 ns
+early against the mean of the port registers in shift (run r11), over the 1.2 ns allowed. ``scripts/clock_report.tcl``
+measures insertion delay and skew per clock and the clk_smp to clk_core skew at the crossing flops, in both modes at
+the three corners.
 
 Power grid
 ----------
