@@ -42,13 +42,8 @@ module sample_input (
     input_data_q <= smp_data;
   end
 
-  // frame constants
+  // frame length
   logic [23:0] frame_last_q;
-  logic [24:0] frame_length;
-  logic [23:0] half_frame_q;
-  logic [24:0] behind_limit_q;
-
-  assign frame_length = {1'b0, frame_last_q} + 25'd1;
 
   // a new frame length takes effect at the next frame start, so that neither a write nor an apb reset
   // moves the frame under a waiting descriptor
@@ -58,19 +53,16 @@ module sample_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    half_frame_q <= frame_length[24:1];
-    behind_limit_q <= {1'b0, frame_length[24:1]} - frame_length;
-  end
-
   // word time
   logic        stage_valid_q;
   logic [31:0] stage_data_q;
   logic [23:0] time_q;
   logic        time_known_q;
+  logic        time_wrap;
   logic [23:0] time_next;
 
-  assign time_next = (input_sync_q || time_q >= frame_last_q) ? 24'd0 : time_q + 24'd1;
+  assign time_wrap = input_sync_q || time_q >= frame_last_q;
+  assign time_next = time_wrap ? 24'd0 : time_q + 24'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -86,44 +78,65 @@ module sample_input (
     end
   end
 
+  // late window bounds
+  // the bounds are registered with the word time, so that the armed start from clk_core meets compares
+  // alone on its one-cycle path. A start from ahead_floor_q to time_q is up to F / 2 words behind the word,
+  // and so is a start at or above behind_floor_q, counted across the return to 0. Each bound is formed
+  // for the three next values of the word time in parallel, to keep the time compare out of the sums
+  logic        [24:0] ahead_hold;
+  logic        [24:0] ahead_step;
+  logic        [24:0] behind_hold;
+  logic        [24:0] behind_step;
+  logic signed [24:0] ahead_floor_q;
+  logic        [24:0] behind_floor_q;
+
+  assign ahead_hold = {2'b11, ~frame_last_q[23:1]} + {24'd0, !frame_last_q[0]};
+  assign ahead_step = {2'b11, ~frame_last_q[23:1]} + {23'd0, !frame_last_q[0], frame_last_q[0]};
+  assign behind_hold = {2'b0, frame_last_q[23:1]} + 25'd1;
+  assign behind_step = {2'b0, frame_last_q[23:1]} + 25'd2;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || (input_valid_q && time_wrap)) begin
+      ahead_floor_q <= ahead_hold;
+      behind_floor_q <= behind_hold;
+    end else if (input_valid_q) begin
+      ahead_floor_q <= {1'b0, time_q} + ahead_step;
+      behind_floor_q <= {1'b0, time_q} + behind_step;
+    end else begin
+      ahead_floor_q <= {1'b0, time_q} + ahead_hold;
+      behind_floor_q <= {1'b0, time_q} + behind_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     stage_data_q <= input_data_q;
   end
 
   // start and late decision
-  // the start compare takes the armed descriptor straight from the core registers, so that a descriptor
-  // armed two words after the previous start can still start at the word after that burst
+  // both decisions take the armed descriptor straight from the core registers, so that a descriptor armed
+  // two words after the previous decision can still start or be dropped at that word
   logic [11:0] remaining_q;
   logic        in_burst;
   logic        pending;
   logic        counted_word;
+  logic        at_start;
   logic        start;
-
-  assign in_burst = remaining_q != 12'd0;
-  assign pending = arm_valid && arm_sequence != taken_sequence;
-  assign counted_word = stage_valid_q && time_known_q;
-  assign start = counted_word && pending && !in_burst && time_q == arm_start;
-
-  // the late window compares against a copy of the start registered in this domain, which keeps the
-  // subtraction off the one-cycle path from clk_core. It applies only while the copy equals the armed
-  // start, so a new descriptor can be found late one word after it is armed at the earliest
-  logic [23:0] late_start_q;
-  logic [24:0] distance;
   logic        ahead_in_window;
   logic        behind_in_window;
   logic        late;
 
-  always_ff @(posedge clk) begin
-    late_start_q <= arm_start;
-  end
+  assign in_burst = remaining_q != 12'd0;
+  assign pending = arm_valid && arm_sequence != taken_sequence;
+  assign counted_word = stage_valid_q && time_known_q;
+  assign at_start = time_q == arm_start;
+  assign start = counted_word && pending && !in_burst && at_start;
 
-  assign distance = {1'b0, time_q} - {1'b0, late_start_q};
-  assign ahead_in_window = !distance[24] && distance[23:0] <= half_frame_q;
-  assign behind_in_window = $signed(distance) <= $signed(behind_limit_q);
+  assign ahead_in_window = arm_start <= time_q && $signed({1'b0, arm_start}) >= ahead_floor_q;
+  assign behind_in_window = {1'b0, arm_start} >= behind_floor_q;
   // during a capture only a start on one of the burst's own words is late, because a burst longer than
   // half a frame would otherwise put the next start outside the window
-  assign late = counted_word && pending && !start && late_start_q == arm_start
-                && (in_burst ? time_q == late_start_q : (ahead_in_window || behind_in_window));
+  assign late = counted_word && pending && !start
+                && (in_burst ? at_start : (ahead_in_window || behind_in_window));
 
   always_ff @(posedge clk) begin
     if (!reset_n || !core_reset_n) begin
