@@ -56,7 +56,7 @@ outcome 4 must not leave the symbol port and must be counted in ``BURSTS_DROPPED
 Runs
 ----
 
-The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together on the RTL with
+The runs fit the sign-off bench limits: thirteen runs, which took 3.2 s together on the RTL with
 ``scripts/run_bench.sh``.
 
 .. list-table::
@@ -123,6 +123,13 @@ The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together o
        through each ``clk_core`` cycle of a sample-word transfer and of a configuration handshake, each time
        followed by a burst checked against the model
      - resets from a random state
+   * - ``late``
+     - descriptors with starts on words 250, 252, 550 and 650 of a 600-symbol capture, then the same with the second
+       start on word 253, each time followed by a 20-symbol burst from the fourth word after the capture. Then a
+       descriptor with its start on the last word of a 20-symbol capture, one with its start on the word after
+       that capture, and a 20-symbol burst from the fourth word after it. Each of these descriptors must be
+       dropped as late at the first word that the arming allows, so that every following burst is delivered
+     - descriptor arming, late decisions in and after a capture
 
 Checks in every run: each delivered burst matches the model symbol for symbol, bursts leave in order, a burst is
 never cut, a burst that must be dropped never leaves, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier,

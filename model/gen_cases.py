@@ -56,7 +56,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -351,6 +351,28 @@ def plan_config():
     plan.add(64, start=2 * frame - 300)
     plan.add(128, start=2 * frame, burst_id=0x0000, kind=1)
     plan.add(64, RESET_MODE)
+    return plan
+
+
+def plan_late():
+    plan = Plan("late")
+
+    # starts on words of a 600-symbol capture, the second two or three words after the first, so that it
+    # is armed at the earliest word that the first decision allows
+    for spacing in (2, 3):
+        capture = plan.add(600)
+        word = capture.start + 250
+        for offset in (0, spacing, 300, 400):
+            plan.add(10, start=word + offset, stream=False, outcome=1)
+        plan.add(20, gap=3)
+
+    # the first descriptor after a capture, armed two words after the drop on the capture's last word,
+    # with its start one word behind
+    capture = plan.add(20)
+    last = capture.start + 2 * capture.length - 1
+    plan.add(10, start=last, stream=False, outcome=1)
+    plan.add(10, start=last + 1, stream=False, outcome=1)
+    plan.add(20, gap=3)
     return plan
 
 
