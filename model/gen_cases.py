@@ -56,7 +56,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "entry_room")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -412,6 +412,22 @@ def plan_reset_all():
         length = int(plan.rng.integers(32, 97))
         plan.add(length, mode, argument=position)
         plan.extra_cycles += 200
+    return plan
+
+
+def plan_entry_room():
+    plan = Plan("entry_room")
+
+    # a 1,024-symbol burst holds its 32 entries until about 2,300 cycles after its last word, while the
+    # bursts behind it take theirs
+    for length in (1024, 256, 1024, 128, 1024, 128, 128, 128, 128, 1024, 129, 129, 1023, 1024):
+        plan.add(length, (0, 0, 0))
+    for length in (1024, 256, 1024, 128, 128, 1024):
+        plan.add(length, (1, 1, 2))
+
+    # any mix of lengths from 128 symbols on, at 32-symbol blocks and window 7
+    for _ in range(30):
+        plan.add(int(plan.rng.choice((128, 129, 160, 256, 300, 512, 1000, 1024))), (0, 0, 3))
     return plan
 
 

@@ -416,6 +416,8 @@ module azurite_bdm #(
   logic         burst_complete;
   logic         burst_abandon;
   logic         row_available;
+  logic         entry_taken;
+  logic         entry_available;
   logic         row_write_valid;
   logic [9:0]   row_write_row;
   logic [3:0]   row_write_bank_enable;
@@ -461,6 +463,8 @@ module azurite_bdm #(
     .burst_complete        (burst_complete),
     .burst_abandon         (burst_abandon),
     .row_available         (row_available),
+    .entry_taken           (entry_taken),
+    .entry_available       (entry_available),
     .row_write_valid       (row_write_valid),
     .row_write_row         (row_write_row),
     .row_write_bank_enable (row_write_bank_enable),
@@ -503,9 +507,8 @@ module azurite_bdm #(
   logic        pass2_next;
   logic        pass2_row_valid;
   logic [9:0]  pass2_row;
-  logic        alloc_valid;
-  logic [5:0]  alloc_first_entry;
-  logic [5:0]  alloc_blocks;
+  logic        clear_valid;
+  logic [5:0]  clear_entry;
 
   buffer_control u_buffer_control (
     .clk               (clk_core_root),
@@ -526,6 +529,8 @@ module azurite_bdm #(
     .burst_complete    (burst_complete),
     .burst_abandon     (burst_abandon),
     .row_available     (row_available),
+    .entry_taken       (entry_taken),
+    .entry_available   (entry_available),
     .pass1_valid       (pass1_valid),
     .pass1_abandoned   (pass1_abandoned),
     .pass1_id          (pass1_id),
@@ -552,9 +557,8 @@ module azurite_bdm #(
     .pass2_next        (pass2_next),
     .pass2_row_valid   (pass2_row_valid),
     .pass2_row         (pass2_row),
-    .alloc_valid       (alloc_valid),
-    .alloc_first_entry (alloc_first_entry),
-    .alloc_blocks      (alloc_blocks)
+    .clear_valid       (clear_valid),
+    .clear_entry       (clear_entry)
   );
 
   // timing sums and the shared cordic
@@ -637,9 +641,8 @@ module azurite_bdm #(
   estimate_table u_estimate_table (
     .clk                        (clk_core_root),
     .reset_n                    (core_reset_n),
-    .alloc_valid                (alloc_valid),
-    .alloc_first_entry          (alloc_first_entry),
-    .alloc_blocks               (alloc_blocks),
+    .clear_valid                (clear_valid),
+    .clear_entry                (clear_entry),
     .result_valid               (result_valid),
     .result_angle               (result_angle),
     .result_phase               (result_phase),

@@ -18,6 +18,8 @@ module buffer_control (
   input  logic        burst_complete,
   input  logic        burst_abandon,
   output logic        row_available,
+  input  logic        entry_taken,
+  output logic        entry_available,
 
   output logic        pass1_valid,
   output logic        pass1_abandoned,
@@ -48,9 +50,8 @@ module buffer_control (
   input  logic        pass2_row_valid,
   input  logic [9:0]  pass2_row,
 
-  output logic        alloc_valid,
-  output logic [5:0]  alloc_first_entry,
-  output logic [5:0]  alloc_blocks
+  output logic        clear_valid,
+  output logic [5:0]  clear_entry
 );
 
   // ring pointers
@@ -60,6 +61,7 @@ module buffer_control (
   logic [3:0]  pass1_pointer_q;
   logic [3:0]  pass2_pointer_q;
   logic [6:0]  entry_write_q;
+  logic [6:0]  entry_take_q;
   logic [6:0]  entry_release_q;
   logic [10:0] write_pointer_q;
   logic [10:0] release_pointer_q;
@@ -80,23 +82,32 @@ module buffer_control (
   logic        slot_abandoned_q    [8];
 
   // admission
-  // room is registered one cycle ahead. Two first words are at least two cycles apart, so an admission
-  // always sees the room that the one before it left
+  // a burst reserves its K entries at admission but takes them one block at a time, block 0 at its first
+  // word and each later block at the last row of the block before, so admission needs only block 0's
+  // entry free. Room is registered one cycle ahead. Two first words are at least two cycles apart, so an
+  // admission always sees the room that the one before it left
   logic       slot_free_q;
-  logic [6:0] entries_free_q;
+  logic       first_entry_free_q;
   logic       admitted;
+  logic [6:0] first_entry_distance;
+  logic [6:0] take_distance;
+
+  assign first_entry_distance = entry_write_q - entry_release_q;
+  assign take_distance = entry_take_q - entry_release_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_free_q <= 1'b0;
-      entries_free_q <= '0;
+      first_entry_free_q <= 1'b0;
+      entry_available <= 1'b0;
     end else begin
       slot_free_q <= slot_write_q != {!pass2_pointer_q[3], pass2_pointer_q[2:0]};
-      entries_free_q <= 7'd64 - (entry_write_q - entry_release_q);
+      first_entry_free_q <= !first_entry_distance[6];
+      entry_available <= !take_distance[6];
     end
   end
 
-  assign admit_grant = slot_free_q && {1'b0, admit_blocks} <= entries_free_q;
+  assign admit_grant = slot_free_q && first_entry_free_q;
   assign admit_base_row = write_pointer_q[9:0];
   assign admit_first_entry = entry_write_q[5:0];
   assign admit_slot = slot_write_q[2:0];
@@ -109,6 +120,19 @@ module buffer_control (
     end else if (admitted) begin
       slot_write_q <= slot_write_q + 4'd1;
       entry_write_q <= entry_write_q + {1'b0, admit_blocks};
+    end
+  end
+
+  // entries taken block by block
+  // a take comes at least 16 rows after the one before, so the registered availability is always that
+  // of the entry to be taken
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_take_q <= '0;
+    end else if (admitted) begin
+      entry_take_q <= entry_write_q + 7'd1;
+    end else if (entry_taken) begin
+      entry_take_q <= entry_take_q + 7'd1;
     end
   end
 
@@ -276,19 +300,20 @@ module buffer_control (
     end
   end
 
-  // estimate entries of a new burst
+  // valid bits of each entry taken
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      alloc_valid <= 1'b0;
+      clear_valid <= 1'b0;
     end else begin
-      alloc_valid <= admitted;
+      clear_valid <= admitted || entry_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (admitted) begin
-      alloc_first_entry <= admit_first_entry;
-      alloc_blocks <= admit_blocks;
+      clear_entry <= admit_first_entry;
+    end else if (entry_taken) begin
+      clear_entry <= entry_take_q[5:0];
     end
   end
 

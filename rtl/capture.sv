@@ -31,6 +31,8 @@ module capture (
   output logic         burst_complete,
   output logic         burst_abandon,
   input  logic         row_available,
+  output logic         entry_taken,
+  input  logic         entry_available,
 
   output logic         row_write_valid,
   output logic [9:0]   row_write_row,
@@ -121,10 +123,45 @@ module capture (
 
   assign continuing_word = new_word && in_burst_q && !first_q && active_q;
   assign row_full = continuing_word && (bank_q == 2'd3 || last_q);
-  assign overrun = row_full && !row_available;
   assign reset_abandon = active_q && smp_in_reset_q;
 
-  assign row_written = row_full && row_available;
+  // estimate entries
+  // the entry of block k is taken with the last row of block k - 1, and a burst that finds it still in
+  // use is abandoned as for a row
+  logic [6:0] block_rows;
+  logic [6:0] block_rows_q;
+  logic [6:0] rows_left_q;
+  logic [5:0] takes_left_q;
+  logic       take_due;
+
+  always_comb begin
+    case (armed_block_code)
+      2'd0: block_rows = 7'd16;
+      2'd1: block_rows = 7'd32;
+      default: block_rows = 7'd64;
+    endcase
+  end
+
+  assign take_due = rows_left_q == 7'd1 && takes_left_q != '0;
+  assign overrun = row_full && (!row_available || (take_due && !entry_available));
+  assign row_written = row_full && !overrun;
+  assign entry_taken = row_written && take_due;
+
+  always_ff @(posedge clk) begin
+    if (admitted) begin
+      block_rows_q <= block_rows;
+      rows_left_q <= block_rows;
+      takes_left_q <= block_count_q - 6'd1;
+    end else if (row_written && takes_left_q != '0) begin
+      if (take_due) begin
+        rows_left_q <= block_rows_q;
+        takes_left_q <= takes_left_q - 6'd1;
+      end else begin
+        rows_left_q <= rows_left_q - 7'd1;
+      end
+    end
+  end
+
   assign burst_abandon = overrun || reset_abandon;
 
   always_ff @(posedge clk) begin

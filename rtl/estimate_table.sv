@@ -2,9 +2,8 @@ module estimate_table (
   input  logic        clk,
   input  logic        reset_n,
 
-  input  logic        alloc_valid,
-  input  logic [5:0]  alloc_first_entry,
-  input  logic [5:0]  alloc_blocks,
+  input  logic        clear_valid,
+  input  logic [5:0]  clear_entry,
 
   input  logic        result_valid,
   input  logic [15:0] result_angle,
@@ -132,40 +131,16 @@ module estimate_table (
     end
   end
 
-  // valid bits of a newly admitted burst
-  // the K entries are cleared one per cycle. This ends long before the burst's first result,
-  // which needs a whole block of words (at least 128 cycles), and before the next admission
-  logic [5:0] clear_entry_q;
-  logic [5:0] clear_left_q;
-  logic       clearing;
-
-  assign clearing = (clear_left_q != '0);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      clear_left_q <= '0;
-    end else if (alloc_valid) begin
-      clear_left_q <= alloc_blocks;
-    end else if (clearing) begin
-      clear_left_q <= clear_left_q - 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      clear_entry_q <= alloc_first_entry;
-    end else if (clearing) begin
-      clear_entry_q <= clear_entry_q + 6'd1;
-    end
-  end
-
+  // valid bits
+  // an entry is cleared when its burst takes it, at least a block of words (128 cycles) before the
+  // block's first result
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       timing_valid_q <= '0;
       phase_valid_q <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (clearing && clear_entry_q == 6'(entry)) begin
+        if (clear_valid && clear_entry == 6'(entry)) begin
           timing_valid_q[entry] <= 1'b0;
           phase_valid_q[entry] <= 1'b0;
         end else if (step_valid_q && step_entry_q == 6'(entry)) begin
