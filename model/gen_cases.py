@@ -271,6 +271,15 @@ def plan_long_blocks():
     plan.add(32, short_blocks, outcome=4)
     plan.add(128, short_blocks, gap=STALL_WORDS)
 
+    # the stall holds the first burst's entries once its rows are partly free, so the third burst finds
+    # block 0's entry free, runs out at block 16 and is abandoned. At window 7 the first burst still needs
+    # three entries behind the block that it replays
+    wide_window = (0, 0, 3)
+    plan.add(1024, wide_window, gap=2000)
+    plan.add(512, argument=800)
+    plan.add(1024, outcome=4)
+    plan.add(128, gap=STALL_WORDS)
+
     # the ring filled from empty with lane 2 held. The fourth burst reaches rows that the first still
     # needs and is abandoned, and the three before it must come out whole. The fill starts twice, 128
     # rows apart, so that the ring runs full with bit 7 of the row pointer at 0 and at 1
@@ -281,7 +290,7 @@ def plan_long_blocks():
         plan.add(512, argument=1)
         plan.add(512)
         plan.add(1024, outcome=4)
-    plan.extra_cycles = 4 * STALL_WORDS
+    plan.extra_cycles = 6 * STALL_WORDS
     return plan
 
 
