@@ -152,9 +152,10 @@ time belongs to the next frame and is waited for. The next descriptor is armed w
 captured, so that a burst may start at the word after the last word of the previous one.
 
 A burst that finds no room when its first word arrives is dropped whole and counted in ``BURSTS_DROPPED``. Room means
-a free burst slot (eight bursts in the block at once), enough free estimate entries for its blocks, and at most two
-queued timing requests. A burst whose capture would overwrite words that replay still needs is abandoned at that
-word and counted in ``BURSTS_DROPPED``. No output is produced for a dropped burst.
+a free burst slot (eight bursts in the block at once), a free estimate entry for its first block, and at most two
+queued timing requests. A burst whose capture would overwrite words that replay still needs, or that finds the
+estimate entry of a later block still in use, is abandoned at that word and counted in ``BURSTS_DROPPED``. No output
+is produced for a dropped burst.
 
 ``desc_ready`` is high when the queue has a free entry, ``CONTROL.ACCEPT`` is 1, the core and sample domains are out
 of reset, and the configuration has been reloaded after the last core reset.
@@ -380,6 +381,7 @@ at least 128 symbols, in any mix of lengths, for every ``BLOCK`` and ``WINDOW``.
 blocks leaves the lane free for the next one at most ``2N + 2K + 150`` core cycles after its last word (the
 specification, Latency budget), while the next burst's capture takes four core cycles per symbol. At 128 symbols
 this is at most 414 cycles against 512, and a longer burst's lag is made up by the 128-symbol bursts after it,
-within the eight burst slots, the 64 estimate entries and the ring. Shorter bursts are not guaranteed, and bursts of
+within the eight burst slots, the 64 estimate entries and the ring, of which the held bursts need at most 7, 51 and
+1,590 symbols of 2,048 (the specification, Sample buffer). Shorter bursts are not guaranteed, and bursts of
 32 symbols fall behind. Backpressure on ``sym_ready`` holds pass 2, and a burst whose capture then reaches words
 that replay still needs is abandoned.

@@ -245,7 +245,17 @@ cycle when capture writes the set that it needs. With one lane, both passes read
 Rows are released as lane 2 passes them, four rows (16 words) behind the newest symbol that it has issued,
 because the smoothed timing of the next block may lie a few samples earlier. Capture never writes a row that is not released. If it would, the burst is
 abandoned, counted as dropped, and skipped by replay. A burst is admitted at its first word when a burst slot (eight
-in the block), ``K`` free estimate entries (64 in the block) and room in the timing request queue are free.
+in the block), the estimate entry of its block 0 and room in the timing request queue are free. Its ``K`` entries
+follow each other in a ring of 64, and it takes the entry of block ``k`` with the last row of block ``k - 1``. A
+burst that finds that entry still held is abandoned in the same way as one that reaches a row in use.
+
+A burst holds its entries and its slot until lane 2 has issued its last symbol. With bursts of ``N`` >= 128 symbols
+back to back, each burst's replay takes at most ``2N + 2K + 150`` cycles against ``4N`` cycles of capture, so a
+burst that waits behind a longer one ends no later than that one's bound, and no burst is held longer than
+2 x 1,024 + 2 x 32 + 150 = 2,262 cycles after its last word (Latency budget). In that time at most 566 symbols arrive
+behind it. At 32-symbol blocks, where a burst takes the most entries, the held bursts therefore need at most
+32 + 18 + 1 = 51 entries, 1,024 + 566 = 1,590 of the ring's 2,048 symbols, and seven of the eight slots (the oldest
+burst, at most five of 128 symbols behind it and the one being captured).
 
 Estimation and replay order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
