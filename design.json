@@ -59,7 +59,8 @@
       "+test=reset_apb",
       "+test=short_bursts",
       "+test=reset_all",
-      "+test=late"
+      "+test=late",
+      "+test=entry_room"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late", "entry_room")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -271,6 +271,15 @@ def plan_long_blocks():
     plan.add(32, short_blocks, outcome=4)
     plan.add(128, short_blocks, gap=STALL_WORDS)
 
+    # the stall holds the first burst's entries once its rows are partly free, so the third burst finds
+    # block 0's entry free, runs out at block 16 and is abandoned. At window 7 the first burst still needs
+    # three entries behind the block that it replays
+    wide_window = (0, 0, 3)
+    plan.add(1024, wide_window, gap=2000)
+    plan.add(512, argument=800)
+    plan.add(1024, outcome=4)
+    plan.add(128, gap=STALL_WORDS)
+
     # the ring filled from empty with lane 2 held. The fourth burst reaches rows that the first still
     # needs and is abandoned, and the three before it must come out whole. The fill starts twice, 128
     # rows apart, so that the ring runs full with bit 7 of the row pointer at 0 and at 1
@@ -281,7 +290,7 @@ def plan_long_blocks():
         plan.add(512, argument=1)
         plan.add(512)
         plan.add(1024, outcome=4)
-    plan.extra_cycles = 4 * STALL_WORDS
+    plan.extra_cycles = 6 * STALL_WORDS
     return plan
 
 
@@ -434,6 +443,22 @@ def plan_reset_all():
         length = int(plan.rng.integers(32, 97))
         plan.add(length, mode, argument=position)
         plan.extra_cycles += 200
+    return plan
+
+
+def plan_entry_room():
+    plan = Plan("entry_room")
+
+    # a 1,024-symbol burst holds its 32 entries until about 2,300 cycles after its last word, while the
+    # bursts behind it take theirs
+    for length in (1024, 256, 1024, 128, 1024, 128, 128, 128, 128, 1024, 129, 129, 1023, 1024):
+        plan.add(length, (0, 0, 0))
+    for length in (1024, 256, 1024, 128, 128, 1024):
+        plan.add(length, (1, 1, 2))
+
+    # any mix of lengths from 128 symbols on, at 32-symbol blocks and window 7
+    for _ in range(30):
+        plan.add(int(plan.rng.choice((128, 129, 160, 256, 300, 512, 1000, 1024))), (0, 0, 3))
     return plan
 
 
