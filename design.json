@@ -58,7 +58,8 @@
       "+test=reset_smp",
       "+test=reset_apb",
       "+test=short_bursts",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=drift"
     ]
   },
   "spec": "doc/specification.rst",

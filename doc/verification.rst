@@ -95,6 +95,10 @@ The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together o
      - 1,024-symbol bursts at timings of 0.5 and 3.5 samples, at 0.08 and 3.92 samples with noise, at the nominal
        2 samples with noise, and one whose timing drifts from 3.6 to 4.4 samples across the burst
      - DR-3, DR-5, first-block timing range
+   * - ``drift``
+     - four 1,024-symbol bursts at 32-symbol blocks whose timing drifts by 0.035 to 0.045 samples per symbol,
+       two of them past +32 samples and two below -32 samples, at windows 1, 3, 5 and 7, one of them 8PSK
+     - 18-bit timing through unwrapping, smoothing and the lane's sample address
    * - ``backpressure``
      - back-to-back 128- and 256-symbol bursts with ``sym_ready`` low half of the time at random, and two stalls
        of 100 us, the first with 512-symbol bursts that run the ring out of rows and the second with 32-symbol

@@ -56,7 +56,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "drift")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -294,6 +294,19 @@ def plan_timing():
     plan.add(1024, timing=(2.0, 2.0))
     plan.add(1024, timing=(3.6, 4.4))
     plan.add(256, timing=(0.5, -0.5))
+    return plan
+
+
+def drifting(start, rate, length=1024):
+    return start, start + rate * (length - 1)
+
+
+def plan_drift():
+    plan = Plan("drift")
+    plan.add(1024, (0, 0, 0), timing=drifting(1.0, 0.04))
+    plan.add(1024, (0, 0, 3), timing=drifting(2.0, -0.045))
+    plan.add(1024, (1, 0, 1), timing=drifting(3.0, 0.04))
+    plan.add(1024, (0, 0, 2), timing=drifting(1.0, -0.035))
     return plan
 
 

@@ -1520,7 +1520,7 @@ module azurite_bdm_tb;
         is_short_bursts = 1'b1;
         reset_fwd_kind = 1'b1;
       end
-      "modes", "long_short", "timing": ;
+      "modes", "long_short", "timing", "drift": ;
       "long_blocks": is_long_blocks = 1'b1;
       "backpressure": is_backpressure = 1'b1;
       "config": is_config = 1'b1;
