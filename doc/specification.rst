@@ -276,7 +276,7 @@ let it issue one symbol per cycle while ``sym_ready`` is high.
 
 For a burst of ``N`` symbols, lane 1 starts at most ``L1 = 70`` cycles after the burst's last word: the last timing
 request may wait for one VV request (20 cycles), takes one CORDIC pass (20 cycles), is unwrapped, and the smoother
-needs up to 10 cycles for ``Tt[0]``. Lane 2 starts block ``j`` once lane 1 has passed the last symbol of block
+needs up to 11 cycles for ``Tt[0]``. Lane 2 starts block ``j`` once lane 1 has passed the last symbol of block
 ``j + hj`` and that block's VV result has passed the CORDIC and the smoother, which is at most 60 cycles after. Its lag
 behind lane 1 is therefore at most the symbols of blocks ``j`` to ``j + hj`` plus 60, and it also waits one cycle
 for each capture row write into its set, one cycle in eight at most. Lane 2 of a burst of 128 symbols at ``B`` = 128

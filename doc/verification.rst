@@ -56,7 +56,7 @@ outcome 4 must not leave the symbol port and must be counted in ``BURSTS_DROPPED
 Runs
 ----
 
-The runs fit the sign-off bench limits: twelve runs, which took 5.6 s together on the RTL with
+The runs fit the sign-off bench limits: thirteen runs, which took 4.5 s together on the RTL with
 ``scripts/run_bench.sh``.
 
 .. list-table::

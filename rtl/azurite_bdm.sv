@@ -631,7 +631,7 @@ module azurite_bdm #(
   logic [11:0] smooth_request_blocks;
   logic [3:0]  smooth_request_window_code;
   logic [1:0]  smooth_done;
-  logic [15:0] smooth_timing;
+  logic [17:0] smooth_timing;
   logic [15:0] smooth_phase;
 
   estimate_table u_estimate_table (

@@ -20,7 +20,7 @@ module estimate_table (
   input  logic [11:0] smooth_request_blocks,
   input  logic [3:0]  smooth_request_window_code,
   output logic [1:0]  smooth_done,
-  output logic [15:0] smooth_timing,
+  output logic [17:0] smooth_timing,
   output logic [15:0] smooth_phase
 );
 
@@ -238,6 +238,7 @@ module estimate_table (
     SMOOTH_IDLE,
     SMOOTH_READ,
     SMOOTH_ACCUMULATE,
+    SMOOTH_LOAD,
     SMOOTH_MULTIPLY_TIMING,
     SMOOTH_MULTIPLY_PHASE,
     SMOOTH_SUM_PHASE,
@@ -320,29 +321,33 @@ module estimate_table (
   end
 
   // multiply by R = (65536, 21845, 13107, 9362), split into a high and a low byte
-  logic [16:0]        factor;
-  logic signed [22:0] multiplicand;
+  // the operand and the factor are registered ahead of the multiplier to keep the operand select and the
+  // factor decode out of the 26-bit multiply stage
+  logic [16:0]        factor_q;
+  logic signed [22:0] multiplicand_q;
   logic signed [23:0] product_low_q;
-  logic signed [23:0] product_high_q;
-  logic [15:0]        rounded;
+  logic signed [25:0] product_high_q;
+  logic [17:0]        rounded;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (half_q)
-      2'd0:    factor = 17'd65536;
-      2'd1:    factor = 17'd21845;
-      2'd2:    factor = 17'd13107;
-      default: factor = 17'd9362;
+      2'd0:    factor_q <= 17'd65536;
+      2'd1:    factor_q <= 17'd21845;
+      2'd2:    factor_q <= 17'd13107;
+      default: factor_q <= 17'd9362;
     endcase
   end
 
-  assign multiplicand = (state_q == SMOOTH_MULTIPLY_TIMING) ? 23'(timing_sum_q) : phase_sum_q;
-
   always_ff @(posedge clk) begin
-    product_low_q <= 24'((32'(multiplicand) * 32'(signed'({1'b0, factor[7:0]}))) >>> 8);
-    product_high_q <= 24'(32'(multiplicand) * 32'(signed'({1'b0, factor[16:8]})));
+    multiplicand_q <= (state_q == SMOOTH_LOAD) ? 23'(timing_sum_q) : phase_sum_q;
   end
 
-  assign rounded = 16'(((32'(product_high_q) <<< 8) + (32'(product_low_q) <<< 8) + 32'sd32768) >>> 16);
+  always_ff @(posedge clk) begin
+    product_low_q <= 24'((32'(multiplicand_q) * 32'(signed'({1'b0, factor_q[7:0]}))) >>> 8);
+    product_high_q <= 26'(32'(multiplicand_q) * 32'(signed'({1'b0, factor_q[16:8]})));
+  end
+
+  assign rounded = 18'(((34'(product_high_q) <<< 8) + (34'(product_low_q) <<< 8) + 34'sd32768) >>> 16);
 
   logic [15:0] phase_offset_q;
 
@@ -370,6 +375,9 @@ module estimate_table (
           end
         end
         SMOOTH_ACCUMULATE: begin
+          state_q <= SMOOTH_LOAD;
+        end
+        SMOOTH_LOAD: begin
           state_q <= SMOOTH_MULTIPLY_TIMING;
         end
         SMOOTH_MULTIPLY_TIMING: begin
@@ -409,7 +417,7 @@ module estimate_table (
       smooth_timing <= rounded;
     end
     if (state_q == SMOOTH_SUM_PHASE) begin
-      phase_offset_q <= rounded;
+      phase_offset_q <= rounded[15:0];
     end
     if (state_q == SMOOTH_FINISH) begin
       smooth_phase <= center_phase_q[15:0] + phase_offset_q;

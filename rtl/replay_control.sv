@@ -56,7 +56,7 @@ module replay_control #(
   output logic [11:0]                smooth_request_blocks,
   output logic [3:0]                 smooth_request_window_code,
   input  logic [1:0]                 smooth_done,
-  input  logic [15:0]                smooth_timing,
+  input  logic [17:0]                smooth_timing,
   input  logic [15:0]                smooth_phase,
 
   output logic                       lane1_valid,
@@ -229,7 +229,7 @@ module replay_control #(
     // smoothed estimates, fetched one block ahead
     logic [5:0]  request_block_q;
     logic        next_ready_q;
-    logic [15:0] next_timing_q;
+    logic [17:0] next_timing_q;
     logic [15:0] next_phase_q;
     logic        request;
 
@@ -273,7 +273,7 @@ module replay_control #(
     logic [9:0]  symbol_q;
     logic [5:0]  block_q;
     logic [9:0]  block_end_q;
-    logic [15:0] timing_q;
+    logic [17:0] timing_q;
     logic [15:0] phase_q;
     logic [9:0]  block_size;
     logic        block_last;
@@ -351,7 +351,8 @@ module replay_control #(
 
     assign lane_first_issue[lane] = issue && on_pass2 && (symbol_q == '0);
     assign lane_block_issue[lane] = issue && !on_pass2 && block_last;
-    assign lane_record[lane] = {phase_q, timing_q, view_psk8, view_kind, 5'(view_blocks - 6'd1),
+    // Tt[0] is a single-block estimate from 0 to 4,095, so its low 16 bits hold it whole
+    assign lane_record[lane] = {phase_q, timing_q[15:0], view_psk8, view_kind, 5'(view_blocks - 6'd1),
                                 view_length, view_id};
 
     // lane clock for the address pipeline and the read registers
@@ -375,7 +376,7 @@ module replay_control #(
     logic [TAG_WIDTH-1:0] s1_tag_q;
     logic signed [13:0]   issue_sample;
 
-    assign issue_sample = signed'({2'b00, symbol_q, 2'b00}) + 14'(signed'(timing_q[15:10])) - 14'sd1;
+    assign issue_sample = signed'({2'b00, symbol_q, 2'b00}) + 14'(signed'(timing_q[17:10])) - 14'sd1;
 
     always_ff @(posedge lane_clk) begin
       if (!reset_n) begin
