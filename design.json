@@ -60,7 +60,8 @@
       "+test=short_bursts",
       "+test=reset_all",
       "+test=late",
-      "+test=entry_room"
+      "+test=entry_room",
+      "+test=drift"
     ]
   },
   "spec": "doc/specification.rst",
