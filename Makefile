@@ -8,9 +8,13 @@ FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_CONFIG := signoff/azurite_bdm.toml
 
 # simulation
-.PHONY: sim reset-sim lane-idle-check scan-shift
+.PHONY: sim two-lane-sim reset-sim lane-idle-check scan-shift
 sim:
 	scripts/run_bench.sh
+
+# the sign-off bench builds the top level with its default of one lane, so the two-lane build runs here
+two-lane-sim:
+	scripts/run_bench.sh --define BENCH_LANES=2 --jobs 3 --work build/bench_two_lanes latency long_short entry_room
 
 reset-sim:
 	scripts/reset_four_state.sh
@@ -274,6 +278,7 @@ ci:
 	python3 model/check_model.py
 	scripts/reset_four_state.sh
 	scripts/lane_idle_check.sh
+	$(MAKE) --no-print-directory two-lane-sim
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_2_scan_stitch.odb
 	$(MAKE) --no-print-directory check-floorplan

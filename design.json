@@ -61,7 +61,8 @@
       "+test=reset_all",
       "+test=late",
       "+test=entry_room",
-      "+test=drift"
+      "+test=drift",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

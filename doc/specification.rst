@@ -302,6 +302,26 @@ takes to capture, so bursts of 128 symbols are sustained with one lane. The test
 back-to-back bursts of 128 symbols and delivers 21.25 Msym/s at the symbol port with one lane, with burst-slot and
 ring occupancy flat from the first half of the run to the second.
 
+With ``sym_ready`` high and the block otherwise idle, these bounds give the latency of a burst at the symbol port,
+counted in ``clk_core`` cycles after its last word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - first symbol
+     - last symbol
+   * - 1
+     - ``170 + N + K``
+     - ``180 + 2N + 2K``
+   * - 2
+     - ``160 + n0``
+     - the larger of ``160 + n0 + 9N/8 + K`` and ``160 + N + K + 9T/8 + h + 1``
+
+Here ``n0`` is the number of symbols in block 0 and ``T`` the number in the last ``h + 1`` blocks (in all ``K``
+blocks when ``K`` is smaller), which lane 2 can start only once lane 1 has passed the burst's last symbol. With two
+lanes, lane 2 takes a burst as soon as its capture has ended, beside lane 1.
+
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
 

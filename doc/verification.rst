@@ -56,7 +56,7 @@ outcome 4 must not leave the symbol port and must be counted in ``BURSTS_DROPPED
 Runs
 ----
 
-The runs fit the sign-off bench limits: fifteen runs, which took 5.1 s together on the RTL with
+The runs fit the sign-off bench limits: sixteen runs, which took 5.3 s together on the RTL with
 ``scripts/run_bench.sh``.
 
 .. list-table::
@@ -87,7 +87,9 @@ The runs fit the sign-off bench limits: fifteen runs, which took 5.1 s together 
    * - ``long_blocks``
      - three back-to-back 1,024-symbol bursts at 32-symbol blocks and window 7. Then two 1,024-symbol bursts at
        32-symbol blocks, which take all 64 entries, with a stall that holds lane 2 in the first, so that a
-       32-symbol burst after them finds free rows but no entry and must be dropped. Then the ring filled from
+       32-symbol burst after them finds free rows but no entry and must be dropped. Then, under a stall at window
+       7, a 1,024-symbol burst that finds block 0's entry free behind 1,024 and 512 symbols, runs out of entries at
+       block 16 and must be abandoned. Then the ring filled from
        empty during a stall by three bursts of 512 symbols and one of 1,024, twice, from start rows 128 apart.
        The 1,024-symbol burst must be abandoned and the three before it delivered whole
      - DR-2, estimate entries, admission, full ring
@@ -134,6 +136,16 @@ The runs fit the sign-off bench limits: fifteen runs, which took 5.1 s together 
        that capture, and a 20-symbol burst from the fourth word after it. Each of these descriptors must be
        dropped as late at the first word that the arming allows, so that every following burst is delivered
      - descriptor arming, late decisions in and after a capture
+   * - ``entry_room``
+     - back-to-back bursts at 32-symbol blocks, 1,024 + 256 + 1,024, 1,024 + 128 + 1,024 and 1,024 + 4 x 128 +
+       1,024 among them, the same at 64-symbol blocks, then 30 bursts of 128 to 1,024 symbols at random at window
+       7, no drop allowed
+     - estimate entries at the sustained rate, taken block by block
+   * - ``latency``
+     - six bursts at different ``BLOCK``, ``WINDOW`` and lengths from 100 to 1,024 symbols, each after a gap that
+       leaves the block idle, with the first and last symbol of each checked against the latency limits of the
+       Azurite-BDM specification (Latency budget) for the lane count of the build
+     - latency, lane 2 following lane 1 within a burst
 
 Checks in every run: each delivered burst matches the model symbol for symbol, bursts leave in order, a burst is
 never cut, a burst that must be dropped never leaves, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier,
@@ -200,9 +212,10 @@ now catches each.
    * - mutant
      - what it does
      - caught by
-   * - bit 5 of the entry count's constant 64 inverted in ``buffer_control``
-     - counts 32 more free estimate entries than there are, so a burst is admitted into entries still in use
-     - ``long_blocks``, the 32-symbol burst after the two bursts that take all 64 entries
+   * - entry availability held at 1 in ``buffer_control`` (on a copy of the RTL, not drawn by sign-off)
+     - a burst takes estimate entries that an older burst still needs
+     - ``long_blocks``, the burst abandoned at block 16 under the stall at window 7, on the smoother's
+       valid-entry assertion
    * - an address bit of the clear of a slot's abandoned flag inverted in ``buffer_control``
      - leaves the flag of an abandoned burst set when its slot is taken again, so the next burst in that slot is
        skipped
@@ -261,5 +274,9 @@ The project's own checks are scripts in ``scripts/``, and ``make signoff`` runs 
      - ``hold_buffers.tcl``
      - the total is 8% of standard-cell area or more
 
-The SDC sets no clock-path transition limit, so no clock-pin slew check is needed. ``LANES`` = 2 is not run by
-the testbench, which cannot override parameters.
+The SDC sets no clock-path transition limit, so no clock-pin slew check is needed.
+
+The testbench builds the top level with ``LANES`` = 2 when it is compiled with ``BENCH_LANES=2``
+(``scripts/run_bench.sh --define BENCH_LANES=2``). The sign-off bench always builds it with one lane, so
+``make two-lane-sim`` runs ``latency``, ``long_short`` and ``entry_room`` with two lanes, and CI runs that target.
+``long_blocks`` is planned for the one-lane replay order and is not run with two lanes.

@@ -56,7 +56,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late", "entry_room", "drift")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late", "entry_room", "drift", "latency")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -472,6 +472,18 @@ def plan_entry_room():
     # any mix of lengths from 128 symbols on, at 32-symbol blocks and window 7
     for _ in range(30):
         plan.add(int(plan.rng.choice((128, 129, 160, 256, 300, 512, 1000, 1024))), (0, 0, 3))
+    return plan
+
+
+
+def plan_latency():
+    plan = Plan("latency")
+
+    # each burst finds the block idle, because the gap outlasts the one-lane replay of the burst before
+    idle_gap = 1200
+    for length, mode in ((1024, (0, 0, 0)), (1024, (0, 0, 3)), (1000, (1, 1, 2)), (128, (0, 2, 0)),
+                         (100, (1, 0, 1)), (300, (0, 2, 3))):
+        plan.add(length, mode, gap=idle_gap)
     return plan
 
 

@@ -510,7 +510,9 @@ module azurite_bdm #(
   logic        clear_valid;
   logic [5:0]  clear_entry;
 
-  buffer_control u_buffer_control (
+  buffer_control #(
+    .LANES (LANES)
+  ) u_buffer_control (
     .clk               (clk_core_root),
     .reset_n           (core_reset_n),
     .admit_request     (admit_request),

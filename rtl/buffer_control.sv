@@ -1,4 +1,6 @@
-module buffer_control (
+module buffer_control #(
+  parameter int LANES = 1
+) (
   input  logic        clk,
   input  logic        reset_n,
 
@@ -199,11 +201,30 @@ module buffer_control (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pass1_valid <= 1'b0;
-      pass2_valid <= 1'b0;
     end else begin
       pass1_valid <= pass1_pointer_q != slot_write_q
                      && (slot_complete_q[pass1_slot] || slot_abandoned_q[pass1_slot]);
-      pass2_valid <= pass2_pointer_q != pass1_pointer_q;
+    end
+  end
+
+  // lane 2 of two lanes waits block by block for the smoothed phase, so it takes a burst as soon as its
+  // capture has ended and follows lane 1 through it
+  if (LANES == 1) begin : g_pass2_after_pass1
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pass2_valid <= 1'b0;
+      end else begin
+        pass2_valid <= pass2_pointer_q != pass1_pointer_q;
+      end
+    end
+  end else begin : g_pass2_beside_pass1
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pass2_valid <= 1'b0;
+      end else begin
+        pass2_valid <= pass2_pointer_q != slot_write_q
+                       && (slot_complete_q[pass2_slot] || slot_abandoned_q[pass2_slot]);
+      end
     end
   end
 

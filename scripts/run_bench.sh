@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 runs_all=(workload modes long_short long_blocks timing backpressure config reset_core reset_smp reset_apb
-  short_bursts reset_all late entry_room drift)
+  short_bursts reset_all late entry_room drift latency)
 cases=tests/cases
 rtl=rtl
 period=11.764

@@ -1,6 +1,12 @@
 `timescale 1ns / 1ps
 
+`ifndef BENCH_LANES
+`define BENCH_LANES 1
+`endif
+
 module azurite_bdm_tb;
+
+  localparam int LANES = `BENCH_LANES;
 
   localparam int MAX_LINES = 512;
   localparam int MAX_WORDS = 65536;
@@ -86,7 +92,9 @@ module azurite_bdm_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  azurite_bdm dut (
+  azurite_bdm #(
+    .LANES (LANES)
+  ) dut (
     .clk_core    (clk_core),
     .clk_smp     (clk_smp),
     .clk_fwd     (clk_fwd),
@@ -130,6 +138,7 @@ module azurite_bdm_tb;
   bit is_short_bursts = 1'b0;
   bit is_backpressure = 1'b0;
   bit is_long_blocks = 1'b0;
+  bit is_latency = 1'b0;
   bit is_config = 1'b0;
   bit reset_core_kind = 1'b0;
   bit reset_smp_kind = 1'b0;
@@ -449,6 +458,8 @@ module azurite_bdm_tb;
   realtime line_transfer_time [MAX_LINES];
   realtime line_done_time [MAX_LINES];
   realtime line_first_taken [MAX_LINES];
+  realtime line_last_taken [MAX_LINES];
+  realtime line_first_symbol_time [MAX_LINES];
   bit line_sent [MAX_LINES];
 
   int episodes_triggered = 0;
@@ -764,6 +775,7 @@ module azurite_bdm_tb;
         end
       end
       current_line = line;
+      line_first_symbol_time[line] = $realtime;
       line_state[line] = STATE_DELIVERING;
       line_received[line] = 0;
     end
@@ -967,6 +979,7 @@ module azurite_bdm_tb;
           last_progress = $realtime;
           word_index++;
           if (word_index == 2 * line_length[line]) begin
+            line_last_taken[line] = $realtime - 1.0 + smp_period;
 `ifdef LANE_IDLE_CHECK
             captured_line = line;
             lane_idle = 1'b0;
@@ -1506,6 +1519,7 @@ module azurite_bdm_tb;
       line_transfer_time[line] = -1.0;
       line_done_time[line] = 0.0;
       line_first_taken[line] = -1.0;
+      line_last_taken[line] = -1.0;
       line_sent[line] = 1'b0;
       word_reached[line] = 1'b0;
     end
@@ -1521,6 +1535,7 @@ module azurite_bdm_tb;
         reset_fwd_kind = 1'b1;
       end
       "modes", "long_short", "timing", "late", "entry_room", "drift": ;
+      "latency": is_latency = 1'b1;
       "long_blocks": is_long_blocks = 1'b1;
       "backpressure": is_backpressure = 1'b1;
       "config": is_config = 1'b1;
@@ -1601,6 +1616,7 @@ module azurite_bdm_tb;
     wait (sender_done);
     wait (episodes_done == episodes_triggered);
     wait_for_bursts();
+    if (is_latency) check_latency();
     #(STATUS_AGE_NS);
     deadline = $realtime + 20000.0;
     while (reader_on && unexcused_results() > 0) begin
@@ -1637,6 +1653,57 @@ module azurite_bdm_tb;
     if (!failed) $display("BENCH PASS");
     $finish;
   end
+
+  // latency after the burst's last word, in clk_core cycles, against the specification's latency budget
+  task automatic check_latency();
+    int checked;
+    checked = 0;
+    for (int line = 0; line < line_count; line++) begin
+      int length;
+      int size;
+      int blocks;
+      int half;
+      int tail_blocks;
+      int tail;
+      int first_block;
+      int first_limit;
+      int last_limit;
+      real first_cycles;
+      real last_cycles;
+      if (line_state[line] != STATE_DELIVERED) continue;
+      length = line_length[line];
+      size = 32 << line_mode[line][5:4];
+      blocks = length < size ? 1 : length / size;
+      half = int'(line_mode[line][9:8]);
+      tail_blocks = half + 1 < blocks ? half + 1 : blocks;
+      tail = length - (blocks - tail_blocks) * size;
+      first_block = blocks == 1 ? length : size;
+      if (LANES == 2) begin
+        first_limit = 160 + first_block;
+        last_limit = 160 + first_block + (9 * length + 7) / 8 + blocks;
+        if (160 + length + blocks + (9 * tail + 7) / 8 + tail_blocks > last_limit) begin
+          last_limit = 160 + length + blocks + (9 * tail + 7) / 8 + tail_blocks;
+        end
+      end else begin
+        first_limit = 170 + length + blocks;
+        last_limit = 180 + 2 * length + 2 * blocks;
+      end
+      first_cycles = (line_first_symbol_time[line] - line_last_taken[line]) / core_period;
+      last_cycles = (line_done_time[line] - line_last_taken[line]) / core_period;
+      $display("latency of %s: first symbol %0.0f cycles (limit %0d), last %0.0f cycles (limit %0d), %0d lanes",
+               line_name(line), first_cycles, first_limit, last_cycles, last_limit, LANES);
+      if (first_cycles > real'(first_limit)) begin
+        fail($sformatf("the first symbol of %s left %0.0f cycles after its last word, over the limit of %0d",
+                       line_name(line), first_cycles, first_limit));
+      end
+      if (last_cycles > real'(last_limit)) begin
+        fail($sformatf("the last symbol of %s left %0.0f cycles after its last word, over the limit of %0d",
+                       line_name(line), last_cycles, last_limit));
+      end
+      checked++;
+    end
+    if (checked == 0) fail("no burst was delivered for the latency check");
+  endtask
 
   function automatic int count_state(input int state);
     int count;
