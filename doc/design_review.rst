@@ -544,3 +544,57 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
      - The integration notes take the committed LEF's 2,982.64 um by 2,135.20 um (6.369 mm2). The floorplan of
        run r20 has the same outline.
      - committed LEF, floorplan log of run r20
+
+Review at the ports
+-------------------
+
+Cases worked at the block's ports against the requirements and the specification raised P-1 to P-5. Each needed a
+change of the RTL or of the constraints, and all of them are in the layout of run r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - At ``MODE`` = 0x000 with bursts of 1,024, 256 and 1,024 symbols back to back (or 1,024, 128 and 1,024), the
+       third burst was dropped at its first word. Admission needed all ``K`` entries free, and the first burst held
+       its 32 entries until its pass 2 ended, so the three needed 72 (or 68) of 64 entries.
+     - high
+     - A burst is admitted with block 0's entry free and takes each later block's entry with the last row of the
+       block before, and is abandoned when that entry is still held. In sustained traffic the held bursts need at
+       most 51 entries (specification, Sample buffer).
+     - ``entry_room`` at one and two lanes (fails on the earlier RTL at the third burst), ``long_blocks`` (the
+       burst abandoned at block 16)
+   * - P-2
+     - A burst whose unwrapped timing passed 32 samples (Tt = 32,854 at block 23) came out 16 symbols early from
+       that block on, because the smoother's product, its output and the replay's timing were 16 bits wide.
+     - high
+     - The product holds the low 26 bits of St x R, and ``Tt`` is 18 bits through the smoother and the replay.
+       The multiplier's operands are registered in a state of their own.
+     - ``drift`` (timing to +43.8 and -44.7 samples, every symbol against the model)
+   * - P-3
+     - A descriptor armed two words after the previous late decision in a capture was judged late only after the
+       capture, so the descriptors behind it were decided late and a valid burst four words after the capture was
+       lost.
+     - medium
+     - The late decisions compare the armed start from the core at once, in and out of a capture. The late window's
+       bounds are registered beside the word time, so no subtraction stays on the path from ``clk_core``.
+     - ``late`` (``DESC_LATE`` = 10, every burst after the late descriptors delivered)
+   * - P-4
+     - With ``LANES`` = 2, lane 2 took a burst only when lane 1 had left it, so the first symbol of a 1,024-symbol
+       burst left 1,116 cycles after its last word instead of about 200.
+     - medium
+     - With two lanes, lane 2 takes a burst once its capture has ended and waits block by block on the estimates.
+       The one-lane pass order is unchanged.
+     - ``latency`` at two lanes (``make two-lane-sim``, 134 cycles to the first symbol); one lane as built
+   * - P-5
+     - The integration notes allow the chip up to 0.484 ns of skew between the ``clk_core`` and ``clk_smp`` pins at
+       ff, but the SDC timed the crossings with none, against 0.067 ns of worst hold slack.
+     - high
+     - The SDC adds 0.484 ns to the setup and hold uncertainty of the crossings in both directions at every corner.
+     - sign-off slack of run r26, both modes, every corner
