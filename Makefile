@@ -14,7 +14,7 @@ sim:
 
 # the sign-off bench builds the top level with its default of one lane, so the two-lane build runs here
 two-lane-sim:
-	scripts/run_bench.sh --define BENCH_LANES=2 --jobs 3 --work build/bench_two_lanes latency long_short entry_room
+	scripts/run_bench.sh --lanes 2 --jobs 3 --work build/bench_two_lanes long_short
 
 reset-sim:
 	scripts/reset_four_state.sh

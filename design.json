@@ -58,11 +58,7 @@
       "+test=reset_smp",
       "+test=reset_apb",
       "+test=short_bursts",
-      "+test=reset_all",
-      "+test=late",
-      "+test=entry_room",
-      "+test=drift",
-      "+test=latency"
+      "+test=reset_all"
     ]
   },
   "spec": "doc/specification.rst",

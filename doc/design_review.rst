@@ -568,7 +568,7 @@ change of the RTL or of the constraints, and all of them are in the layout of ru
      - A burst is admitted with block 0's entry free and takes each later block's entry with the last row of the
        block before, and is abandoned when that entry is still held. In sustained traffic the held bursts need at
        most 51 entries (specification, Sample buffer).
-     - ``entry_room`` at one and two lanes (fails on the earlier RTL at the third burst), ``long_blocks`` (the
+     - ``long_short`` at one and two lanes (fails on the earlier RTL at the third burst), ``long_blocks`` (the
        burst abandoned at block 16)
    * - P-2
      - A burst whose unwrapped timing passed 32 samples (Tt = 32,854 at block 23) came out 16 symbols early from
@@ -576,7 +576,7 @@ change of the RTL or of the constraints, and all of them are in the layout of ru
      - high
      - The product holds the low 26 bits of St x R, and ``Tt`` is 18 bits through the smoother and the replay.
        The multiplier's operands are registered in a state of their own.
-     - ``drift`` (timing to +43.8 and -44.7 samples, every symbol against the model)
+     - ``timing`` (timing to +43.8 and -44.7 samples, every symbol against the model)
    * - P-3
      - A descriptor armed two words after the previous late decision in a capture was judged late only after the
        capture, so the descriptors behind it were decided late and a valid burst four words after the capture was
@@ -584,14 +584,15 @@ change of the RTL or of the constraints, and all of them are in the layout of ru
      - medium
      - The late decisions compare the armed start from the core at once, in and out of a capture. The late window's
        bounds are registered beside the word time, so no subtraction stays on the path from ``clk_core``.
-     - ``late`` (``DESC_LATE`` = 10, every burst after the late descriptors delivered)
+     - ``long_short`` (ten late descriptors, every burst after them delivered)
    * - P-4
      - With ``LANES`` = 2, lane 2 took a burst only when lane 1 had left it, so the first symbol of a 1,024-symbol
        burst left 1,116 cycles after its last word instead of about 200.
      - medium
      - With two lanes, lane 2 takes a burst once its capture has ended and waits block by block on the estimates.
        The one-lane pass order is unchanged.
-     - ``latency`` at two lanes (``make two-lane-sim``, 134 cycles to the first symbol); one lane as built
+     - ``long_short`` at two lanes (``make two-lane-sim``), its latency bursts 132 cycles to the first symbol of
+       a 1,024-symbol burst; one lane as built
    * - P-5
      - The integration notes allow the chip up to 0.484 ns of skew between the ``clk_core`` and ``clk_smp`` pins at
        ff, but the SDC timed the crossings with none, against 0.067 ns of worst hold slack.

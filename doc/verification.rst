@@ -56,7 +56,7 @@ outcome 4 must not leave the symbol port and must be counted in ``BURSTS_DROPPED
 Runs
 ----
 
-The runs fit the sign-off bench limits: sixteen runs, which took 5.3 s together on the RTL with
+The runs fit the sign-off bench limits: twelve runs, which took 4.4 s together on the RTL with
 ``scripts/run_bench.sh``.
 
 .. list-table::
@@ -82,8 +82,18 @@ The runs fit the sign-off bench limits: sixteen runs, which took 5.3 s together 
        8PSK bursts of eight full 64-symbol blocks at window 7 and 0.0008 cycles per symbol
      - DR-1, smoothing at burst ends, remainder blocks
    * - ``long_short``
-     - back-to-back sequences 1,024 + 4 x 128, 256 + 4 x 128 and 1,024 + 128 + 1,024, no drop allowed
-     - DR-4, ring buffer
+     - back-to-back sequences 1,024 + 4 x 128, 256 + 4 x 128 and 1,024 + 128 + 1,024, then at 32-symbol blocks
+       1,024 + 256 + 1,024, 1,024 + 128 + 1,024 and 1,024 + 4 x 128 + 1,024 among others, the same at 64-symbol
+       blocks, and 30 bursts of 128 to 1,024 symbols at random at window 7, no drop allowed. Then descriptors
+       with starts on words 250, 252, 550 and 650 of a 600-symbol capture, the same with the second start on word
+       253, each time followed by a 20-symbol burst from the fourth word after the capture, and a descriptor with
+       its start on the last word of a 20-symbol capture, one on the word after it and a 20-symbol burst from the
+       fourth word after it. Each of these descriptors must be dropped as late at the first word that the arming
+       allows, so that every following burst is delivered. Last, six bursts of 100 to 1,024 symbols at different
+       ``BLOCK`` and ``WINDOW``, each after a gap that leaves the block idle, with the first and last symbol
+       checked against the latency limits of the Azurite-BDM specification (Latency budget) for the lane count
+     - DR-4, ring buffer, estimate entries at the sustained rate, descriptor arming and late decisions, latency
+       and lane 2 beside lane 1
    * - ``long_blocks``
      - three back-to-back 1,024-symbol bursts at 32-symbol blocks and window 7. Then two 1,024-symbol bursts at
        32-symbol blocks, which take all 64 entries, with a stall that holds lane 2 in the first, so that a
@@ -95,12 +105,10 @@ The runs fit the sign-off bench limits: sixteen runs, which took 5.3 s together 
      - DR-2, estimate entries, admission, full ring
    * - ``timing``
      - 1,024-symbol bursts at timings of 0.5 and 3.5 samples, at 0.08 and 3.92 samples with noise, at the nominal
-       2 samples with noise, and one whose timing drifts from 3.6 to 4.4 samples across the burst
-     - DR-3, DR-5, first-block timing range
-   * - ``drift``
-     - four 1,024-symbol bursts at 32-symbol blocks whose timing drifts by 0.035 to 0.045 samples per symbol,
-       two of them past +32 samples and two below -32 samples, at windows 1, 3, 5 and 7, one of them 8PSK
-     - 18-bit timing through unwrapping, smoothing and the lane's sample address
+       2 samples with noise, and one whose timing drifts from 3.6 to 4.4 samples across the burst. Then four
+       1,024-symbol bursts at 32-symbol blocks whose timing drifts by 0.035 to 0.045 samples per symbol, two past
+       +32 samples and two below -32 samples, at windows 1, 3, 5 and 7, one of them 8PSK
+     - DR-3, DR-5, first-block timing range, 18-bit timing through the smoother and the replay
    * - ``backpressure``
      - back-to-back 128- and 256-symbol bursts with ``sym_ready`` low half of the time at random, and two stalls
        of 100 us, the first with 512-symbol bursts that run the ring out of rows and the second with 32-symbol
@@ -129,23 +137,6 @@ The runs fit the sign-off bench limits: sixteen runs, which took 5.3 s together 
        through each ``clk_core`` cycle of a sample-word transfer and of a configuration handshake, each time
        followed by a burst checked against the model
      - resets from a random state
-   * - ``late``
-     - descriptors with starts on words 250, 252, 550 and 650 of a 600-symbol capture, then the same with the second
-       start on word 253, each time followed by a 20-symbol burst from the fourth word after the capture. Then a
-       descriptor with its start on the last word of a 20-symbol capture, one with its start on the word after
-       that capture, and a 20-symbol burst from the fourth word after it. Each of these descriptors must be
-       dropped as late at the first word that the arming allows, so that every following burst is delivered
-     - descriptor arming, late decisions in and after a capture
-   * - ``entry_room``
-     - back-to-back bursts at 32-symbol blocks, 1,024 + 256 + 1,024, 1,024 + 128 + 1,024 and 1,024 + 4 x 128 +
-       1,024 among them, the same at 64-symbol blocks, then 30 bursts of 128 to 1,024 symbols at random at window
-       7, no drop allowed
-     - estimate entries at the sustained rate, taken block by block
-   * - ``latency``
-     - six bursts at different ``BLOCK``, ``WINDOW`` and lengths from 100 to 1,024 symbols, each after a gap that
-       leaves the block idle, with the first and last symbol of each checked against the latency limits of the
-       Azurite-BDM specification (Latency budget) for the lane count of the build
-     - latency, lane 2 following lane 1 within a burst
 
 Checks in every run: each delivered burst matches the model symbol for symbol, bursts leave in order, a burst is
 never cut, a burst that must be dropped never leaves, ``fwd_out`` equals ``fwd_in`` two ``clk_fwd`` edges earlier,
@@ -276,7 +267,8 @@ The project's own checks are scripts in ``scripts/``, and ``make signoff`` runs 
 
 The SDC sets no clock-path transition limit, so no clock-pin slew check is needed.
 
-The testbench builds the top level with ``LANES`` = 2 when it is compiled with ``BENCH_LANES=2``
-(``scripts/run_bench.sh --define BENCH_LANES=2``). The sign-off bench always builds it with one lane, so
-``make two-lane-sim`` runs ``latency``, ``long_short`` and ``entry_room`` with two lanes, and CI runs that target.
+The testbench builds the top level as configured, with one lane, because the sign-off bench may not override the
+design's parameters. ``scripts/run_bench.sh --lanes 2`` builds a copy of the testbench that sets ``LANES`` = 2 and
+compiles it with ``BENCH_LANES=2``, which selects the two-lane latency limits. The sign-off bench has no such build, so
+``make two-lane-sim`` runs ``long_short`` with two lanes, and CI runs that target.
 ``long_blocks`` is planned for the one-lane replay order and is not run with two lanes.

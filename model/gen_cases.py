@@ -46,6 +46,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
   config        at this word of the burst, MODE is written for the next line
   backpressure  at this word of the burst, a 100 us stall of sym_ready begins
   long_blocks   at this word of the burst, a 100 us stall of sym_ready begins
+  long_short    1 marks a burst that finds the block idle, whose latency is checked
   reset_core    at this word of the burst, rst_core_n is asserted
   reset_smp     at this word of the burst, rst_smp_n is asserted
   reset_apb     at this word of the burst, apb_presetn is asserted
@@ -56,7 +57,7 @@ Run argument (bursts.mem [95:80]), 0 where nothing happens:
 """
 
 RUNS = ("workload", "modes", "long_short", "long_blocks", "timing", "backpressure", "config",
-        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all", "late", "entry_room", "drift", "latency")
+        "reset_core", "reset_smp", "reset_apb", "short_bursts", "reset_all")
 
 ROLLOFF = 0.35
 AMPLITUDE = 90.0
@@ -254,6 +255,41 @@ def plan_long_short():
         plan.add(length)
     for length in (1024, 128, 1024):
         plan.add(length, (0, 2, 3))
+
+    # a 1,024-symbol burst holds its 32 entries until about 2,300 cycles after its last word, while the
+    # bursts behind it take theirs
+    for length in (1024, 256, 1024, 128, 1024, 128, 128, 128, 128, 1024, 129, 129, 1023, 1024):
+        plan.add(length, (0, 0, 0))
+    for length in (1024, 256, 1024, 128, 128, 1024):
+        plan.add(length, (1, 1, 2))
+
+    # any mix of lengths from 128 symbols on, at 32-symbol blocks and window 7
+    for _ in range(30):
+        plan.add(int(plan.rng.choice((128, 129, 160, 256, 300, 512, 1000, 1024))), (0, 0, 3))
+
+    # late starts on words of a 600-symbol capture, the second two or three words after the first, so that
+    # it is armed at the earliest word that the first decision allows
+    for spacing in (2, 3):
+        capture = plan.add(600, RESET_MODE, gap=64)
+        word = capture.start + 250
+        for offset in (0, spacing, 300, 400):
+            plan.add(10, start=word + offset, stream=False, outcome=1)
+        plan.add(20, gap=3)
+
+    # the first descriptor after a capture, armed two words after the drop on the capture's last word,
+    # with its start one word behind
+    capture = plan.add(20)
+    last = capture.start + 2 * capture.length - 1
+    plan.add(10, start=last, stream=False, outcome=1)
+    plan.add(10, start=last + 1, stream=False, outcome=1)
+    plan.add(20, gap=3)
+
+    # bursts that find the block idle, because the gap outlasts the one-lane replay of the burst before,
+    # each with its latency checked
+    idle_gap = 1200
+    for length, mode in ((1024, (0, 0, 0)), (1024, (0, 0, 3)), (1000, (1, 1, 2)), (128, (0, 2, 0)),
+                         (100, (1, 0, 1)), (300, (0, 2, 3))):
+        plan.add(length, mode, gap=idle_gap, argument=1)
     return plan
 
 
@@ -294,6 +330,10 @@ def plan_long_blocks():
     return plan
 
 
+def drifting(start, rate, length=1024):
+    return start, start + rate * (length - 1)
+
+
 def plan_timing():
     plan = Plan("timing")
     plan.add(1024, timing=(0.5, 0.5), esn0=None)
@@ -303,15 +343,8 @@ def plan_timing():
     plan.add(1024, timing=(2.0, 2.0))
     plan.add(1024, timing=(3.6, 4.4))
     plan.add(256, timing=(0.5, -0.5))
-    return plan
 
-
-def drifting(start, rate, length=1024):
-    return start, start + rate * (length - 1)
-
-
-def plan_drift():
-    plan = Plan("drift")
+    # unwrapped timing past +32 and below -32 samples
     plan.add(1024, (0, 0, 0), timing=drifting(1.0, 0.04))
     plan.add(1024, (0, 0, 3), timing=drifting(2.0, -0.045))
     plan.add(1024, (1, 0, 1), timing=drifting(3.0, 0.04))
@@ -376,28 +409,6 @@ def plan_config():
     return plan
 
 
-def plan_late():
-    plan = Plan("late")
-
-    # starts on words of a 600-symbol capture, the second two or three words after the first, so that it
-    # is armed at the earliest word that the first decision allows
-    for spacing in (2, 3):
-        capture = plan.add(600)
-        word = capture.start + 250
-        for offset in (0, spacing, 300, 400):
-            plan.add(10, start=word + offset, stream=False, outcome=1)
-        plan.add(20, gap=3)
-
-    # the first descriptor after a capture, armed two words after the drop on the capture's last word,
-    # with its start one word behind
-    capture = plan.add(20)
-    last = capture.start + 2 * capture.length - 1
-    plan.add(10, start=last, stream=False, outcome=1)
-    plan.add(10, start=last + 1, stream=False, outcome=1)
-    plan.add(20, gap=3)
-    return plan
-
-
 def plan_reset_core():
     plan = Plan("reset_core")
     plan.add(128, (1, 0, 2))
@@ -456,34 +467,6 @@ def plan_reset_all():
         length = int(plan.rng.integers(32, 97))
         plan.add(length, mode, argument=position)
         plan.extra_cycles += 200
-    return plan
-
-
-def plan_entry_room():
-    plan = Plan("entry_room")
-
-    # a 1,024-symbol burst holds its 32 entries until about 2,300 cycles after its last word, while the
-    # bursts behind it take theirs
-    for length in (1024, 256, 1024, 128, 1024, 128, 128, 128, 128, 1024, 129, 129, 1023, 1024):
-        plan.add(length, (0, 0, 0))
-    for length in (1024, 256, 1024, 128, 128, 1024):
-        plan.add(length, (1, 1, 2))
-
-    # any mix of lengths from 128 symbols on, at 32-symbol blocks and window 7
-    for _ in range(30):
-        plan.add(int(plan.rng.choice((128, 129, 160, 256, 300, 512, 1000, 1024))), (0, 0, 3))
-    return plan
-
-
-
-def plan_latency():
-    plan = Plan("latency")
-
-    # each burst finds the block idle, because the gap outlasts the one-lane replay of the burst before
-    idle_gap = 1200
-    for length, mode in ((1024, (0, 0, 0)), (1024, (0, 0, 3)), (1000, (1, 1, 2)), (128, (0, 2, 0)),
-                         (100, (1, 0, 1)), (300, (0, 2, 3))):
-        plan.add(length, mode, gap=idle_gap)
     return plan
 
 

@@ -9,8 +9,8 @@ module azurite_bdm_tb;
   localparam int LANES = `BENCH_LANES;
 
   localparam int MAX_LINES = 512;
-  localparam int MAX_WORDS = 65536;
-  localparam int MAX_SYMBOLS = 32768;
+  localparam int MAX_WORDS = 131072;
+  localparam int MAX_SYMBOLS = 65536;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -92,9 +92,7 @@ module azurite_bdm_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  azurite_bdm #(
-    .LANES (LANES)
-  ) dut (
+  azurite_bdm dut (
     .clk_core    (clk_core),
     .clk_smp     (clk_smp),
     .clk_fwd     (clk_fwd),
@@ -1534,8 +1532,8 @@ module azurite_bdm_tb;
         is_short_bursts = 1'b1;
         reset_fwd_kind = 1'b1;
       end
-      "modes", "long_short", "timing", "late", "entry_room", "drift": ;
-      "latency": is_latency = 1'b1;
+      "modes", "timing": ;
+      "long_short": is_latency = 1'b1;
       "long_blocks": is_long_blocks = 1'b1;
       "backpressure": is_backpressure = 1'b1;
       "config": is_config = 1'b1;
@@ -1670,7 +1668,7 @@ module azurite_bdm_tb;
       int last_limit;
       real first_cycles;
       real last_cycles;
-      if (line_state[line] != STATE_DELIVERED) continue;
+      if (line_state[line] != STATE_DELIVERED || line_argument[line] != 1) continue;
       length = line_length[line];
       size = 32 << line_mode[line][5:4];
       blocks = length < size ? 1 : length / size;
