@@ -368,7 +368,9 @@ synchronous resets of their domains, so that the other of these two timed-togeth
    * - ``rst_core_n``
      - 160 ns (four ``clk_apb`` periods)
      - Clears the whole core: queue, bursts in the buffer, estimates, lanes, output FIFO, counters. ``sym_valid``
-       and ``desc_ready`` are low from the third or fourth ``clk_core`` edge after the reset is asserted. The sample side drops its armed
+       and ``desc_ready`` are low from just after the second ``clk_core`` edge after the assertion, or the third
+       when the assertion meets the synchronizer, so a receiver first samples them low at the third or fourth
+       edge. The sample side drops its armed
        descriptor and any burst in progress. Both halves of the result FIFO and of the configuration and status
        crossings are cleared, so results are lost. After release the core reloads every APB register before
        ``desc_ready`` rises. APB-side registers keep their values.
