@@ -336,8 +336,8 @@ Requests that meet
        both of its passes, so the two never wait for each other. Capture never writes a row that replay still
        needs; the burst is abandoned instead (`Descriptors`_). The order of the soft symbols is never changed.
    * - descriptor transfer and a reset in progress
-     - ``desc_ready`` is low while the core or sample domain is in reset and until the configuration has been
-       reloaded, so no descriptor is taken. A reset of the sample domain flushes the queue; each flushed descriptor
+     - ``desc_ready`` is low while the core or sample domain is in reset, and after ``rst_core_n`` or
+       ``apb_presetn`` until the configuration has been reloaded (`Resets`_), so no descriptor is taken. A reset of the sample domain flushes the queue; each flushed descriptor
        is counted in ``BURSTS_DROPPED``.
    * - APB access and a core reset
      - ``rst_core_n`` passes the core's own two-flop synchronizer and then the APB side's, and each answer
