@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # results of placement, repair and routing depend on the thread count, so it is fixed here
-override THREADS := 8
+override THREADS := 12
 FLOW_SETTINGS ?= flow/settings.tcl
 SIGNOFF_CONFIG := signoff/azurite_bdm.toml
 
@@ -252,16 +252,19 @@ handoff: check-views
 
 # sign-off
 # every result is rebuilt to gds, then the sign-off run and the project's own checks all run, and the
-# target fails at the end if any of them failed
+# target fails at the end if any of them failed. The own checks that read no sign-off result run beside
+# the sign-off run; the hold-buffer table reads its hold reports and runs after it
 SIGNOFF_OUT := build/signoff/azurite_bdm
 .PHONY: signoff power-sources
 signoff: $(BACKEND)/6_final.gds $(HANDOFF_VIEWS) power-sources
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND)/signoff.log || failed="$$failed signoff"; \
+	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BACKEND)/signoff.log 2>&1 ) & signoff_pid=$$!; \
 	scripts/scan_shift.sh $(RESULTS)/3_2_scan_stitch.odb --netlist $(BACKEND)/6_final.v 2>&1 | tee $(BACKEND)/scan_shift.log || failed="$$failed scan-shift"; \
 	scripts/reset_four_state.sh 2>&1 | tee $(BACKEND)/reset_four_state.log || failed="$$failed reset-sim"; \
 	scripts/lane_idle_check.sh 2>&1 | tee $(BACKEND)/lane_idle_check.log || failed="$$failed lane-idle-check"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(BACKEND)/signoff.log; \
 	$(MAKE) --no-print-directory hold-buffers || failed="$$failed hold-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: sign-off run and own checks finished"
