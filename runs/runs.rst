@@ -325,3 +325,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      -
      - 3,139,244 (r25c)
      - ``r25_tree_stage_clock_runs.rst``
+   * - r26
+     - global route, third session; stopped on its setup exit check (machine replaced, logs lost)
+     - -0.068 ns
+     - not read
+     - +0.082 ns
+     - 0
+     - not routed
+     - 3,116,907 after placement repair
+     - ``r26_global_route_setup.rst``

@@ -129,17 +129,17 @@ placement and stitching, repair, clock trees, global routing, detailed routing, 
 its antenna rounds, fill and GDS) and the hand-off views, then runs `signoff run signoff/azurite_bdm.toml` and the
 project's own checks: the scan shift simulation on the final netlist, the four-state reset simulation, the lane
 idle check, the insertion and skew report (`scripts/clock_report.tcl`) and the hold-buffer table by cause
-(`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). It fails at the end if any of them failed. Its
-recipe calls make, so `make -n signoff` runs the sign-off as well.
+(`scripts/hold_buffers.tcl`, which writes `doc/hold_buffers.rst`). The checks that read no sign-off result run
+beside the sign-off run. It fails at the end if any of them failed. Its recipe calls make, so `make -n signoff` runs the sign-off as well.
 
 A stage runs again when the content of one of its committed inputs changes, and dates decide only between results
 in `build/`. Each stage from the clock trees on ends with its own checks and fails rather than pass a worse
 database on: the tree stage on setup and on hold at each corner, the last of the three global route stages on
-setup, hold at each corner, overflow and antenna nets on the global routes, detailed routing on routing violations, and the routed
-repair on routing violations, unwired or open nets, more antenna nets than it started with and slack made worse
-below zero. A failed stage keeps its database as `*_failed.odb`. Placement, repair and routing results depend on
-the thread count, so the Makefile fixes it at 8, and detailed routing and the routed repair's routing at 12
-(`flow/backend_settings.tcl`).
+setup below -0.1 ns at ss (the routed repair takes the rest), hold at each corner, overflow and antenna nets on
+the global routes, detailed routing on routing violations, and the routed repair on routing violations, unwired
+or open nets, more antenna nets than it started with and slack made worse below zero. A failed stage keeps its
+database as `*_failed.odb`. Placement, repair and routing results depend on the thread count, so the Makefile
+fixes it at 12, the same count that `flow/backend_settings.tcl` gives the routing stages.
 
 `make views` writes the hand-off views into `build/handoff/` (GDS, LEF, Liberty at ss, tt and ff, each written in a
 session of its own, SDC of both modes, netlist and SPEF). `make check-views` reads the views back against the
