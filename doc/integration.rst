@@ -327,21 +327,21 @@ Scan
      - lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 1,254: 137 on ``clk_fwd``, 198 on ``clk_apb``, 242 on ``clk_smp``, 677 on ``clk_core``, in that order
+     - 1,256: 137 on ``clk_fwd``, 198 on ``clk_apb``, 219 on ``clk_smp``, 702 on ``clk_core``, in that order
      - 3, one at each change of domain (``scan_chain0_lockup0`` to ``scan_chain0_lockup2``)
    * - 1 to 6
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 1,254 each, all on ``clk_core``
+     - 1,256 each, all on ``clk_core``
      - none
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
-     - 1,253, all on ``clk_core``
+     - 1,255, all on ``clk_core``
      - none
 
 The chains are stitched after global placement (run r23 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
-edges as the chain has flip-flops, so one load takes 1,254 cycles, 50.2 us at 25 MHz. Each lockup latch
+edges as the chain has flip-flops, so one load takes 1,256 cycles, 50.2 us at 25 MHz. Each lockup latch
 (sky130_fd_sc_hd__dlxtn_1) is clocked by the launching domain's tree and adds no cycle. The chip can shift the
 four copies' chains in parallel, from its own scan ports, or join them in series.
 

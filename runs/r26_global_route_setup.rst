@@ -31,13 +31,15 @@ logs and databases went with it. The figures below were read from the stage logs
      -
      - 536 pins over the slew limit
    * - global route, third session
-     - -0.189 ns after ``repair_timing``, -0.068 ns at one endpoint at the stage end
+     - -0.189 ns on the fresh route, +0.258 ns after ``repair_timing``, -0.068 ns at one endpoint at the stage
+       end
      - +0.082 ns (tt +0.181 ns)
      - overflow 0, no antenna net; the stage's exit check failed on setup
 
-The third session routes the upsized block afresh and repairs setup with a margin of 0.25 ns, which left one
-endpoint below zero. Its exit check asked for setup of at least 0 ns on the global routes, so detailed routing
-did not start. The endpoint was not identified before the machine was lost.
+The third session routes the upsized block afresh and repairs setup with a margin of 0.25 ns, which took the
+estimate table's read path (``read_timing_q``) from -0.189 ns to +0.258 ns. After the last diodes and the final
+incremental route one endpoint stood at -0.068 ns, which the log does not name. The stage's exit check asked for setup of at least 0 ns on the global
+routes, so detailed routing did not start. Run r27 repeated the stage with the same figures.
 
 The routed repair after detailed routing repairs setup by sizing with the same margin on the extracted
 parasitics. In run r23 the global routes read +0.234 ns, the extracted detailed routes -0.142 ns, and the routed
