@@ -60,9 +60,9 @@ set antenna_buffer_sizes {8 12 16}
 set antenna_rounds 3
 
 # the global route stage passes its database on only with no overflow, hold met at each corner and
-# setup at ss at least this. The routed repair takes the last tenth of a nanosecond by sizing: the last
-# diodes of run r26 took the setup estimate from +0.258 ns to -0.068 ns, and in run r23 the
-# routed repair took the extracted setup from -0.142 ns to +0.177 ns
+# setup at ss at least this. The routed repair takes the last tenth of a nanosecond by sizing: a run of
+# the same RTL ended its global route at -0.068 ns on one endpoint after repair_timing had left -0.189,
+# and the global-route estimate differs from the extracted slack by that much in either direction
 set route_overflow_limit 0
 set route_exit_setup -0.1
 set route_threads 12
