@@ -549,7 +549,7 @@ Review at the ports
 -------------------
 
 Cases worked at the block's ports against the requirements and the specification raised P-1 to P-5. Each needed a
-change of the RTL or of the constraints, and all of them are in the layout of run r26.
+change of the RTL or of the constraints, and all of them are in the layout of run r27.
 
 .. list-table::
    :header-rows: 1
@@ -598,4 +598,5 @@ change of the RTL or of the constraints, and all of them are in the layout of ru
        ff, but the SDC timed the crossings with none, against 0.067 ns of worst hold slack.
      - high
      - The SDC adds 0.484 ns to the setup and hold uncertainty of the crossings in both directions at every corner.
-     - sign-off slack of run r26, both modes, every corner
+     - slack check of the sign-off run of run r27's timing group: both modes, every corner, with 0.834 ns and
+       0.534 ns between the two clocks in the constraints as read

@@ -175,7 +175,9 @@ between the two trees at the crossing flops is at most 0.280 ns at ss, 0.175 ns 
 the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_smp`` pins may be at most 0.320 ns
 at ss, 0.425 ns at tt and 0.484 ns at ff. Chip timing cannot see the crossings inside the block, so the block's SDC
 adds 0.484 ns, the largest of these figures, to the setup and hold uncertainty of every path between the two clocks,
-in both directions and at every corner.
+in both directions and at every corner. With it, slack passes in both modes at ss, tt and ff on the layout of run
+r27 (sign-off of its timing group), so the allowance is covered at every corner in both directions. The skew
+figures above are run r23's.
 
 Insertion delay for clock balancing, functional mode, run r23. The first figure of each cell is the late arrival
 of the rising edge at the farthest register or SRAM clock pin, with the SDC's 5% derate, from
@@ -338,7 +340,7 @@ Scan
      - 1,255, all on ``clk_core``
      - none
 
-The chains are stitched after global placement (run r23 order, ``3_2_scan_stitch_chains.tsv`` beside the
+The chains are stitched after global placement (run r27 order, ``3_2_scan_stitch_chains.tsv`` beside the
 stitched database). To shift, ``scan_mode`` and ``scan_en`` are held high, every reset port is held high and
 ``scan_clk`` runs at 25 MHz or less. A bit on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising
 edges as the chain has flip-flops, so one load takes 1,256 cycles, 50.2 us at 25 MHz. Each lockup latch
