@@ -18,23 +18,22 @@ report (clk_core at 3.478 ns of insertion at ss against the 3.5 ns limit) and th
 pins still over the slew limit are clock pins on the lane runs and the clk_fwd root's branches, which are
 tree-stage work (`doc/design_review.rst`, D-3).
 
-The RTL and constraints have changed since run r23 with the repairs P-1 to P-5 of the design review (Review at
-the ports): estimate entries taken block by block, 18-bit smoothed timing, late decisions on the armed start,
-lane 2's pass order with two lanes, and the chip's pin skew allowance in the uncertainty of the `clk_smp` and
-`clk_core` crossings. The tree stage has changed as well (run r25c, `runs/r25_tree_stage_clock_runs.rst`). Run
-r27 (`runs/r27_port_repairs_build.rst`) is `make signoff` of the current stage inputs from an empty `build/`.
-It reached the final GDS (picture above) in 5 hours 7 minutes, with detailed routing clean and the routed
-repair ending at +0.231 ns of setup at ss and +0.033 ns of hold at ff on the flow's own extraction, no antenna
-net and 140 pins over the slew limit by the flow's estimate. A sign-off run of the timing and antenna groups on
-its final database (`signoff run --only timing,antenna`, `runs/r27_timing_excerpt.txt`) passed slack in both
-modes at every corner, with the crossings' allowance in the constraints as read (worst setup +0.226 ns at ss,
-worst hold +0.033 ns at ff), and passed antenna, parasitics, corners, sdc, constrained and exceptions.
-Electrical stays open on 140 pins over the 0.5 ns slew limit at ss (worst 0.667 ns, on the lane clock runs), and clocks failed on the port skew in
-shift at ss: the fwd_out rank registers are clocked 1.328 ns before the mean of the port registers against
-1.2 ns. The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this
-item. Both misses are listed in `signoff/pending`. No whole sign-off run of the current design has ended, so it
-is not signed off, and the committed views, `runs/signoff.csv` and the table below are still run
-r23's, on the earlier RTL.
+The RTL and constraints have changed since run r23 with the repairs P-1 to P-5 of the design review (Review at the
+ports): estimate entries taken block by block, 18-bit smoothed timing, late decisions on the armed start, lane 2's
+pass order with two lanes, and the chip's pin skew allowance in the uncertainty of the `clk_smp` and `clk_core`
+crossings. The tree stage has changed as well (run r25c, `runs/r25_tree_stage_clock_runs.rst`). Run r27
+(`runs/r27_port_repairs_build.rst`) is `make signoff` of the current stage inputs from an empty `build/`. It
+reached the final GDS (picture above) in 5 hours 7 minutes, with detailed routing clean and the routed repair
+ending at +0.231 ns of setup at ss and +0.033 ns of hold at ff on the flow's own extraction, no antenna net and 140
+pins over the slew limit by the flow's estimate. A sign-off run of the timing and antenna groups on its final
+database (`signoff run --only timing,antenna`, `runs/r27_timing_excerpt.txt`) passed slack in both modes at every
+corner, with the crossings' allowance in the constraints as read (worst setup +0.226 ns at ss, worst hold +0.033 ns
+at ff), and passed antenna, parasitics, corners, sdc, constrained and exceptions. Electrical stays open on 140 pins
+over the 0.5 ns slew limit at ss (worst 0.667 ns, on the lane clock runs), and clocks failed on the port skew in
+shift at ss: the fwd_out rank registers are clocked 1.328 ns before the mean of the port registers against 1.2 ns.
+The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this item. Both
+misses are listed in `signoff/pending`. No whole sign-off run of the current design has ended, so it is not signed
+off, and the committed views, `runs/signoff.csv` and the table below are still run r23's, on the earlier RTL.
 
 ## Targets and results
 
