@@ -82,5 +82,13 @@ four-state reset simulation PASS, and the lane idle check PASS (and FAIL, as it 
 enable held at 1). The whole sign-off run had passed lock, design, size, bench, coverage, structure, equiv,
 mutants (one survivor, the lane gate enable, which the lane idle check catches), antenna, placement and gatesim
 (24 of 24), and failed rebuilt, since the committed views are still run r23's, when its results were last read.
-Its other checks, the clock report and the hold-buffer table had not ended. The port skew in shift is new since run r23, and the tree stage's clk_fwd branches (run r25c)
-are the only change to that tree in between. It is listed in ``signoff/pending``, with the slew item.
+The project's clock report (``r27_clock_report_excerpt.txt``) failed on one item, clk_core's insertion at ss::
+
+    func   ss     clk_core                       3.517     0.454  FAIL
+    ss     clk_core     0.523   2.253   0.741  over mux, leaves u_replay_control/sram_port1_address[9]$_DFF_P_/CLK
+
+against 3.478 ns in run r23. Skew passes in every domain and between clk_smp and clk_core (0.252 ns at ss). The
+clk_fwd tree reaches its registers at 1.952 ns at ss, against 3.070 to 3.517 ns for the other clocks, which is
+the port skew in shift that sign-off failed. The tree stage's clk_fwd branches (run r25c) are the only change to
+that tree since run r23, which passed that item. The whole sign-off run's other checks and the hold-buffer table
+had not ended. The port skew, the insertion and the slew item are listed in ``signoff/pending``.

@@ -31,7 +31,9 @@ corner, with the crossings' allowance in the constraints as read (worst setup +0
 at ff), and passed antenna, parasitics, corners, sdc, constrained and exceptions. Electrical stays open on 140 pins
 over the 0.5 ns slew limit at ss (worst 0.667 ns, on the lane clock runs), and clocks failed on the port skew in
 shift at ss: the fwd_out rank registers are clocked 1.328 ns before the mean of the port registers against 1.2 ns.
-The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this item. Both
+The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this item. The
+project's clock report (`runs/r27_clock_report_excerpt.txt`) gives clk_core 3.517 ns of insertion at ss against the
+3.5 ns limit (3.478 ns in run r23), with skew and every other clock and corner within their limits. The three
 misses are listed in `signoff/pending`. No whole sign-off run of the current design has ended, so it is not signed
 off, and the committed views, `runs/signoff.csv` and the table below are still run r23's, on the earlier RTL.
 
