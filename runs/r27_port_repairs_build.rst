@@ -79,9 +79,11 @@ and ff in both directions.
 The project's own checks of ``make signoff`` ran on the same database beside its whole sign-off run: scan shift
 PASS through all eight chains on the final netlist (1,255 and 1,256 flops, 100 or 101 bits compared each), the
 four-state reset simulation PASS, and the lane idle check PASS (and FAIL, as it must, on the copy with the gate
-enable held at 1). The whole sign-off run had passed lock, design, size, bench, coverage, structure, equiv,
-mutants (one survivor, the lane gate enable, which the lane idle check catches), antenna, placement and gatesim
-(24 of 24), and failed rebuilt, since the committed views are still run r23's, when its results were last read.
+enable held at 1). When its results were last read (``r27_signoff_partial_excerpt.txt``), the whole sign-off run had passed lock,
+design, size, bench, coverage, structure, equiv, mutants (one survivor, the lane gate enable, which the lane idle
+check catches), antenna, placement, gatesim (24 of 24), grid, power, macros, crossings, parasitics, corners,
+slack, ir, rtl, constrained, exceptions, sdc, routing and LVS. It had failed rebuilt, since the committed views
+are still run r23's, and clocks, as above, and left electrical open. DRC and the checks after it had not ended.
 The project's clock report (``r27_clock_report_excerpt.txt``) failed on one item, clk_core's insertion at ss::
 
     func   ss     clk_core                       3.517     0.454  FAIL
