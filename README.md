@@ -34,9 +34,9 @@ shift at ss: the fwd_out rank registers are clocked 1.328 ns before the mean of 
 The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this item. The
 project's clock report (`runs/r27_clock_report_excerpt.txt`) gives clk_core 3.517 ns of insertion at ss against the
 3.5 ns limit (3.478 ns in run r23), with skew and every other clock and corner within their limits. The three
-misses are listed in `signoff/pending`. The whole sign-off run of `make signoff` had passed every check that had
-ended but rebuilt (the committed views are still run r23's), clocks and electrical, LVS, routing, equivalence,
-gatesim, crossings and ir among them, with DRC still running, when the session's results were written
+misses are listed in `signoff/pending`. In the whole sign-off run of `make signoff`, LVS, routing, equivalence,
+gatesim, crossings, ir and every other check that had ended when these results were written passed, except rebuilt
+(the committed views are still run r23's), clocks and electrical. DRC was still running
 (`runs/r27_signoff_partial_excerpt.txt`). No whole sign-off run of the current design has ended, so it is not
 signed off, and the committed views, `runs/signoff.csv` and the table below are still run r23's, on the earlier
 RTL.
