@@ -60,9 +60,8 @@ set antenna_buffer_sizes {8 12 16}
 set antenna_rounds 3
 
 # the global route stage passes its database on only with no overflow, hold met at each corner and
-# setup at ss at least this. The routed repair takes the last tenth of a nanosecond by sizing: a run of
-# the same RTL ended its global route at -0.068 ns on one endpoint after repair_timing had left -0.189,
-# and the global-route estimate differs from the extracted slack by that much in either direction
+# setup at ss at least this. The last diodes took one run from +0.258 ns after repair_timing to -0.068 ns
+# (run r26), and the routed repair then takes the rest by sizing (-0.832 to +0.231 ns extracted, run r27)
 set route_overflow_limit 0
 set route_exit_setup -0.1
 set route_threads 12
@@ -115,6 +114,11 @@ set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
 set apb_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set apb_match_tolerance 0.5
 set apb_delay_limit 8
+# the clk_fwd root likewise, with a smaller delay cell, since each clkdlybuf4s50_2 adds about 0.95 ns at ss
+# and the ranks must end between the shift limit below the port registers' mean and the 3.5 ns insertion limit
+set fwd_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set fwd_match_tolerance 0.75
+set fwd_delay_limit 8
 
 # routed repair
 # sizes that a driver left over the slew limit may take, and the passes after the setup repair

@@ -156,12 +156,13 @@ for {set i 0} {$i < $smp_match_limit} {incr i} {
     estimate_parasitics -placement
 }
 
-# clk_apb root delay
+# clk_apb and clk_fwd root delays
 # in shift every tree runs from scan_clk, and the clk_apb registers, on the shortest tree, were 1.384 ns
-# early against the mean of the port registers at ss (limit 1.2 ns, run r11). The clk_apb root is
-# delayed until its latest register is within the tolerance of clk_core's median register at the slow
-# corner. The delay cells stand at the far end of the root net, beside the tree's first buffer, since one
-# beside the mux drove the whole run (0.164 pF) and added 1.7 ns at ss.
+# early against the mean of the port registers at ss (limit 1.2 ns, run r11), as were the clk_fwd ranks
+# once each rank had its own branch (1.328 ns, run r27). Each root is delayed until its latest register is
+# within the tolerance of clk_core's median register at the slow corner. The delay cells stand at the far
+# end of the root net, beside the tree's first buffer, since one beside the mux drove the whole run
+# (0.164 pF) and added 1.7 ns at ss.
 proc register_arrivals {clock} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -174,27 +175,32 @@ proc register_arrivals {clock} {
     return [lsort -real $times]
 }
 
-set apb_mux [$block findInst u_clk_apb_mux/u_cell]
-set apb_root [[$apb_mux findITerm X] getNet]
-for {set round 0} {$round < $apb_delay_limit} {incr round} {
-    report_wns -max
-    set core_times [register_arrivals clk_core]
-    set median [lindex $core_times [expr {[llength $core_times] / 2}]]
-    set latest [lindex [register_arrivals clk_apb] end]
-    puts [format "clk_apb latest register %.3f ns, clk_core median %.3f ns at ss" $latest $median]
-    if {$latest >= $median - $apb_match_tolerance} break
-    foreach iterm [$apb_root getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
+proc delay_root {clock mux_name cell tolerance limit} {
+    global block dbu
+    set root [[[$block findInst $mux_name] findITerm X] getNet]
+    for {set round 0} {$round < $limit} {incr round} {
+        report_wns -max
+        set core_times [register_arrivals clk_core]
+        set median [lindex $core_times [expr {[llength $core_times] / 2}]]
+        set latest [lindex [register_arrivals $clock] end]
+        puts [format "%s latest register %.3f ns, clk_core median %.3f ns at ss" $clock $latest $median]
+        if {$latest >= $median - $tolerance} break
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
         }
+        insert_buffer -net [$root getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_[string range $clock 4 end]_delay -net_name clock_[string range $clock 4 end]_delay
+        detailed_placement
+        estimate_parasitics -placement
     }
-    insert_buffer -net [$apb_root getName] -buffer_cell $apb_delay_cell \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_apb_delay -net_name clock_apb_delay
-    detailed_placement
-    estimate_parasitics -placement
+    puts "$round delay cells at the $clock root"
 }
-puts "$round delay cells at the clk_apb root"
+
+delay_root clk_apb u_clk_apb_mux/u_cell $apb_delay_cell $apb_match_tolerance $apb_delay_limit
+delay_root clk_fwd u_clk_fwd_mux/u_cell $fwd_delay_cell $fwd_match_tolerance $fwd_delay_limit
 unset_case_analysis [get_ports scan_mode]
 
 # setup and hold repair at both corners
