@@ -453,7 +453,8 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
         dict lappend tap_pins [$net getName] $pin
     }
 }
-for {set round 0} {$round < $tap_match_limit} {incr round} {
+proc tap_arrivals {} {
+    global tap_pins
     estimate_parasitics -placement
     report_wns -max
     set tap_times [dict create]
@@ -469,26 +470,59 @@ for {set round 0} {$round < $tap_match_limit} {incr round} {
             dict set tap_times $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         }
     }
+    return $tap_times
+}
+
+# the delay buffer comes out and its driver takes the tap net back, which keeps the tap's name
+proc remove_tap_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} {
+        error "[$buffer getName] does not stand alone on [$input getName]"
+    }
+    set driver [$input getFirstOutput]
+    odb::dbInst_destroy $buffer
+    $driver disconnect
+    $driver connect $output
+    odb::dbNet_destroy $input
+}
+
+# a delay that takes its tap later than the latest tap is taken out again, and that tap is left early.
+# The first delay at the far end of a slow run added up to 0.36 ns against the tolerance of 0.2 ns, so
+# taps overshot the latest one by up to 0.09 ns and set clk_core's insertion (run r27).
+set settled [dict create]
+for {set round 0} {$round < $tap_match_limit} {incr round} {
+    set tap_times [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
-    set early 0
+    set delayed [dict create]
     dict for {name time} $tap_times {
-        if {$time >= $latest - $tap_match_tolerance} continue
+        if {$time >= $latest - $tap_match_tolerance || [dict exists $settled $name]} continue
         foreach iterm [[$block findNet $name] getITerms] {
             if {[$iterm isInputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
                 break
             }
         }
-        insert_buffer -net $name -buffer_cell $cts_delay_buffer \
+        set buffer [insert_buffer -net $name -buffer_cell $cts_delay_buffer \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_tap_delay \
-            -net_name clock_tap_delay
-        incr early
+            -net_name clock_tap_delay]
+        dict set delayed $name [$block findInst [get_full_name $buffer]]
     }
-    puts [format "taps' mean arrival up to %.3f ns, %d taps delayed" $latest $early]
-    if {!$early} {
+    if {![dict size $delayed]} {
+        puts [format "taps' mean arrival up to %.3f ns, no tap delayed" $latest]
         break
     }
     detailed_placement
+    set tap_times [tap_arrivals]
+    set undone 0
+    dict for {name buffer} $delayed {
+        if {[dict get $tap_times $name] <= $latest} continue
+        remove_tap_delay $buffer
+        dict set settled $name 1
+        incr undone
+    }
+    puts [format "taps' mean arrival up to %.3f ns, %d taps delayed, %d of these delays taken out again" \
+        $latest [dict size $delayed] $undone]
 }
 
 # sram arrival match
