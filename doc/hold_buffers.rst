@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                  110     1101.1    0.131
+scan                                  100      996.0    0.115
 SRAM pins                               0        0.0    0.000
-pass-through                          134     1341.3    0.159
-domain crossing                        22      220.2    0.026
+pass-through                          162     1621.6    0.188
+domain crossing                       145     1413.9    0.164
 reset release                           1       10.0    0.001
-input ports                            67      674.4    0.080
+input ports                            37      380.4    0.044
 output ports                            0        0.0    0.000
-register to register in one clock      24      240.2    0.029
+register to register in one clock      30      300.3    0.035
 ================================= ======= ========== ========
-total                                 358     3587.2    0.426
+total                                 475     4722.0    0.547
 ================================= ======= ========== ========
 
-The standard-cell area is 841721.0 um2, and the limit is 8.0% of it.
+The standard-cell area is 863176.6 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.4151
-func   tt_025C_1v80       0.1681
-func   ff_n40C_1v95       0.0668
-shift  ss_100C_1v60       0.4151
-shift  tt_025C_1v80       0.1681
-shift  ff_n40C_1v95       0.0668
+func   ss_100C_1v60       0.3219
+func   tt_025C_1v80       0.0974
+func   ff_n40C_1v95       0.0332
+shift  ss_100C_1v60       0.3219
+shift  tt_025C_1v80       0.0974
+shift  ff_n40C_1v95       0.0332
 ====== ============== ==========

@@ -9,9 +9,9 @@ manual, and the design in the Azurite-BDM specification.
 
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
-``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The figures below are
-from run r23 (``build/backend/6_final.odb`` of that run), which is ``make signoff`` from an empty ``build/`` and is
-not signed off. The committed views are those of run r23.
+``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The committed views are
+those of run r27, which is ``make signoff`` from an empty ``build/`` and is not signed off. Each figure below names
+the run that it comes from, and those of run r23 were measured on the earlier RTL.
 
 Views
 -----

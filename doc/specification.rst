@@ -536,7 +536,9 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   set at the centre of their registers, and a leaf whose registers span more than 300 um (width plus height) is
   split at its widest gaps, with a copy of the leaf buffer, fed from the same input, for each further group.
 * A tap whose registers see the clock more than 0.2 ns before the latest tap's gets a delay buffer at the far end
-  of its run.
+  of its run. A delay that makes its tap later than the latest tap is taken out again, and that tap stays early,
+  because the first delay at the end of a slow lane run adds up to 0.36 ns and such taps set clk_core's insertion
+  (run r27).
 * A trunk, SRAM or clk_fwd run longer than 1,200 um takes a repeater at its middle. Lane runs take none, because
   the lanes set the latest arrival.
 * Clock nets route on the default width and spacing. Incremental routing in the routed repair redraws the wires of a
@@ -549,9 +551,12 @@ drives one clkbuf_16 beside it for each rank, and each drives its own run, throu
 centre of that rank's registers. The clk_fwd reset synchronizer and the chain-0 lockup latch that clk_fwd clocks are
 set beside rank 1, so that they share its leaves. clk_apb gets a plain tree from the tree builder. ``scan_clk`` is
 buffered by a clkbuf_8 inside the core edge below its pin. In shift every tree runs from ``scan_clk``, and the clk_apb
-tree is the shortest, so its root is delayed by clkdlybuf4s50_2 cells beside its first buffer until its latest
-register is within 0.5 ns of clk_core's median register at ss. Without them the clk_apb registers were 1.384 ns
-early against the mean of the port registers in shift (run r11), over the 1.2 ns allowed. ``scripts/clock_report.tcl``
+and clk_fwd trees are the shortest. Their roots are therefore delayed, clk_apb's by clkdlybuf4s50_2 cells and
+clk_fwd's by clkdlybuf4s25_1 cells, each beside the tree's first buffer, until the latest register is within 0.5 ns
+(clk_apb) or 0.75 ns (clk_fwd) of clk_core's median register at ss. Without them the clk_apb registers were 1.384 ns
+early against the mean of the port registers in shift (run r11) and the clk_fwd ranks 1.328 ns (run r27), over the
+1.2 ns allowed. The smaller clk_fwd cell and the wider tolerance keep the ranks between that limit and the 3.5 ns
+insertion limit, since one clkdlybuf4s50_2 adds about 0.95 ns at ss. ``scripts/clock_report.tcl``
 measures insertion delay and skew per clock and the clk_smp to clk_core skew at the crossing flops, in both modes at
 the three corners.
 

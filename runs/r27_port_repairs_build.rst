@@ -79,12 +79,7 @@ and ff in both directions.
 The project's own checks of ``make signoff`` ran on the same database beside its whole sign-off run: scan shift
 PASS through all eight chains on the final netlist (1,255 and 1,256 flops, 100 or 101 bits compared each), the
 four-state reset simulation PASS, and the lane idle check PASS (and FAIL, as it must, on the copy with the gate
-enable held at 1). When its results were last read (``r27_signoff_partial_excerpt.txt``), the whole sign-off run had passed lock,
-design, size, bench, coverage, structure, equiv, mutants (one survivor, the lane gate enable, which the lane idle
-check catches), antenna, placement, gatesim (24 of 24), grid, power, macros, crossings, parasitics, corners,
-slack, ir, rtl, constrained, exceptions, sdc, routing and LVS. It had failed rebuilt, since the committed views
-are still run r23's, and clocks, as above, and left electrical open. DRC and the checks after it had not ended.
-The project's clock report (``r27_clock_report_excerpt.txt``) failed on one item, clk_core's insertion at ss::
+enable held at 1). The project's clock report (``r27_clock_report_excerpt.txt``) failed on one item, clk_core's insertion at ss::
 
     func   ss     clk_core                       3.517     0.454  FAIL
     ss     clk_core     0.523   2.253   0.741  over mux, leaves u_replay_control/sram_port1_address[9]$_DFF_P_/CLK
@@ -92,5 +87,29 @@ The project's clock report (``r27_clock_report_excerpt.txt``) failed on one item
 against 3.478 ns in run r23. Skew passes in every domain and between clk_smp and clk_core (0.252 ns at ss). The
 clk_fwd tree reaches its registers at 1.952 ns at ss, against 3.070 to 3.517 ns for the other clocks, which is
 the port skew in shift that sign-off failed. The tree stage's clk_fwd branches (run r25c) are the only change to
-that tree since run r23, which passed that item. The whole sign-off run's other checks and the hold-buffer table
-had not ended. The port skew, the insertion and the slew item are listed in ``signoff/pending``.
+that tree since run r23, which passed that item. The port skew, the insertion and the slew item are listed in ``signoff/pending``.
+
+Whole sign-off run
+------------------
+
+The whole sign-off run was started again in the next working session, on the same final database, with the
+views that ``make handoff`` wrote from it copied into ``handoff/`` (``make -j3 signoff SIGNOFF_ARGS="--record
+-j 3"``, about 67 minutes, ``r27_signoff_excerpt.txt``). It ended in ``SIGNOFF FAIL`` with 28 checks passed::
+
+    FAIL  clocks       16 of 19 items passed, 3782 s
+            fail slew/func/tt_025C_1v80: 191.99 ps (at most 150), u_replay_control/sram_port1_address[9]$_DFF_P_/CLK; 5 of 10073 pins over
+            fail slew/shift/tt_025C_1v80: 191.99 ps (at most 150), u_replay_control/sram_port1_address[9]$_DFF_P_/CLK; 5 of 10073 pins over
+            fail port_skew/shift/ss_100C_1v60/scan_clk: 1.3276 ns (at most 1.2), ...
+    SIGNOFF FAIL azurite_bdm (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, levels, faults, record
+
+Rebuilt, DRC (0 violations), LVS (564,768 instances, 87,640 nets, 387 ports), ir (0.404% on VDD, 0.410% on VSS),
+goals and every check that had passed before pass. Electrical stays open on the 140 slew pins. Clocks fails on
+the port skew in shift and on a second item that the timing-group run had also failed but that was not read then:
+the clock slew at tt, 191.99 ps against 150 ps at the five registers of one leaf net of lane tap
+``clock_lane_0_0_5``. That leaf (``clkbuf_1_0__f_clock_lane_0_0_5``) drives five registers about 440 um apart
+(width plus height) and carries ten antenna diodes of the global route stage, and its extracted load at ss is
+0.189 pF, where the placement estimate of the tree stage gave no clock pin over 0.212 ns at ss. The leaves under
+the clk_core taps are left as the tree builder makes them, so this item is new with the tap layout of the new
+RTL, and it is listed in ``signoff/pending``. The hold-buffer table of this run passes: 475 buffers, 4,722.0 um2,
+0.547% of the standard-cell area.
+

@@ -335,12 +335,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 3,116,907 after placement repair
      - ``r26_global_route_setup.rst``
    * - r27
-     - final GDS; sign-off of the timing and antenna groups (slack passes, 140 slew pins at ss); whole sign-off
-       run not ended
+     - whole sign-off run, ``SIGNOFF FAIL``: slack passes, 140 slew pins at ss, clocks fails on port skew in
+       shift and clock slew at tt
      - +0.226 ns
      - 0
      - +0.033 ns
      - 0
-     - 0 (detailed route and routed repair)
+     - 0
      - 3,202,745 (global routes)
      - ``r27_port_repairs_build.rst``

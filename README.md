@@ -8,85 +8,72 @@ one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
 ![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r27)](runs/layout.png)
 
-The design is not signed off. Run r23 (`runs/r23_clean_signoff_build.rst`) is `make signoff` from an empty
-`build/` in a new clone, and the hand-off views in `handoff/`, the hold-buffer table and `runs/signoff.csv` are
-those of its final database, which the release run of release 1.1 (run r24) rebuilt bit for bit. Its sign-off run ended in `SIGNOFF OPEN` with 28 checks passed and only electrical
-open: 101 pins over the 0.5 ns slew limit at ss and none at tt or ff (`runs/r23_signoff_excerpt.txt`), then the one
-item of `signoff/pending`. Antenna, slack, clocks, DRC and LVS pass. The project's own checks pass on the same
-database: scan shift through all eight chains, the four-state reset simulation, the lane idle check, the clock
-report (clk_core at 3.478 ns of insertion at ss against the 3.5 ns limit) and the hold-buffer table. Most of the
-pins still over the slew limit are clock pins on the lane runs and the clk_fwd root's branches, which are
-tree-stage work (`doc/design_review.rst`, D-3).
-
-The RTL and constraints have changed since run r23 with the repairs P-1 to P-5 of the design review (Review at the
+The design is not signed off. Run r27 (`runs/r27_port_repairs_build.rst`) is `make signoff` from an empty `build/`
+at commit `d6ec8c2`, whose RTL and constraints hold the repairs P-1 to P-5 of the design review (Review at the
 ports): estimate entries taken block by block, 18-bit smoothed timing, late decisions on the armed start, lane 2's
 pass order with two lanes, and the chip's pin skew allowance in the uncertainty of the `clk_smp` and `clk_core`
-crossings. The tree stage has changed as well (run r25c, `runs/r25_tree_stage_clock_runs.rst`). Run r27
-(`runs/r27_port_repairs_build.rst`) is `make signoff` of the current stage inputs from an empty `build/`. It
-reached the final GDS (picture above) in 5 hours 7 minutes, with detailed routing clean and the routed repair
-ending at +0.231 ns of setup at ss and +0.033 ns of hold at ff on the flow's own extraction, no antenna net and 140
-pins over the slew limit by the flow's estimate. A sign-off run of the timing and antenna groups on its final
-database (`signoff run --only timing,antenna`, `runs/r27_timing_excerpt.txt`) passed slack in both modes at every
-corner, with the crossings' allowance in the constraints as read (worst setup +0.226 ns at ss, worst hold +0.033 ns
-at ff), and passed antenna, parasitics, corners, sdc, constrained and exceptions. Electrical stays open on 140 pins
-over the 0.5 ns slew limit at ss (worst 0.667 ns, on the lane clock runs), and clocks failed on the port skew in
-shift at ss: the fwd_out rank registers are clocked 1.328 ns before the mean of the port registers against 1.2 ns.
-The clk_fwd branches of run r25c are the only change to that tree since run r23, which passed this item. The
-project's clock report (`runs/r27_clock_report_excerpt.txt`) gives clk_core 3.517 ns of insertion at ss against the
-3.5 ns limit (3.478 ns in run r23), with skew and every other clock and corner within their limits. The three
-misses are listed in `signoff/pending`. In the whole sign-off run of `make signoff`, LVS, routing, equivalence,
-gatesim, crossings, ir and every other check that had ended when these results were written passed, except rebuilt
-(the committed views are still run r23's), clocks and electrical. DRC was still running
-(`runs/r27_signoff_partial_excerpt.txt`). No whole sign-off run of the current design has ended, so it is not
-signed off, and the committed views, `runs/signoff.csv` and the table below are still run r23's, on the earlier
-RTL.
+crossings. The hand-off views in `handoff/`, `runs/signoff.csv`, the hold-buffer table and the picture above are
+those of its final database. Its whole sign-off run ended in `SIGNOFF FAIL` with 28 checks passed
+(`runs/r27_signoff_excerpt.txt`). Slack passes in both modes at every corner with the crossing allowance in the
+constraints (setup +0.226 ns at ss, hold +0.033 ns at ff), and rebuilt, DRC, LVS, antenna, ir, gatesim,
+crossings, coverage and mutants pass. Electrical is open on 140 pins over the 0.5 ns slew limit at ss. Clocks
+fails on two items, the port skew in shift at ss (1.328 ns against 1.2 ns, with the `fwd_out` rank registers
+early) and the clock slew at tt (191.99 ps against 150 ps at the five registers of one lane leaf net). The
+project's own checks pass (scan shift, four-state reset, lane idle check, hold-buffer table) except the clock
+report, which gives clk_core 3.517 ns of insertion at ss against the 3.5 ns limit. These four misses are listed in
+`signoff/pending`.
+
+The tree stage has changed since run r27. The `clk_fwd` root is delayed toward clk_core's median as the `clk_apb`
+root is, and the tap match takes out a delay that makes its tap later than the latest tap. Neither change has
+been built to a final database yet.
 
 ## Targets and results
 
-Figures are from run r23's final database and its sign-off run unless another source is named. Those that involve
-the SRAM rest on its typical-only view and are estimates.
+Figures are from run r27's final database and its whole sign-off run unless another source is named. Those that
+involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r23 sign-off run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.175 ns at ss (estimate table read entry to read timing); every output and input budget passes | r23 sign-off run, slack |
-| hold at ss, tt and ff in both modes | no negative slack | pass in both modes at every corner, worst +0.067 ns at ff; output hold in shift at ff +0.196 ns | r23 sign-off run, slack |
-| insertion delay per functional clock | at most 3.5 ns | clk_core 3.478 ns at ss (mux 0.505, trunk 2.031, leaves 0.941 to its latest register), 1.942 at tt, 1.303 at ff; clk_smp 3.275, clk_fwd 2.605, clk_apb 3.101 ns at ss | r23, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | clk_core 0.427 ns at ss, 0.256 ns at tt; clk_smp to clk_core 0.280 ns at ss; other clocks at most 0.437 ns (clk_fwd) | r23, `make clock-report` |
-| clock-pin slew at tt | at most 150 ps | pass, 140 ps at most over 10,057 pins | r23 sign-off run, clocks |
-| slew at every pin | at most 0.5 ns (SDC) | open, 101 pins over at ss in each mode (worst 0.672 ns, `clkbuf_4_6__f_clk_fwd_root_split_0/A`), none at tt or ff | r23 sign-off run, electrical |
-| hold-fix buffers | under 8% of cell area | pass, 358 buffers, 3,587 um2, 0.43% of the standard-cell area (841,721 um2) | r23, `make hold-buffers` |
-| static IR drop per rail | at most 3% | 0.40% on VDD (7.2 mV) and 0.40% on VSS (7.3 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r23 sign-off run, ir |
-| antenna rules | no net over a rule | pass, 0 nets | r23 sign-off run, antenna |
-| die area (locked goal) | at most 6,450,000 um2 | 6,368,533 um2 (2,982.64 x 2,135.20 um) | r23 sign-off run, goals |
-| cells | about 38,000 (estimate) | 68,731 synthesized with one lane (65,789 without buffers and ties) | r23 sign-off run, size |
-| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 50.9% on the final database | r23 floorplan log; r23 sign-off run |
-| global-route overflow | none | 0 | r23, global route stage |
-| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 558,075 instances, 84,554 nets and 387 ports | r23 sign-off run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught; the survivor, a lane clock-gate enable held at 1, is caught by `make lane-idle-check` | r23 sign-off run; lane idle check |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r23 sign-off run, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r27 sign-off run |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.226 ns at ss (`u_estimate_table/read_phase_q[2]`); every output and input budget passes | r27 sign-off run, slack |
+| hold at ss, tt and ff in both modes | no negative slack | pass in both modes at every corner, worst +0.033 ns at ff, +0.097 ns at tt | r27 sign-off run, slack |
+| insertion delay per functional clock | at most 3.5 ns | fail, clk_core 3.517 ns at ss (mux 0.523, trunk 2.253, leaves 0.741 to its latest register), 1.942 at tt, 1.302 at ff; clk_smp 3.366, clk_fwd 1.952, clk_apb 3.070 ns at ss | r27, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | pass, clk_core 0.454 ns at ss, 0.253 ns at tt; clk_smp to clk_core 0.252 ns at ss; other clocks at most 0.195 ns (clk_smp) | r27, `make clock-report` |
+| port skew in shift | at most 1.2 ns | fail, 1.328 ns at ss, the `fwd_out` rank registers early (138 of 2,726 port registers over) | r27 sign-off run, clocks |
+| clock-pin slew at tt | at most 150 ps | fail, 191.99 ps at the five registers of one lane leaf net, 5 of 10,073 pins over | r27 sign-off run, clocks |
+| slew at every pin | at most 0.5 ns (SDC) | open, 140 pins over at ss in each mode (worst 0.667 ns, `clock_lane_1_0_5/A`), none at tt or ff | r27 sign-off run, electrical |
+| hold-fix buffers | under 8% of cell area | pass, 475 buffers, 4,722 um2, 0.55% of the standard-cell area (863,177 um2) | r27, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.40% on VDD (7.3 mV) and 0.41% on VSS (7.4 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r27 sign-off run, ir |
+| antenna rules | no net over a rule | pass, 0 nets | r27 sign-off run, antenna |
+| die area (locked goal) | at most 6,450,000 um2 | 6,396,034 um2 (2,995.52 x 2,135.20 um) | r27 sign-off run, goals |
+| cells | about 38,000 (estimate) | 71,524 synthesized with one lane (68,498 without buffers and ties) | r27 sign-off run, size |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 51.0% on the final database | r27 floorplan log; r27 sign-off run |
+| global-route overflow | none | 0 | r27, global route stage |
+| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 564,768 instances, 87,640 nets and 387 ports | r27 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught; the survivor, a lane clock-gate enable held at 1, is caught by `make lane-idle-check` | r27 sign-off run; lane idle check |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r27 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
 Latency budget, and Size and lane count, which gives the cells of each unit). The planned size is corrected to
-about 69,000 cells, which the locked planned size covers.
+about 72,000 cells, which the locked planned size covers.
 
 ## Hold-fix buffers by cause
 
-From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r23 and the hold
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r27 and the hold
 repair records of its stages from placement repair to the routed repair (all corners and both modes together).
 
 | cause | buffers | area (um2) | share of cell area |
 |---|---|---|---|
-| scan | 110 | 1,101.1 | 0.131% |
+| scan | 100 | 996.0 | 0.115% |
 | SRAM pins | 0 | 0.0 | 0.000% |
-| pass-through | 134 | 1,341.3 | 0.159% |
-| domain crossing | 22 | 220.2 | 0.026% |
+| pass-through | 162 | 1,621.6 | 0.188% |
+| domain crossing | 145 | 1,413.9 | 0.164% |
 | reset release | 1 | 10.0 | 0.001% |
-| input ports | 67 | 674.4 | 0.080% |
+| input ports | 37 | 380.4 | 0.044% |
 | output ports | 0 | 0.0 | 0.000% |
-| register to register in one clock | 24 | 240.2 | 0.029% |
-| total | 358 | 3,587.2 | 0.426% (limit 8%) |
+| register to register in one clock | 30 | 300.3 | 0.035% |
+| total | 475 | 4,722.0 | 0.547% (limit 8%) |
 
 ## Release
 
