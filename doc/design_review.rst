@@ -269,7 +269,10 @@ test that covers it.
        shift, because extraction makes the clk_fwd root's double-width nets 0.07 ns faster, relative to the
        clk_core tree, than the global-route estimate. Run r18 times the outputs' shift budgets 0.1 ns tighter in
        the last hold repair: output hold passes. Run r19, with that allowance and a second setup repair: every
-       setup and hold check passes in both modes at every corner. Fixed by run r19
+       setup and hold check passes in both modes at every corner. Fixed by run r19. Run r27: the clk_fwd branch
+       to each rank (D-3) left the rank registers 1.328 ns before the port registers' mean in shift at ss, and
+       the tree stage now delays the clk_fwd root toward clk_core's median as it does the clk_apb root. Open
+       until a run with that stage is signed off
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that
@@ -455,8 +458,8 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
        a branch of its own to each rank, with a repeater at its middle. By the stage's estimate no clk_fwd pin
        is over the limit and clk_fwd's spread falls from 0.453 to 0.017 ns, with clk_core unchanged. Four runs
        per lane gate (run r25a), a repeater on each lane run (0.21 ns later at every lane register) and a second
-       driver on each (0.615 ns at the far end) all missed (run r25). Open for the lane runs; the clk_fwd change
-       is not yet built clean
+       driver on each (0.615 ns at the far end) all missed (run r25). Run r27 builds the clk_fwd change clean: no
+       clk_fwd pin is over the limit, and 42 of its 140 pins over it are lane-run pins. Open for the lane runs
    * - D-4
      - Repair on the routed database was out of the chain, so hold, slew and antenna misses after detailed
        routing stayed in the final database.
