@@ -544,9 +544,9 @@ to D-9. Each row gives the failing case, the fix or the reason for none, and the
    * - D-9
      - The README gave the outline as 2,982.64 um wide and the integration notes as 2,984.48 um.
      - low
-     - The integration notes take the committed LEF's 2,982.64 um by 2,135.20 um (6.369 mm2). The floorplan of
-       run r20 has the same outline.
-     - committed LEF, floorplan log of run r20
+     - The integration notes and the README take the outline from the committed LEF, 2,995.52 um by 2,135.20 um
+       (6.396 mm2) since run r27, whose larger RTL widens the core at 45% utilization (2,982.64 um before).
+     - committed LEF, floorplan log of run r27
 
 Review at the ports
 -------------------

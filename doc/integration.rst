@@ -57,7 +57,7 @@ on the SRAM's typical-only model (`SRAM models`_) and are estimates.
 Outline and orientation
 -----------------------
 
-The block is 2,982.64 um wide (east-west) and 2,135.20 um high, 6.369 mm2, of class BLOCK with its origin at the
+The block is 2,995.52 um wide (east-west) and 2,135.20 um high, 6.396 mm2, of class BLOCK with its origin at the
 lower-left corner. The LEF declares no symmetry, so the block is placed in R0 only. Each copy then takes its
 samples and the forward-link bus on its west edge and delivers symbols and the bus on its east edge, so the four
 copies fit a floor where the channelizer lies west and the turbo decoders and modulator lie east.
@@ -99,20 +99,20 @@ centres, from the lower-left corner.
    * - north
      - met2
      - ``desc_valid``, ``desc_data[63:0]``, ``desc_ready``
-     - x = 1,371.95 to 1,431.75 um
+     - x = 1,377.47 to 1,437.27 um
    * - north
      - met2
      - ``clk_core``, ``clk_smp``, ``clk_fwd``, ``clk_apb``, ``scan_clk``, ``rst_core_n``, ``rst_smp_n``,
        ``rst_fwd_n``, ``apb_presetn``
-     - x = 1,483.27 to 1,490.63 um
+     - x = 1,488.79 to 1,496.15 um
    * - north
      - met2
      - APB4 ports (``apb_psel`` to ``apb_pslverr``)
-     - x = 1,647.03 to 1,727.07 um
+     - x = 1,652.55 to 1,732.59 um
    * - south
      - met2
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x = 1,498.91 to 1,514.55 um
+     - x = 1,504.43 to 1,520.07 um
 
 ``make check-views`` holds the LEF to these sides and layers, to the order along the west and east edges, and to
 the clock and scan pins at the centres of the north and south edges.
