@@ -262,9 +262,11 @@ completes with ``apb_pslverr`` high, reads as 0 and has no side effect.
      - [0] ``CORE_READY``: core out of reset with its configuration loaded. [1] ``SMP_READY``: sample domain
        out of reset and time known. [7:4] ``RESULTS``: entries in the result FIFO (0 to 8). After
        ``apb_presetn`` the flags read 0 until the status crossing has delivered, and ``CORE_READY`` is 0 while
-       the configuration is reloaded. While the APB side sees the core in reset, and until the status crossing
-       has delivered after its release, ``STATUS`` reads 0, ``SMP_READY`` included, although the sample domain
-       may be ready
+       the configuration is reloaded. ``STATUS`` reads 0 from the sixth ``clk_apb`` edge after ``rst_core_n`` is
+       asserted (up to the fifth it may still show the flags from before) until the status crossing has delivered
+       its second word after the release, at most three ``clk_core`` and seven ``clk_apb`` periods (316 ns) after
+       it. The first word still carries the cleared flags, so ``SMP_READY`` reads 0 up to then although the
+       sample domain may be ready
    * - 0x014
      - ``BURSTS_DONE``
      - RO
@@ -347,7 +349,9 @@ Requests that meet
        ``apb_pslverr``. A read that completes normally may return a value from before the reset or the cleared
        value. Counting from the release, a read that completes at the third edge or earlier still gets
        ``apb_pslverr``, one at the fourth edge may go either way, and from the fifth edge every read returns the
-       register.
+       register. When ``apb_presetn`` is released while ``rst_core_n`` is asserted, a core-side read gets
+       ``apb_pslverr`` up to the fifth edge after the release of ``rst_core_n``, either at the sixth and seventh,
+       and returns the register from the eighth.
    * - ``MODE`` write and a descriptor transfer in the same 1 us
      - The burst uses either the old or the new ``MODE`` in full, never a mixture.
 
@@ -384,8 +388,10 @@ synchronous resets of their domains, so that the other of these two timed-togeth
      - 160 ns (four ``clk_apb`` periods)
      - Returns every APB register to its reset value and clears both halves of the result FIFO and of the
        crossings. Core-side registers answer with ``apb_pslverr`` until the status crossing has delivered a fresh
-       value, at most 300 ns after release, so a read never returns a count from before the reset. A result
-       pushed while either half of the result FIFO is cleared is counted in ``RESULTS_LOST``. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
+       value, so a read never returns a count from before the reset. The errors end at most 300 ns after release,
+       or as `Requests that meet`_ gives it for an APB access and a core reset when ``rst_core_n`` is asserted at
+       the release. A result pushed while either half of the result FIFO is cleared is counted in
+       ``RESULTS_LOST``. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
        uses it from the next descriptor. ``desc_ready`` is low from at most four ``clk_core`` periods after the
        assertion until the reload is done, at most three ``clk_apb`` and four ``clk_core`` periods (167 ns) after
        release.
