@@ -532,9 +532,11 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
   roots, in clusters of at most 28 registers within 150 um, with the trunk buffers and muxes held in place. Clusters
   of 40 within 200 um gave 150 to 170 ps of slew at tt.
 * The tree builder sets each leaf buffer at a branch point of its tree, which put the pass-through ranks' leaf
-  buffers 840 to 1,020 um from their registers (run r14). The leaves of clk_fwd, clk_smp and clk_apb are therefore
-  set at the centre of their registers, and a leaf whose registers span more than 300 um (width plus height) is
-  split at its widest gaps, with a copy of the leaf buffer, fed from the same input, for each further group.
+  buffers 840 to 1,020 um from their registers (run r14). A leaf buffer farther than 150 um from the centre of its
+  registers is therefore set there, and a leaf whose registers span more than 300 um (width plus height) is split
+  at its widest gaps, with a copy of the leaf buffer, fed from the same input, for each further group. This holds
+  for the leaves under the clk_core taps as well, since a lane leaf over five SRAM drivers 429 um apart gave
+  192 ps of clock slew at tt (run r27).
 * A tap whose registers see the clock more than 0.2 ns before the latest tap's gets a delay buffer at the far end
   of its run. A delay that makes its tap later than the latest tap is taken out again, and that tap stays early,
   because the first delay at the end of a slow lane run adds up to 0.36 ns and such taps set clk_core's insertion

@@ -105,7 +105,7 @@ set sram_pin_reach 250
 # an sram branch gets delay buffers until its pins are this close, in ns, to the registers' median arrival
 set sram_match_tolerance 0.1
 set sram_match_limit 8
-# a leaf of the clocks other than clk_core whose registers span more than this, in um of width plus height,
+# a clock leaf whose registers span more than this, in um of width plus height,
 # is split, and one set farther than half of it from its registers is moved to them
 set leaf_reach 300
 

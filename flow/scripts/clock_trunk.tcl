@@ -367,13 +367,14 @@ foreach inst [concat $trunk_buffers $clock_muxes] {
 }
 detailed_placement
 
-# leaves of the other clocks
+# spread leaves
 # the tree builder sets each leaf buffer at a branch point of its tree, which for the pass-through ranks was
 # 840 to 1,020 um from the registers that it drives (0.61 ns of slew at tt, run r14), and one leaf there also
 # took the reset synchronizer's flop 1.4 mm away. A leaf is split at its widest gaps until each group is
 # within the reach, every group but the largest gets a copy of the leaf buffer, fed from the same input so
 # that it stays at the depth of the other leaves, and each buffer is set at the centre of its group.
-# The leaves under the clk_core taps are left as built, since the tap match below balances them.
+# The leaves under the clk_core taps are split too, ahead of the tap match, since a lane leaf over five sram
+# drivers 429 um apart gave 192 ps of clock slew at tt and the latest register of clk_core (runs r27, r28).
 proc gap_groups {sinks reach} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -394,7 +395,6 @@ set leaf_copies 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    if {[regexp {clock_(trunk|lane)_} [$net getName]]} continue
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
@@ -429,7 +429,7 @@ foreach net [$block getNets] {
         incr leaf_copies
     }
 }
-puts "$moved_leaves leaves of the other clocks set at their registers, $leaf_copies leaf buffers added"
+puts "$moved_leaves leaves set at their registers, $leaf_copies leaf buffers added"
 detailed_placement
 
 # early taps
