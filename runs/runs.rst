@@ -344,3 +344,13 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0
      - 3,202,745 (global routes)
      - ``r27_port_repairs_build.rst``
+   * - r28
+     - final GDS and views, tree stage only changed; clocks and electrical groups run: port skew in shift passes,
+       clk_core and clk_smp insertion and the clock slew at tt fail
+     - -0.235 ns
+     - -0.235 ns
+     - +0.066 ns
+     - 0
+     - 0
+     - 3,205,922
+     - ``r28_tree_stage_root_and_tap_changes.rst``

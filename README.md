@@ -23,9 +23,12 @@ project's own checks pass (scan shift, four-state reset, lane idle check, hold-b
 report, which gives clk_core 3.517 ns of insertion at ss against the 3.5 ns limit. These four misses are listed in
 `signoff/pending`.
 
-The tree stage has changed since run r27. The `clk_fwd` root is delayed toward clk_core's median as the `clk_apb`
-root is, and the tap match takes out a delay that makes its tap later than the latest tap. Neither change has
-been built to a final database yet.
+Run r28 (`runs/r28_tree_stage_root_and_tap_changes.rst`) built two later changes of the tree stage to the final
+GDS. The `clk_fwd` root is delayed toward clk_core's median as the `clk_apb` root is, and the port skew in shift
+then passes. The tap match takes out a delay that makes its tap later than the latest tap, which did not lower
+clk_core's insertion (3.569 ns at ss). clk_smp's insertion (3.644 ns), the clock slew at tt (242.79 ps) and setup
+(-0.235 ns after the routed repair's antenna rounds) came out worse than in run r27, so its views are not
+committed. The tree stage now also splits the spread leaves under the clk_core taps, which no run has built yet.
 
 ## Targets and results
 
@@ -95,6 +98,10 @@ electrical failed on the slew row of `signoff/pending` (101 pins at ss, none at 
 committed views), record, DRC, LVS, antenna, slack and clocks pass (`runs/r24_release_excerpt.txt`). Its own checks
 all pass: scan shift, four-state reset, lane idle check, clock report (clk_core 3.478 ns at ss) and the hold-buffer
 table. Release 1.1 is therefore not signed off. The tree stage has changed since (run r25c).
+
+Both releases predate the repairs P-1 to P-5, so their RTL and constraints are not those of the current design.
+No release has been made of the current design. Its latest result is run r27, described at the top, whose whole
+sign-off run used `--record` and not the release bars.
 
 ## Layout of the repository
 
