@@ -61,9 +61,18 @@ The clk_fwd root delay did what it was for, and the port skew item passes. The t
 clk_core's insertion. The latest register is again behind lane tap ``clock_lane_0_0_5``, whose delay buffer stayed
 in, because the placement estimate put that tap below the latest tap. Its one leaf spans 429 um (width plus
 height) over five SRAM drivers, and it ends later and slower after routing than the estimate shows, which is also
-the clock slew miss at tt. The clk_smp tree is the same as in run r27 up to its root delays (the root-delay loop
-printed the same offsets in both runs), yet its skew grew from 0.195 to 0.481 ns on the routed database, with the
-reset synchronizer's flop in the centre band now its latest register. That growth was not diagnosed in this run.
+the clock slew miss at tt. On the final database that leaf net carries 38 antenna diodes, against 10 in run r27,
+and 0.240 pF against 0.189 pF at ss.
+
+The clk_smp tree is the same as in run r27 (the root-delay loop printed the same offsets in both runs, and the
+branch net below has the same pins at the same places), yet its skew grew from 0.195 to 0.481 ns. The cause is
+the routing of one branch net, ``clknet_1_0__leaf_clk_smp_root``, which runs from the branch buffer at
+(1,019, 1,370) um to six leaves in the west and to the leaf of the sample reset synchronizer at (1,450, 1,051) um
+in the centre band. Its extracted wire capacitance is 0.383 pF against 0.209 pF in run r27, so the branch buffer
+took 0.815 ns against 0.662 ns and the leaf after it 0.635 ns against 0.457 ns::
+
+    run r27   9    0.267    0.413    0.662    2.858 ^ clkbuf_1_0__f_clk_smp_root/X (sky130_fd_sc_hd__clkbuf_16)
+    run r28   9    0.440    0.669    0.815    3.007 ^ clkbuf_1_0__f_clk_smp_root/X (sky130_fd_sc_hd__clkbuf_16)
 
 Outcome
 -------
