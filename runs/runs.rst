@@ -354,3 +354,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0
      - 3,205,922
      - ``r28_tree_stage_root_and_tap_changes.rst``
+   * - r29
+     - final GDS and views, spread leaves split in the tree stage; clock report worse (clk_core 3.915 ns at ss)
+     - +0.245 ns
+     - 0
+     - +0.068 ns
+     - 0
+     - 0
+     - 3,207,404
+     - ``r29_split_clock_leaves.rst``

@@ -28,7 +28,10 @@ GDS. The `clk_fwd` root is delayed toward clk_core's median as the `clk_apb` roo
 then passes. The tap match takes out a delay that makes its tap later than the latest tap, which did not lower
 clk_core's insertion (3.569 ns at ss). clk_smp's insertion (3.644 ns), the clock slew at tt (242.79 ps) and setup
 (-0.235 ns after the routed repair's antenna rounds) came out worse than in run r27, so its views are not
-committed. The tree stage now also splits the spread leaves under the clk_core taps, which no run has built yet.
+committed. Run r29 (`runs/r29_split_clock_leaves.rst`) added a split of the spread leaves under the clk_core
+taps. It met setup (+0.245 ns) and hold, but clk_core's insertion rose to 3.915 ns at ss, because the lane leaf
+that holds the latest register carries 42 antenna diodes of the global route stage, so its views are not
+committed either.
 
 ## Targets and results
 
