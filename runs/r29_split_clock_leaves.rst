@@ -5,8 +5,9 @@ Run r29 is ``make handoff`` at commit ``68e7a2c``. Its tree stage splits every l
 than 300 um (width plus height), the leaves under the clk_core taps included, ahead of the tap match. The aim was
 the lane leaf ``clknet_1_0__leaf_clock_lane_0_0_5``, which held clk_core's latest register and the clock slew miss
 at tt in runs r27 and r28. Synthesis to placement repair are run r27's databases, and the rest of the tree stage
-is run r28's. The run reached the final GDS and its views. No sign-off run was made, because the clock report on
-the final database already showed it worse than run r27.
+is run r28's. The run reached the final GDS and its views. No whole sign-off run was made, because the clock
+report on the final database already showed it worse than run r27. The clocks and electrical groups were run on
+it (``signoff run signoff/azurite_bdm.toml --only clocks,electrical -j 8``, ``r29_clocks_excerpt.txt``).
 
 Stages
 ------
@@ -59,6 +60,10 @@ Clocks
      - 10
      - 38
      - 42
+
+Sign-off's clocks group passes the port skew in shift, as in run r28, and fails the clock slew at tt with
+423.36 ps at ``sram_port1_address[9]`` (3 of 10,073 pins over, 191.99 ps in run r27). Electrical is open on 217
+pins at ss, none at tt or ff, the worst at 0.867 ns in the estimate table.
 
 The split did not shorten the leaf that matters. Its registers formed two groups, the two lane registers in one
 and the three SRAM address drivers, 195 um apart north to south, in the other, and the leaf buffer stayed with the
