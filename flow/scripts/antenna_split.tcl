@@ -196,3 +196,45 @@ proc upsize_antenna_loads {report sizes} {
     puts "$upsized buffers on nets over the antenna rule upsized"
     return $upsized
 }
+
+# A diode loads a clock leaf after the tree has been balanced, and the global route stage of run r29 put 42
+# beside the four registers of one lane leaf (0.644 ns of slew at ss). Clock nets therefore lose the diodes
+# of the pass over every net and take jumpers to a higher layer, and only a clock net that jumpers leave over
+# the rule gets diodes again. Jumpers live in the global routes alone, so every session that routes afresh
+# repeats this.
+proc repair_clock_antennas {congestion_report} {
+    global antenna_diode antenna_iterations antenna_ratio_margin
+    set block [ord::get_db_block]
+
+    set clock_diodes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[is_diode [$iterm getInst]]} {
+                lappend clock_diodes [$iterm getInst]
+            }
+        }
+    }
+    global_route -start_incremental
+    foreach diode $clock_diodes {
+        odb::dbInst_destroy $diode
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    renumber_diodes
+
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -jumper_only \
+        -allow_congestion
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
+        -allow_congestion
+
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[is_diode [$iterm getInst]]} {
+                incr kept
+            }
+        }
+    }
+    puts "clock nets: [llength $clock_diodes] diodes taken out for jumpers, $kept diodes put back where jumpers were not enough"
+}
