@@ -351,7 +351,11 @@ Requests that meet
        ``apb_pslverr``, one at the fourth edge may go either way, and from the fifth edge every read returns the
        register. When ``apb_presetn`` is released while ``rst_core_n`` is asserted, a core-side read gets
        ``apb_pslverr`` up to the fifth edge after the release of ``rst_core_n``, either at the sixth and seventh,
-       and returns the register from the eighth.
+       and returns the register from the eighth. When ``rst_core_n`` is asserted less than 108.3 ns (three
+       ``clk_apb`` periods less one ``clk_core`` period) after the release of ``apb_presetn``, the core reset can
+       clear the first status word before the APB side takes it. A core-side read then gets ``apb_pslverr`` up
+       to the third edge after the release of ``rst_core_n``, either from the fourth to the seventh, and returns
+       the register from the eighth.
    * - ``MODE`` write and a descriptor transfer in the same 1 us
      - The burst uses either the old or the new ``MODE`` in full, never a mixture.
 
@@ -390,7 +394,7 @@ synchronous resets of their domains, so that the other of these two timed-togeth
        crossings. Core-side registers answer with ``apb_pslverr`` until the status crossing has delivered a fresh
        value, so a read never returns a count from before the reset. The errors end at most 300 ns after release,
        or as `Requests that meet`_ gives it for an APB access and a core reset when ``rst_core_n`` is asserted at
-       the release. A result pushed while either half of the result FIFO is cleared is counted in
+       the release or less than 108.3 ns after it. A result pushed while either half of the result FIFO is cleared is counted in
        ``RESULTS_LOST``. Bursts in the core go on; the core reloads the configuration, which is now the reset values, and
        uses it from the next descriptor. ``desc_ready`` is low from at most four ``clk_core`` periods after the
        assertion until the reload is done, at most three ``clk_apb`` and four ``clk_core`` periods (167 ns) after
