@@ -147,7 +147,7 @@ $(BACKEND)/4_cts.odb: $(RESULTS)/3_4_repair.odb $(KEYS)/4_cts.sha $(SRAM_VIEWS)
 
 # global route in three sessions, each a stage of its own: routing, repair and diodes; repair after the
 # diodes and buffers at diode clusters; timing repair and the last diodes
-KEY_INPUTS_5_1_global_route_diodes := flow/scripts/route.tcl flow/scripts/antenna_split.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
+KEY_INPUTS_5_1_global_route_diodes := flow/scripts/route.tcl flow/scripts/slew_repair.tcl $(BACKEND_INPUTS)
 $(BACKEND)/5_1_global_route_diodes.odb: $(BACKEND)/4_cts.odb $(KEYS)/5_1_global_route_diodes.sha $(SRAM_VIEWS)
 	ROUTE_INPUT=$< ROUTE_GLOBAL_OUTPUT=$(BACKEND)/5_1_global_route.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BACKEND)/5_1_global_route.log

@@ -3,7 +3,6 @@ source [expr {[info exists ::env(BACKEND_SETTINGS)] ? $::env(BACKEND_SETTINGS) :
 source flow/scripts/slack_report.tcl
 source flow/scripts/hold_record.tcl
 source flow/scripts/slew_repair.tcl
-source flow/scripts/antenna_split.tcl
 set ::clock_tree_built 1
 load_stage $::env(ROUTE_INPUT)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -133,7 +132,6 @@ report_corners "after repair_timing"
 # diodes go in on the global routes, ahead of detailed routing, so that no routed net has to be cut open
 # its own incremental routing stopped with GRT-0232 on the SRAM-edge overflow of run r08 without -allow_congestion
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only -allow_congestion
-repair_clock_antennas ${stem}_congestion_timing.rpt
 check_placement -verbose
 puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing

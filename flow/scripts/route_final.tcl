@@ -29,7 +29,6 @@ report_corners "after setup and hold repair"
 # rule may take a jumper to a higher layer
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
     -allow_congestion
-repair_clock_antennas ${stem}_congestion.rpt
 set antenna_nets [check_antennas -report_file ${stem}_antenna_diodes.rpt]
 puts "antenna violations after the last diodes: $antenna_nets nets"
 if {$antenna_nets > 0} {

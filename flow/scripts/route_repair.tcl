@@ -46,7 +46,6 @@ puts "pins over the slew limit after repair_timing: [expr {[llength [slew_violat
 
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only \
     -allow_congestion
-repair_clock_antennas ${stem}_congestion.rpt
 check_placement -verbose
 puts "antenna violations on the global routes: [check_antennas] nets"
 estimate_parasitics -global_routing
