@@ -76,6 +76,27 @@ foreach inst [$block getInsts] {
 set nets_before [block_state $block]
 global_route -start_incremental
 
+# diodes on clock nets
+# The global route stage gives each of its sessions' routes diodes with a 50% margin, so a clock net collects
+# them session after session. A lane leaf of run r29 carried 42 for four gates on its routed wires, whose
+# side-area ratios of at most 1,724 need one diode an island, and their pins took the leaf to 0.253 pF of wire
+# and 0.644 ns of slew at ss. Every diode on a clock net is taken out here, the net is routed again, and the
+# antenna rounds on the routed wires put a diode only beside a gate that is still over the rule. The repair
+# below still times these nets on their extracted parasitics, which are the slower.
+set clock_diodes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend clock_diodes [$iterm getInst]
+        }
+    }
+}
+foreach diode $clock_diodes {
+    odb::dbInst_destroy $diode
+}
+puts "[llength $clock_diodes] diodes on clock nets taken out"
+
 # clock network
 # the trees stay as routed. Their nets and the cells that drive only clock nets are dont_touch for the
 # repair.
