@@ -363,3 +363,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      - 0
      - 3,207,404
      - ``r29_split_clock_leaves.rst``
+   * - r30
+     - first global route session, stopped (DRT-9419 after clock diodes were removed); jumpers served 27 of 117 clock nets
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r30_clock_net_jumpers.rst``
