@@ -272,8 +272,9 @@ test that covers it.
        setup and hold check passes in both modes at every corner. Fixed by run r19. Run r27: the clk_fwd branch
        to each rank (D-3) left the rank registers 1.328 ns before the port registers' mean in shift at ss, and
        the tree stage now delays the clk_fwd root toward clk_core's median as it does the clk_apb root. Run r28,
-       with that delay: the port skew in shift passes (clk_fwd at 2.702 ns at ss). Open until a run with that
-       stage is signed off
+       with that delay: the port skew in shift passes (clk_fwd at 2.702 ns at ss). Run r31, the committed result
+       with that stage: the port skew in shift is 0.633 ns at ss and every hold and output-hold check passes in
+       both modes at every corner in its whole sign-off run
    * - C-6
      - The scan-hop exceptions for clk_fwd to clk_apb and clk_apb to clk_smp covered every path between those
        clocks, and no constraint said how clk_fwd relates to clk_core and clk_smp. The reset comments said that

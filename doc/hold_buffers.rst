@@ -14,29 +14,29 @@ of the table, is chosen. Scan comes first, so a chain hop between domains counts
 ================================= ======= ========== ========
 cause                             buffers   area um2  % cells
 ================================= ======= ========== ========
-scan                                  100      996.0    0.115
+scan                                   89      890.9    0.103
 SRAM pins                               0        0.0    0.000
-pass-through                          162     1621.6    0.188
-domain crossing                       145     1413.9    0.164
+pass-through                          136     1361.3    0.158
+domain crossing                       143     1393.8    0.161
 reset release                           1       10.0    0.001
-input ports                            37      380.4    0.044
+input ports                            56      564.3    0.065
 output ports                            0        0.0    0.000
-register to register in one clock      30      300.3    0.035
+register to register in one clock      31      310.3    0.036
 ================================= ======= ========== ========
-total                                 475     4722.0    0.547
+total                                 456     4530.6    0.525
 ================================= ======= ========== ========
 
-The standard-cell area is 863176.6 um2, and the limit is 8.0% of it.
+The standard-cell area is 863663.3 um2, and the limit is 8.0% of it.
 
 The worst hold slack is read from the sign-off run's hold reports.
 
 ====== ============== ==========
 mode   corner         slack ns
 ====== ============== ==========
-func   ss_100C_1v60       0.3219
-func   tt_025C_1v80       0.0974
-func   ff_n40C_1v95       0.0332
-shift  ss_100C_1v60       0.3219
-shift  tt_025C_1v80       0.0974
-shift  ff_n40C_1v95       0.0332
+func   ss_100C_1v60       0.4059
+func   tt_025C_1v80       0.1488
+func   ff_n40C_1v95       0.0605
+shift  ss_100C_1v60       0.4059
+shift  tt_025C_1v80       0.1488
+shift  ff_n40C_1v95       0.0605
 ====== ============== ==========

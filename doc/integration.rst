@@ -10,8 +10,9 @@ manual, and the design in the Azurite-BDM specification.
 The views are built by ``make views`` from the final database. The text views (LEF, Liberty at the three corners
 and the SDC of both modes) are committed in ``handoff/`` by ``make handoff``, which first reads them back with
 ``make check-views``. GDS, the netlist and SPEF at each corner stay in ``build/handoff/``. The committed views are
-those of run r27, which is ``make signoff`` from an empty ``build/`` and is not signed off. Each figure below names
-the run that it comes from, and those of run r23 were measured on the earlier RTL.
+those of run r31, which is ``make handoff`` on the earlier stages of runs r27 and r29 with unchanged inputs, and is
+not signed off. Each figure below names the run that it comes from, and those of run r23 were measured on the
+earlier RTL.
 
 Views
 -----
@@ -176,7 +177,7 @@ the limit of 0.6 ns, so the chip's own skew between the ``clk_core`` and ``clk_s
 at ss, 0.425 ns at tt and 0.484 ns at ff. Chip timing cannot see the crossings inside the block, so the block's SDC
 adds 0.484 ns, the largest of these figures, to the setup and hold uncertainty of every path between the two clocks,
 in both directions and at every corner. With it, slack passes in both modes at ss, tt and ff on the layout of run
-r27 (sign-off of its timing group), so the allowance is covered at every corner in both directions. The skew
+r31 (its whole sign-off run), so the allowance is covered at every corner in both directions. The skew
 figures above are run r23's.
 
 Insertion delay for clock balancing, functional mode, run r23. The first figure of each cell is the late arrival

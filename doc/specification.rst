@@ -546,6 +546,10 @@ The trunk is built by ``flow/scripts/clock_trunk.tcl`` before the tree builder r
 * Clock nets route on the default width and spacing. Incremental routing in the routed repair redraws the wires of a
   wider rule at the default width and breaks the nets, and a double-width rule would save only a few picoseconds on
   an 800 um run.
+* Clock nets lose the diodes of the global route stage in the routed repair and are routed again, and the diode
+  rounds on the routed wires put a diode back only beside a gate that is still over the rule. The global route
+  stage places its diodes with a 50% margin in each of its three sessions, which left 42 on one lane leaf and took
+  it to 0.303 pF (run r29, 0.061 pF in run r31).
 
 clk_smp's tree is delayed at its root, one clkbuf_8 at a time, until the mean difference between the clk_core and
 clk_smp arrivals at the crossing flops is under 0.15 ns at ss, measured with ``scan_mode`` held low. The clk_fwd mux

@@ -372,3 +372,12 @@ until clock trees exist. Area is the OpenROAD design area, SRAMs included (2,276
      -
      -
      - ``r30_clock_net_jumpers.rst``
+   * - r31
+     - final GDS, views and whole sign-off run; clock-net diodes set again on the routed wires; SIGNOFF FAIL, 27 passed (antenna 2 clock nets, electrical open); committed result
+     - +0.279 ns
+     - 0
+     - +0.061 ns
+     - 0
+     - 0
+     - 3,206,977
+     - ``r31_clock_diodes_on_routed_wires.rst``

@@ -6,58 +6,54 @@ carrier phase (Viterbi-Viterbi) per block, smooths both across neighbouring bloc
 cubic Farrow interpolator, derotates, and sends 8-bit soft symbols to the turbo decoder. The block `azurite_bdm` is
 one flat level in sky130hd, with 85 MHz as its core clock at ss 1.60 V 100 C.
 
-![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r27)](runs/layout.png)
+![Routed layout, met1 to met5 of the final GDS, SRAM columns west and east (run r31)](runs/layout.png)
 
-The design is not signed off. Run r27 (`runs/r27_port_repairs_build.rst`) is `make signoff` from an empty `build/`
-at commit `d6ec8c2`, whose RTL and constraints hold the repairs P-1 to P-5 of the design review (Review at the
-ports): estimate entries taken block by block, 18-bit smoothed timing, late decisions on the armed start, lane 2's
-pass order with two lanes, and the chip's pin skew allowance in the uncertainty of the `clk_smp` and `clk_core`
-crossings. The hand-off views in `handoff/`, `runs/signoff.csv`, the hold-buffer table and the picture above are
-those of its final database. Its whole sign-off run ended in `SIGNOFF FAIL` with 28 checks passed
-(`runs/r27_signoff_excerpt.txt`). Slack passes in both modes at every corner with the crossing allowance in the
-constraints (setup +0.226 ns at ss, hold +0.033 ns at ff), and rebuilt, DRC, LVS, antenna, ir, gatesim,
-crossings, coverage and mutants pass. Electrical is open on 140 pins over the 0.5 ns slew limit at ss. Clocks
-fails on two items, the port skew in shift at ss (1.328 ns against 1.2 ns, with the `fwd_out` rank registers
-early) and the clock slew at tt (191.99 ps against 150 ps at the five registers of one lane leaf net). The
-project's own checks pass (scan shift, four-state reset, lane idle check, hold-buffer table) except the clock
-report, which gives clk_core 3.517 ns of insertion at ss against the 3.5 ns limit. These four misses are listed in
-`signoff/pending`.
+The design is not signed off. Its result is run r31 (`runs/r31_clock_diodes_on_routed_wires.rst`), built by
+`make handoff` at commit `d35ea50`, whose RTL and constraints hold the repairs P-1 to P-5 of the design review
+(Review at the ports). Its synthesis-to-placement databases are those of run r27, which is `make signoff` from an
+empty `build/`, and its tree and global route databases are those of run r29. The inputs of all these stages are
+unchanged at `d35ea50`. The hand-off views in `handoff/`, `runs/signoff.csv`, the hold-buffer table and the picture
+above come from its final database. Its whole sign-off run ended in `SIGNOFF FAIL` with 27 checks passed
+(`runs/r31_signoff_excerpt.txt`). Slack passes in both modes at every corner with the crossing allowance in the
+constraints (setup +0.279 ns at ss, hold +0.061 ns at ff). Rebuilt, DRC, LVS, ir, gatesim, crossings, coverage and
+mutants pass, and so do the clock items, which include the port skew in shift and the clock slew at tt. The clocks
+group was reported as failed only because two pending rows no longer matched a failing item, and those rows are
+now gone. Antenna fails on two clock nets, whose gates are still over the rule after the three diode rounds on the
+routed wires. Electrical is open on 160 pins over the 0.5 ns slew limit at ss. The project's own checks pass (scan
+shift, four-state reset, lane idle check, hold-buffer table) except the clock report, which gives clk_core 3.524 ns
+of insertion at ss against the 3.5 ns limit. These three misses are listed in `signoff/pending`.
 
-Run r28 (`runs/r28_tree_stage_root_and_tap_changes.rst`) built two later changes of the tree stage to the final
-GDS. The `clk_fwd` root is delayed toward clk_core's median as the `clk_apb` root is, and the port skew in shift
-then passes. The tap match takes out a delay that makes its tap later than the latest tap, which did not lower
-clk_core's insertion (3.569 ns at ss). clk_smp's insertion (3.644 ns), the clock slew at tt (242.79 ps) and setup
-(-0.235 ns after the routed repair's antenna rounds) came out worse than in run r27, so its views are not
-committed. Run r29 (`runs/r29_split_clock_leaves.rst`) added a split of the spread leaves under the clk_core
-taps. It met setup (+0.245 ns) and hold, but clk_core's insertion rose to 3.915 ns at ss, because the lane leaf
-that holds the latest register carries 42 antenna diodes of the global route stage, so its views are not
-committed either.
+Run r31's routed repair stage takes every diode off the clock nets and lets its antenna rounds on the routed wires
+put back only what each gate needs. In run r29 the global route stage had left 42 diodes on one lane leaf, so
+clk_core reached 3.915 ns of insertion and the clock slew at tt 423.36 ps. Run r27, the earlier result, passed
+antenna but failed the port skew in shift (1.328 ns) and the clock slew at tt (191.99 ps). It had 140 slew pins and
+clk_core at 3.517 ns.
 
 ## Targets and results
 
-Figures are from run r27's final database and its whole sign-off run unless another source is named. Those that
+Figures are from run r31's final database and its whole sign-off run unless another source is named. Those that
 involve the SRAM rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r27 sign-off run |
-| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.226 ns at ss (`u_estimate_table/read_phase_q[2]`); every output and input budget passes | r27 sign-off run, slack |
-| hold at ss, tt and ff in both modes | no negative slack | pass in both modes at every corner, worst +0.033 ns at ff, +0.097 ns at tt | r27 sign-off run, slack |
-| insertion delay per functional clock | at most 3.5 ns | fail, clk_core 3.517 ns at ss (mux 0.523, trunk 2.253, leaves 0.741 to its latest register), 1.942 at tt, 1.302 at ff; clk_smp 3.366, clk_fwd 1.952, clk_apb 3.070 ns at ss | r27, `make clock-report` |
-| skew within a domain and clk_smp to clk_core | at most 0.6 ns | pass, clk_core 0.454 ns at ss, 0.253 ns at tt; clk_smp to clk_core 0.252 ns at ss; other clocks at most 0.195 ns (clk_smp) | r27, `make clock-report` |
-| port skew in shift | at most 1.2 ns | fail, 1.328 ns at ss, the `fwd_out` rank registers early (138 of 2,726 port registers over) | r27 sign-off run, clocks |
-| clock-pin slew at tt | at most 150 ps | fail, 191.99 ps at the five registers of one lane leaf net, 5 of 10,073 pins over | r27 sign-off run, clocks |
-| slew at every pin | at most 0.5 ns (SDC) | open, 140 pins over at ss in each mode (worst 0.667 ns, `clock_lane_1_0_5/A`), none at tt or ff | r27 sign-off run, electrical |
-| hold-fix buffers | under 8% of cell area | pass, 475 buffers, 4,722 um2, 0.55% of the standard-cell area (863,177 um2) | r27, `make hold-buffers` |
-| static IR drop per rail | at most 3% | 0.40% on VDD (7.3 mV) and 0.41% on VSS (7.4 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r27 sign-off run, ir |
-| antenna rules | no net over a rule | pass, 0 nets | r27 sign-off run, antenna |
-| die area (locked goal) | at most 6,450,000 um2 | 6,396,034 um2 (2,995.52 x 2,135.20 um) | r27 sign-off run, goals |
-| cells | about 38,000 (estimate) | 71,524 synthesized with one lane (68,498 without buffers and ties) | r27 sign-off run, size |
-| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 51.0% on the final database | r27 floorplan log; r27 sign-off run |
-| global-route overflow | none | 0 | r27, global route stage |
-| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 564,768 instances, 87,640 nets and 387 ports | r27 sign-off run |
-| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught; the survivor, a lane clock-gate enable held at 1, is caught by `make lane-idle-check` | r27 sign-off run; lane idle check |
-| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r27 sign-off run, gatesim |
+| sustained throughput (`bench_sustained_msym_s`) | at least 21.25 Msym/s | 21.251 Msym/s at the symbol port, one lane, 100 back-to-back 128-symbol bursts, occupancy flat | bench `workload`, r31 sign-off run |
+| setup at ss, 5% OCV, 0.35 ns uncertainty | no negative slack | pass, +0.279 ns at ss (`u_estimate_table/read_phase_q[2]`); every output and input budget passes | r31 sign-off run, slack |
+| hold at ss, tt and ff in both modes | no negative slack | pass in both modes at every corner, worst +0.061 ns at ff, +0.149 ns at tt | r31 sign-off run, slack |
+| insertion delay per functional clock | at most 3.5 ns | fail, clk_core 3.524 ns at ss (mux 0.525, trunk 2.222, leaves 0.777 to its latest register), 1.947 at tt, 1.308 at ff; clk_smp 3.385, clk_fwd 2.711, clk_apb 3.000 ns at ss | r31, `make clock-report` |
+| skew within a domain and clk_smp to clk_core | at most 0.6 ns | pass, clk_core 0.540 ns at ss, 0.300 ns at tt; clk_smp to clk_core 0.261 ns at ss; other clocks at most 0.236 ns (clk_smp) | r31, `make clock-report` |
+| port skew in shift | at most 1.2 ns | pass, 0.633 ns at ss, 0 of 2,726 port registers over | r31 sign-off run, clocks |
+| clock-pin slew at tt | at most 150 ps | pass, 147.18 ps at `u_estimate_table/timing_q[58][15]`, 0 of 10,073 pins over | r31 sign-off run, clocks |
+| slew at every pin | at most 0.5 ns (SDC) | open, 160 pins over at ss in each mode (worst 0.693 ns, `u_estimate_table/_14593_/A2`), none at tt or ff | r31 sign-off run, electrical |
+| hold-fix buffers | under 8% of cell area | pass, 456 buffers, 4,531 um2, 0.53% of the standard-cell area (863,663 um2) | r31, `make hold-buffers` |
+| static IR drop per rail | at most 3% | 0.41% on VDD (7.3 mV) and 0.41% on VSS (7.35 mV) at tt on the workload run, fed at the 154 and 156 met5 strap ends; the SRAMs at 8 mW each | r31 sign-off run, ir |
+| antenna rules | no net over a rule | fail, 2 clock nets (`clock_sram_delay11690` on met3, ratio 3,992.69 against 3,121.64; `u_clk_apb_mux/clock_apb_delay11734` on met4, 3,962.44 against 3,834.44) | r31 sign-off run, antenna |
+| die area (locked goal) | at most 6,450,000 um2 | 6,396,034 um2 (2,995.52 x 2,135.20 um) | r31 sign-off run, goals |
+| cells | about 38,000 (estimate) | 71,524 synthesized with one lane (68,498 without buffers and ties) | r31 sign-off run, size |
+| starting utilization | 45% | 45.0% at the floorplan (synthesized cells and SRAMs over the core), 51% on the final database | r27 floorplan log; r31 final stage log |
+| global-route overflow | none | 0 | r29, global route stage (the databases of run r31) |
+| DRC and LVS | clean | pass, 0 DRC violations; LVS compares 564,585 instances, 87,669 nets and 387 ports | r31 sign-off run |
+| coverage and mutants | sign-off bars | pass; lines 99.5%, branches 98.2%; 29 of 30 mutants caught; the survivor, a lane clock-gate enable held at 1, is caught by `make lane-idle-check` | r31 sign-off run; lane idle check |
+| gate simulation, synthesized and final netlists | every run passes | pass, 24 of 24 | r31 sign-off run, gatesim |
 
 The lane count is 1: the specified function does not fit the requirements' estimate of about 38,000 cells, and
 one lane comes nearest to it while it still sustains the full input rate on 128-symbol bursts (the specification,
@@ -66,20 +62,20 @@ about 72,000 cells, which the locked planned size covers.
 
 ## Hold-fix buffers by cause
 
-From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r27 and the hold
+From `doc/hold_buffers.rst`, which `make hold-buffers` writes from the final database of run r31 and the hold
 repair records of its stages from placement repair to the routed repair (all corners and both modes together).
 
 | cause | buffers | area (um2) | share of cell area |
 |---|---|---|---|
-| scan | 100 | 996.0 | 0.115% |
+| scan | 89 | 890.9 | 0.103% |
 | SRAM pins | 0 | 0.0 | 0.000% |
-| pass-through | 162 | 1,621.6 | 0.188% |
-| domain crossing | 145 | 1,413.9 | 0.164% |
+| pass-through | 136 | 1,361.3 | 0.158% |
+| domain crossing | 143 | 1,393.8 | 0.161% |
 | reset release | 1 | 10.0 | 0.001% |
-| input ports | 37 | 380.4 | 0.044% |
+| input ports | 56 | 564.3 | 0.065% |
 | output ports | 0 | 0.0 | 0.000% |
-| register to register in one clock | 30 | 300.3 | 0.035% |
-| total | 475 | 4,722.0 | 0.547% (limit 8%) |
+| register to register in one clock | 31 | 310.3 | 0.036% |
+| total | 456 | 4,530.6 | 0.525% (limit 8%) |
 
 ## Release
 
@@ -103,7 +99,7 @@ all pass: scan shift, four-state reset, lane idle check, clock report (clk_core 
 table. Release 1.1 is therefore not signed off. The tree stage has changed since (run r25c).
 
 Both releases predate the repairs P-1 to P-5, so their RTL and constraints are not those of the current design.
-No release has been made of the current design. Its latest result is run r27, described at the top, whose whole
+No release has been made of the current design. Its latest result is run r31, described at the top, whose whole
 sign-off run used `--record` and not the release bars.
 
 ## Layout of the repository
