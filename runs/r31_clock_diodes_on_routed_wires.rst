@@ -81,7 +81,9 @@ Results
      - 2
 
 The whole sign-off run ended in ``SIGNOFF FAIL`` with 27 checks passed. The clocks group failed only because its
-two pending rows (port skew in shift and clock slew) no longer match a failing item, so those rows have been removed.
+two pending rows (port skew in shift and clock slew) no longer match a failing item, so those rows have been removed. A later run of the clocks and antenna groups alone
+on the same database, with the rows removed (``signoff run signoff/azurite_bdm.toml --only clocks,antenna``),
+passed clocks (19 of 19) and listed antenna as open.
 Antenna fails on the two clock nets::
 
     fail nets: 2 nets break an antenna rule: clock_sram_delay11690 on met3 at clock_sram_delay11699/A (ratio
